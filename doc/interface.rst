@@ -1,0 +1,370 @@
+=========================
+Rideau-TNR interface
+=========================
+
+Rideau-TNR is seen from outside as three valid/ready streams, one clock, one
+synchronous reset and the scan ports. This document gives every port, packet,
+register and ordering rule that a testbench needs. Arithmetic is given in the
+specification, Section 4.
+
+1. Ports
+========
+
+The ports are listed in the following table. All ports are timed to the rising
+edge of ``clk``. A transfer on a stream completes at a rising edge at which
+both valid and ready are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``cur_valid``, ``cur_ready``
+     - in, out
+     - 1, 1
+     - current stream from the upstream ISP stage
+   * - ``cur_data``
+     - in
+     - 48
+     - quad or packet word
+   * - ``cur_packet``
+     - in
+     - 1
+     - high on packet words
+   * - ``cur_last``
+     - in
+     - 1
+     - last quad of a quad row, or last word of a packet
+   * - ``ref_valid``, ``ref_ready``
+     - in, out
+     - 1, 1
+     - reference stream from the read DMA
+   * - ``ref_data``
+     - in
+     - 48
+     - reference quad, raster order
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - filtered stream to the write DMA
+   * - ``out_data``
+     - out
+     - 48
+     - filtered quad or statistics word
+   * - ``out_packet``
+     - out
+     - 1
+     - high on statistics packet words
+   * - ``out_last``
+     - out
+     - 1
+     - last quad of an output quad row, or last word of a packet
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - one pair for each scan chain
+
+``out_valid``, ``out_data``, ``out_packet``, ``out_last``, ``cur_ready`` and
+``ref_ready`` are driven from registers. ``out_valid`` never falls while it
+waits for ``out_ready``, and the word it offers does not change until it is
+taken. ``cur_ready`` and ``ref_ready`` may fall with valid high, and the
+upstream holds its word until it is taken.
+
+2. Quad format
+==============
+
+A quad holds four 12-bit pixels of a 2x2 Bayer cell, as in the following
+table. Each position is one colour channel, and configuration registers are
+indexed by position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Position
+     - Index
+   * - [11:0]
+     - top left
+     - 0
+   * - [23:12]
+     - top right
+     - 1
+   * - [35:24]
+     - bottom left
+     - 2
+   * - [47:36]
+     - bottom right
+     - 3
+
+The CFA order of a stripe names which two positions are green, as in the
+following table. The luma proxy of a quad is the sum of its two green pixels
+(13 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - CFA field
+     - Order
+     - Green positions
+   * - 0
+     - RGGB
+     - 1 and 2
+   * - 1
+     - GRBG
+     - 0 and 3
+   * - 2
+     - GBRG
+     - 0 and 3
+   * - 3
+     - BGGR
+     - 1 and 2
+
+3. Stripes
+==========
+
+A stripe is 256 quads wide and S quad rows tall, with S even, from 2 to 2048.
+Current quads arrive in raster order, 256 to a row, with ``cur_last`` high on
+column 255 only. When the reference is enabled, exactly 256 S reference quads
+arrive, in raster order, on the reference stream. A stripe with the reference
+disabled reads no reference quad.
+
+For every stripe the block sends 256 S filtered quads in raster order, with
+``out_packet`` low and ``out_last`` high on column 255, and then one STATS
+packet (Section 4.5). Nothing of the next stripe leaves before that STATS
+packet.
+
+The reference stream runs ahead of the current stream by 2 quad rows and 3
+quads (515 quads). At stripe start up to 515 reference quads (never more than
+256 S) are taken before the first current quad. From then on, reference quad
+number i + 515 is taken no earlier than current quad number i, and current
+quad number i is taken no earlier than reference quad i + 515 while that
+exists. An upstream that offers both streams continuously sees one quad a cycle
+on each after the first 515 reference quads. Neither stream can run further
+ahead, so each waits for the other.
+
+4. Packets
+==========
+
+Packets arrive on the current stream with ``cur_packet`` high on every word,
+and ``cur_last`` high on the last word. The first word is a header.
+
+4.1 Header
+----------
+
+The header word is laid out as in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [47:44]
+     - type: 1 CONFIG, 2 GAINS, 3 STRIPE, 4 STATS (output only)
+   * - [43:32]
+     - length, the number of words after the header
+   * - [31:16]
+     - zero on input; zero on output
+   * - [15:0]
+     - zero on input; error count on a STATS header
+
+4.2 CONFIG
+----------
+
+Each CONFIG word writes one register of the pending set, with the register
+address in [47:40] and the value in [23:0]. Bits [39:24] are ignored. Words
+take effect in order as they arrive. The pending set is copied to the active
+set at each STRIPE packet that starts a stripe. The registers are listed in the
+following table, with their reset values, which apply to the pending set. The
+index n is the quad position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Width
+     - Reset
+     - Use
+   * - 0x00 + n
+     - ``black_level[n]``
+     - 12
+     - 0
+     - black level of position n
+   * - 0x04 + n
+     - ``vst_scale[n]``
+     - 12
+     - 256
+     - A, scale of the transform argument
+   * - 0x08 + n
+     - ``vst_offset[n]``
+     - 20
+     - 0
+     - B, offset of the transform argument
+   * - 0x0C + n
+     - ``inverse_scale[n]``
+     - 18
+     - 65536
+     - Ainv, about 2^24 / A
+   * - 0x10 + i, i = 0 to 16
+     - ``weight[i]``
+     - 8
+     - 0
+     - weight table entry, saturated to 128 on write
+   * - 0x21
+     - ``table_shift``
+     - 3
+     - 4
+     - log2 of the table's step
+
+Bits of a value above the register's width are ignored. A word with any other
+address is a malformed word: it is counted (Section 4.6) and writes nothing.
+
+4.3 GAINS
+---------
+
+A GAINS packet has length 256. Word i carries the gain of tile i in bits [7:0]
+(unsigned, 64 is unity), and its other bits are ignored. The gains go to the
+pending bank. The header clears the bank's complete flag, and the flag is set
+only when the 256th word arrives with ``cur_last`` high. A packet of any other
+length, or one that ends early, leaves the flag clear, and the gains it has
+written are never used.
+
+GAINS words are taken at about one every two cycles, so ``cur_ready`` is low
+between them. A GAINS packet may arrive inside a stripe. It delays the quads
+behind it and does not change the gains of the running stripe.
+
+4.4 STRIPE
+----------
+
+A STRIPE packet has length 1. Its word holds S in [11:0], the reference enable
+in [12] and the CFA field in [14:13]. The other bits are ignored.
+
+A STRIPE packet waits until the previous stripe has sent its last quad and its
+STATS packet, and until the last gain write has finished. It then starts one
+stripe: the pending register set becomes active, and, if the pending gain
+bank's complete flag is set, the gain banks swap and the flag clears. A stripe
+uses the gains of the active bank, or unity gain for every tile if no complete
+GAINS packet has arrived since reset.
+
+A STRIPE packet that arrives while the running stripe still expects current
+quads closes that stripe, and is counted as an error. The missing current quads
+are replaced by zero quads, and the stripe completes as usual. It still takes
+its full 256 S reference quads. The packet then starts the next stripe as
+above.
+
+A STRIPE packet with S zero, odd or above 2048, or with a length other than 1,
+is malformed: it is counted, and starts and closes nothing.
+
+4.5 STATS
+---------
+
+After the last filtered quad of each stripe the block sends one STATS packet: a
+header with type 4, length N and the error count, then N = 8 x ceil(S / 64)
+words, one for each tile in tile order, with ``out_last`` high on the last
+word. The tile word is laid out as in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [25:0]
+     - ``difference_sum``: sum over the tile's quads of the quad's difference
+       magnitude (specification, Section 4.5)
+   * - [37:26]
+     - ``moving_quads``: the number of the tile's quads whose motion vector is
+       not (0, 0)
+   * - [47:38]
+     - zero
+
+Tile t covers quad rows 64 (t div 8) to 64 (t div 8) + 63 and quad columns 32
+(t mod 8) to 32 (t mod 8) + 31. In a stripe with the reference disabled both
+fields are zero.
+
+4.6 Errors
+----------
+
+The error count in a STATS header is the number of the following events, held
+at 65535, between the close of the previous stripe (or reset) and the close of
+this stripe. A stripe closes when its 256 S-th current quad is taken, or at the
+header of the early STRIPE packet that closes it.
+
+- a packet whose header has an unknown type, or whose length does not match
+  its type (STRIPE 1, GAINS 256, CONFIG 1 or more);
+- a packet that ends (``cur_last``) before its stated length, or a quad that
+  arrives inside a packet, which ends it;
+- a packet whose last stated word has ``cur_last`` low: words that follow, up
+  to and including the next word with ``cur_last`` high, are discarded;
+- a CONFIG word with an unknown address;
+- a STRIPE word with an invalid S;
+- an early STRIPE packet;
+- a current quad whose ``cur_last`` does not match its column;
+- a current quad that arrives outside a stripe, which is dropped.
+
+Each event counts once. A packet word that arrives with ``cur_packet`` high
+while the decoder expects a header is treated as a header.
+
+5. Flow control
+===============
+
+The output stream never stalls the block while no word waits at the output.
+When the write DMA holds ``out_ready`` low with a word waiting, the block stops
+taking input within a few cycles and loses nothing. A DMA may wait for
+``out_valid`` before it raises ``out_ready``.
+
+The block adds no bubble within a stripe: with both inputs always valid and
+``out_ready`` always high, the 256 S filtered quads of a stripe leave on
+consecutive cycles. The output trails the current input by one quad row and a
+fixed pipeline latency. At the end of a stripe the last row is flushed without
+further input.
+
+6. Reset
+========
+
+``rst_n`` is sampled at each rising edge. Let E be the first edge at which it
+is sampled low, and F the first edge after E at which it is sampled high.
+
+- ``cur_ready``, ``ref_ready`` and ``out_valid`` are low from E until F + 1,
+  and may rise after F + 1. The first transfer after a reset can therefore
+  complete at F + 2.
+- A word taken at E or earlier is discarded, with every part-filled stripe, its
+  statistics, any word in the output buffer and any packet being decoded.
+- The reset clears the pending register set to the values of Section 4.2,
+  marks both gain banks unwritten and clears the complete flag and error count.
+- Memory contents and datapath registers are not cleared. No output depends on
+  them.
+
+A reset of this block alone does not realign the streams, which carry no
+position marker. Before the first transfer after a reset, the upstream stage
+and the read DMA must both restart at a packet boundary, with the reference at
+the start of a stripe.
+
+7. Ordering
+===========
+
+Where requests meet on one resource the outcome is as follows.
+
+- Packets inside a stripe take effect in stream order against the quads around
+  them. CONFIG and GAINS packets change only pending state, so they never
+  change the running stripe.
+- A STRIPE packet and the flush of the previous stripe: the STRIPE packet waits,
+  and everything behind it on the current stream waits too.
+- GAINS writes and the block's own use of the gain memory: every update of a
+  tile word is one read-modify-write that no other access to that word can
+  interleave, and statistics and gains occupy separate fields. The order in
+  which gain writes and statistics writes reach the memory is free.
+- Reset against a transfer: Section 6.

@@ -1,0 +1,372 @@
+===========================
+Rideau-TNR specification
+===========================
+
+1. Design
+=========
+
+Rideau-TNR is a temporal noise reduction engine for raw Bayer data. It filters
+512-pixel-wide stripes of 12-bit pixels against the previous output frame, at
+one 2x2 quad per clock, so one instance at 1.0 GHz carries 4 Gpixel/s. The
+processor holds two instances, one for each sensor stream. The block is
+implemented flat in ASAP7 as one level, ``rideau_tnr``, with eight
+``fakeram_256x64`` macros. Ports, packets, registers and ordering rules are
+given in the interface document. This document gives the function bit for bit
+and the implementation.
+
+Each quad of the current frame is compared with a motion-compensated quad of
+the reference frame in a noise-stabilized domain. Where the two agree, the
+output leans towards the reference, and where they differ it keeps the current
+quad.
+
+2. Stripe schedule
+==================
+
+2.1 Bands and periods
+---------------------
+
+A stripe is 256 quads wide and S quad rows tall. Rows are processed in bands of
+two rows, R0 = 2k and R1 = 2k + 1. Motion is estimated for each 4x2-quad block
+of a band, and every quad of the band is aligned with its block's vector.
+
+Time within a stripe is counted in steps. A step takes at most one current
+quad and one reference quad, and moves every pipeline stage by one. Step n
+(n = 0 to 256 S - 1) takes current quad n, at row r = n div 256 and column
+c = n mod 256. Period T(r) is the 256 steps of row r. Steps -515 to -1 take
+only reference quads (the prefill), and steps from 256 S on take no input (the
+flush), which ends when the last filtered quad has left the pipeline. A step
+whose input is not needed never waits for it.
+
+2.2 Memory schedule
+-------------------
+
+The eight macros hold 256 words of 64 bits, one word for each quad column. The
+roles are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Word
+     - Role
+   * - ``ref_mem0`` to ``ref_mem4``
+     - quad [47:0], luma proxy [60:48]
+     - reference row q is held in ``ref_mem`` (q mod 5)
+   * - ``cur_mem0``, ``cur_mem1``
+     - quad [47:0], luma proxy [60:48]
+     - current row r is held in ``cur_mem`` (r mod 2)
+   * - ``tile_mem``
+     - gain bank 0 [7:0], gain bank 1 [15:8], statistics [63:16]
+     - one word for each tile
+
+In step n, current quad n is written to its ``cur_mem`` and row r - 1 is read
+from the other one at column c. The reference access uses column
+x = (c + 3) mod 256 and the reference period p = r, or r + 1 when c is 253 or
+more. Reference quad n + 515, which is row p + 2 at column x, is written to its
+macro, and rows p - 2 to p + 1 that lie inside the stripe are read at column x.
+Rows p - 2 to p + 2 are five consecutive rows, so each macro does at most one
+access in a step. A lead of 3 columns lets the first columns of row p + 1 be
+written before period p first reads them, and the row that starts in a macro is
+the one whose last read came 3 columns earlier.
+
+Reads are only made for reference periods 1 to S. Outside the stripe, rows and
+columns are clamped to the edge in the window multiplexers and never read
+again.
+
+2.3 Stall replay
+----------------
+
+Every macro access is set up in registers next to the macro in one step and
+made at the next clock edge. Read data is registered at once, in the following
+step. The address registers move on at each step, so in a cycle with no step
+the macro is given the previous step's address and read enable with the write
+enable low. It repeats the read whose data the held read register still needs,
+and no data is lost or doubled. The read enable falls only when no read is
+pending, because the macro's model drives X after a cycle with the enable low.
+
+``tile_mem`` serves the gain and statistics traffic of Section 5.6 and runs
+free of the step.
+
+3. Function overview
+====================
+
+The units and their order are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tnr_packet_decoder``
+     - parses packets, holds pending and active configuration, gain writes
+   * - ``tnr_line_control``
+     - step generation, row schedule, macro addresses, reference rotation
+   * - ``tnr_motion_search``
+     - luma windows, 3 (2H + 1) ``tnr_block_match`` units, minimum and
+       refinement, vector registers
+   * - ``tnr_aligner``
+     - quad windows, row and column selection, half-pixel averaging
+   * - ``tnr_noise_model``
+     - black level and variance-stabilizing transform, two instances
+   * - ``tnr_blender``
+     - weight, blend, inverse transform, clamp
+   * - ``tnr_tile_stats``
+     - tile-column accumulators, ``tile_mem``, gain prefetch, STATS packet
+   * - ``tnr_output_mux``
+     - quads and statistics onto the output, two-entry output buffer, stall
+   * - ``tnr_sram_256x64``, ``tnr_clock_gate``, ``tnr_skid_buffer``
+     - macro wrapper with stall replay, clock gate, input buffers
+
+4. Arithmetic
+=============
+
+Every rounding is round-half-up: rnd(v, k) = floor((v + 2^(k-1)) / 2^k) for
+k > 0, and rnd(v, 0) = v, on signed values too. clamp(v, lo, hi) limits v to
+[lo, hi]. Position n of a quad is its colour channel, and every per-channel
+register is indexed by n. The active register set of Section 4.2 of the
+interface document applies throughout a stripe.
+
+4.1 Noise model
+---------------
+
+For pixel value v at position n:
+
+.. code-block:: text
+
+   x = max(v - black_level[n], 0)                      12 bits
+   t = vst_scale[n] * x + vst_offset[n]                25 bits
+   y = (isqrt(4 t) + 1) div 2                          13 bits
+
+isqrt is the integer square root (the largest s with s*s <= its argument), so y
+is sqrt(t) rounded half up. The transform is applied to the current quad and
+to the aligned reference quad, each in its own instance.
+
+4.2 Motion search
+-----------------
+
+H is the number of horizontal search positions (parameter
+``SEARCH_POSITIONS``, odd, 3 to 9, at 5). L(q, c) is the luma proxy of
+reference quad (q, c) after clamping q to [0, S - 1] and c to [0, 255]. For a
+half-quad offset h (an integer from -H to H, in pixels), the reference proxy is
+
+.. code-block:: text
+
+   P(q, c, h) = L(q, c + h/2)                                   h even
+   P(q, c, h) = (L(q, c + (h-1)/2) + L(q, c + (h+1)/2) + 1) div 2   h odd
+
+Block b of band k covers columns 4b to 4b + 3 of rows 2k and 2k + 1. Its sum of
+absolute differences at vertical offset v (-1, 0 or +1) and offset h is
+
+.. code-block:: text
+
+   SAD(v, h) = sum over c = 4b..4b+3 and j = 0, 1 of
+               | Lcur(2k + j, c) - P(2k + j + v, c, h) |       16 bits
+
+where Lcur is the current quad's proxy. All 3 (2H + 1) sums are formed, one
+``tnr_block_match`` unit each. The best whole-quad offset (v*, h*) has h even
+and the least SAD. Ties go to (0, 0), and then to the least rank
+(v + 1) (2H + 1) + (h + H). The final vector is the least of SAD(v*, h* - 1),
+SAD(v*, h*) and SAD(v*, h* + 1), with ties going to h*, then to h* - 1. The
+vector (v, h) applies to all eight quads of the block. A block is moving when
+its vector is not (0, 0).
+
+4.3 Aligner
+-----------
+
+Quad (r, c) of the reference, after clamping r to [0, S - 1] and c to [0, 255],
+is Q(r, c), and Q(r, c)[n] is its pixel at position n. For output quad (r, c)
+with vector (v, h), every position n gets
+
+.. code-block:: text
+
+   R[n] = Q(r + v, c + h/2)[n]                                        h even
+   R[n] = (Q(r + v, c + (h-1)/2)[n] + Q(r + v, c + (h+1)/2)[n] + 1) div 2   h odd
+
+An odd h falls between two same-colour samples, which lie a whole quad apart,
+so the two nearest are averaged.
+
+4.4 Blender
+-----------
+
+For position n, yc and yr are the transformed current and aligned reference
+pixels, and G is the gain of the quad's tile (64 is unity).
+
+.. code-block:: text
+
+   d  = yr - yc                                           14 bits signed
+   u  = rnd(|d| * G, 6)                                   15 bits
+   i  = u >> table_shift
+   w  = weight[16]                                        if i >= 16
+   w  = weight[i] + rnd((weight[i+1] - weight[i]) * f, table_shift)
+        with f = u mod 2^table_shift                      otherwise
+   yo = yc + rnd(d * w, 7)                                signed
+   z  = yo * yo - vst_offset[n]                           signed
+   o  = clamp(rnd(z * inverse_scale[n], 24) + black_level[n], 0, 4095)
+
+The output pixel is o. In a stripe with the reference disabled, the output
+quad is the current quad unchanged, and d is taken as 0.
+
+4.5 Statistics
+--------------
+
+The difference magnitude of a quad is the sum of |d| over its four positions
+(15 bits). Each tile's ``difference_sum`` adds it over the tile's quads, and
+``moving_quads`` counts the tile's quads whose block is moving. Both are zero
+in a stripe with the reference disabled.
+
+5. Implementation
+=================
+
+5.1 Step and stall
+------------------
+
+``tnr_line_control`` raises ``step`` in a cycle when the stall register is low
+and every input that the step needs is at the head of its buffer. Every
+pipeline register, window and macro address register moves only on a step, so
+an idle or stalled block clocks none of them. ``step`` is formed from
+registers through one AND level and a buffer tree.
+
+The output buffer has two entries and is driven by the raw ``out_ready``. The
+stall register is loaded with "the buffer will hold two words". A refused word
+therefore stalls every stage in the next cycle, and the cycle in flight still
+fits. A low ``out_ready`` with the buffer empty stalls nothing, so a DMA that
+waits for ``out_valid`` cannot hang the block.
+
+5.2 Tags
+--------
+
+Read data of a step appears two steps later. ``tnr_line_control`` sends with it
+a tag of the step that issued the read: valid, row r, column c, the search flag
+(r odd, r below S, reference enabled), the live luma proxy of current quad n,
+and the current row's word read from ``cur_mem``. Tag and read data move
+together from then on.
+
+5.3 Motion search
+-----------------
+
+Each vertical offset group keeps its own copy of the two reference luma rows
+that it reads, 7 columns long, so that the window fans out to 2H + 1 units
+rather than to all of them. Each unit adds two differences a step for four
+steps. The minimum is found by a pipelined compare tree on
+{SAD, rank}, then refined. The vector of block b is written to a double-banked
+vector register file (bank k mod 2) no later than the tag of column
+4b + 3 + 8. It stays there for both rows of the band.
+
+5.4 Aligner and datapath
+------------------------
+
+The aligner keeps one window of quads for each reference macro, 19 columns
+long. It forms output column c' = c - 12 of row r - 1 while the tag of row r,
+column c is at its input (the column wraps into the next row near the end of a
+row), so its taps are 12 to 18 columns behind the newest read. The row
+multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
+select. The current quad is delayed by the same 12 steps. The two noise-model
+instances, the blender and the inverse transform follow as a pipeline of
+stages of at most about 20 logic levels, with the square roots pipelined.
+
+5.5 Output
+----------
+
+``tnr_output_mux`` puts filtered quads into the output buffer at the step rate
+and, once the stripe's last quad is in, the STATS packet as fast as the buffer
+takes it. ``out_last`` marks column 255 and the last STATS word.
+
+5.6 Gains and statistics
+------------------------
+
+``tnr_tile_stats`` keeps eight tile-column accumulators. Each loads, rather
+than adds, on a tile's first quad, and is written to its tile word by a
+read-modify-write that keeps both gain fields, as soon as the tile's last quad
+(row min(64m + 63, S - 1), column 32j + 31) has been counted. That leaves 225
+steps before the accumulator is reused. Each tile's statistics are therefore
+written exactly once in a stripe and never added to old memory contents. After
+the stripe's last quad each word is read and sent.
+
+The gains of a tile row are read into a bank of eight registers before its
+first quad reaches the blender, and the next tile row's gains are read during
+the current one. ``tnr_packet_decoder`` writes a gain by read-modify-write into
+the pending bank's field. ``tile_mem`` has one port, and every
+read-modify-write is granted as one unit. Statistics writes and gain prefetch
+come first, and the decoder's writes take the free cycles.
+
+5.7 Reset
+---------
+
+The reset is registered at the input and distributed from that register. Only
+control registers have a reset. A register with a reset behind a clock gate has
+the reset in the gate's enable. The next state of ``cur_ready``, ``ref_ready``
+and ``out_valid`` takes the raw ``rst_n``, which gives the cycles of Section 6
+of the interface document.
+
+5.8 Unit interfaces
+-------------------
+
+The signals between the control units and the datapath units are listed in the
+following table. Stage A is the step in which a tag and the read data of the
+step that issued it are at the outputs of the read registers. All of them are
+registers or, for ``step`` and ``tag_cur_word``, one gate level behind
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Width
+     - Meaning
+   * - ``step``
+     - line control
+     - 1
+     - every pipeline register moves in this cycle
+   * - ``tag_valid``
+     - line control
+     - 1
+     - stage A holds the tag of a step of a running stripe, n >= -3
+   * - ``tag_row``, ``tag_col``
+     - line control
+     - 12, 8
+     - row r and column c of that step (row S and above in the flush)
+   * - ``tag_rot``
+     - line control
+     - 5
+     - one-hot of r mod 5
+   * - ``tag_search``
+     - line control
+     - 1
+     - r is odd and below S, and the reference is enabled
+   * - ``tag_live_luma``
+     - line control
+     - 13
+     - luma proxy of current quad (r, c)
+   * - ``tag_cur_word``
+     - line control
+     - 64
+     - ``cur_mem`` word of row r - 1, column c
+   * - ``ref_word[m]``
+     - ``ref_mem`` m
+     - 64
+     - read register of each reference macro, column (c + 3) mod 256
+   * - ``mv_rd_bank``, ``mv_rd_block``
+     - aligner
+     - 1, 6
+     - vector register read address
+   * - ``mv_rd_v``, ``mv_rd_h``
+     - motion search
+     - 2, 5
+     - vector (v, h), two's complement
+   * - ``gain_table[b][j]``
+     - tile statistics
+     - 8
+     - gain of tile column j of tile row m, for m mod 2 = b
+   * - ``dp_valid``, ``dp_quad``
+     - blender
+     - 1, 48
+     - filtered quad in the last pipeline register
+   * - ``dp_row``, ``dp_col``
+     - blender
+     - 12, 8
+     - its position
+   * - ``dp_diff``, ``dp_moving``
+     - blender
+     - 15, 1
+     - its difference magnitude and moving flag
