@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# tools.mk
+# Commands of the team's synthesis, layout and equivalence tools
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Programs
+# =============================================================================
+SYNTH_TOOL   := gatesyn
+PNR_EXE      := /usr/local/bin/laypnr
+EQUIV_TOOL   := eqcheck
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+# $(call run_synth,design.json,sdc,out_dir)
+run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS)
+
+# =============================================================================
+# Layout
+# =============================================================================
+# $(call run_pnr,script) runs a plain OpenROAD script in the layout tool.
+run_pnr = $(PNR_EXE) -no_init -exit $(1)
+
+# The flow runs its stages on the layout tool, with the synthesized netlist.
+FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+EQ_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+            OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib, \
+            $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+          $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# $(call run_equiv,work_dir,netlist,stages_dir,rtl_files)
+# The checker refuses links and inputs in its own folder, so it runs in the
+# resolved folder with its inputs one level below.
+define run_equiv
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/stages
+	$(SYNTH_TOOL) ref --top rideau_tnr $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/reference.found -o $(1)/in/reference.v $(4)
+	sed -e 's|@LIBS@|$(EQ_LIBS)|' tools/eqcheck.yaml.in | \
+	  awk '{ if ($$0 ~ /^liberty_files:/) { n = split($$0, word, " "); printf "liberty_files: ["; \
+	    for (i = 2; i <= n; i++) printf "%s%s", (i > 2 ? ", " : ""), "\x27" word[i] "\x27"; print "]" } else print }' \
+	  > $(1)/job.yaml
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml
+endef
