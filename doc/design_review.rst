@@ -1,0 +1,130 @@
+=============================
+Rideau-TNR design review
+=============================
+
+1. Result
+=========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Every fault below was shown with a failing
+case, and the plan was fixed before the specification was written. A second
+reading of the plan added cases S1 to S4. The findings are listed in the
+following table, with the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the reference only two rows ahead, the first columns of a row are
+       read while the same macro still takes the previous row's last columns.
+       A single-port macro would need two accesses, or a stall of 3 cycles a
+       band (994 quads per kcycle).
+     - The streams advance in lockstep at 2 rows and 3 columns (515 quads).
+       The row that starts in a macro is the one whose last read came 3
+       columns earlier.
+     - bench run ``workload`` (1000 quads per kcycle, bit-exact)
+   * - R2
+     - high
+     - Statistics added into memory words that nothing clears: random contents
+       at start, or a reset in mid-stripe, leak into the next STATS packet.
+     - Each tile word is written once a stripe by read-modify-write, the
+       accumulators load on a tile's first quad, and the STATS pass only reads.
+     - bench run ``reset`` (full stripe after a mid-stripe reset); gate-level
+       runs from random and all-ones memories
+   * - R3
+     - medium
+     - All eight tile columns end on one row, and eight read-modify-writes need
+       16 cycles while the first accumulator restarts in the next one.
+     - Tile column j is written when its own last quad is counted, 225 steps
+       before its accumulator is reused.
+     - bench run ``tiles`` (S = 2048, every tile checked)
+   * - R4
+     - medium
+     - A GAINS packet of 256 words arrives in 257 cycles, but the gain memory
+       has no write mask and completes at most 128 read-modify-writes in that
+       time.
+     - GAINS words are taken at the memory's rate, with ``cur_ready`` low in
+       between, and a STRIPE packet waits for the last gain write.
+     - bench runs ``gains`` and ``random``
+   * - R5
+     - medium
+     - GAINS, STRIPE, then STRIPE with no new GAINS swaps to a bank never
+       written since reset.
+     - Banks swap only after a complete GAINS packet. A stripe with no gains
+       since reset uses unity gain.
+     - bench run ``gains``
+   * - R6
+     - high
+     - A stripe one quad short drops the next STRIPE packet, so its reference
+       quads are never taken and every later stripe is filtered against the
+       wrong frame.
+     - Every STRIPE packet starts exactly one stripe. An early one closes the
+       running stripe, pads it with zero quads and still takes its reference.
+     - bench run ``packets`` (short stripe, then a clean stripe)
+   * - R7
+     - medium
+     - With ``rst_n`` first low in cycle 0, a registered ready is still high in
+       cycles 0 and 1, and a quad taken in cycle 1 enters a buffer that is
+       reset at that edge.
+     - ``cur_ready``, ``ref_ready`` and ``out_valid`` take the raw ``rst_n``
+       in their next state. The interface document gives the cycles.
+     - bench run ``reset`` (assertion on every port, transfer in the first
+       cycle after)
+   * - R8
+     - medium
+     - SRAMs clocked 60 ps after their registers need about 3,000 hold buffers
+       on 592 inputs at FF.
+     - SRAM clock pins 40 to 60 ps before their registers.
+     - first routed run: hold at FF and the buffer count on macro inputs
+   * - R9
+     - medium
+     - Chain count and outline sized before the size is chosen: H = 9 gives
+       737 flops a chain, and the scan swap starts placement at 57%.
+     - H is chosen first, then the outline is sized from the scan-swapped
+       netlist and the chain count from its flop count.
+     - CI floorplan and scan check
+   * - R10
+     - high
+     - In a stall the address register has moved on while the read register
+       holds, so one read is lost and the next doubled.
+     - In a cycle without a step the macro repeats the previous step's read
+       with the write disabled.
+     - bench run ``random`` (random ``out_ready``, bit-exact)
+   * - S1
+     - high
+     - A write DMA that waits for ``out_valid`` before it raises
+       ``out_ready`` hangs a block whose registered ready stalls every stage.
+     - The stall register is loaded with "the output buffer will hold two
+       words", so a low ready stalls only when a word waits.
+     - bench run ``dmawait``
+   * - S2
+     - medium
+     - A reset of the block alone, in mid-stripe, leaves the read DMA with old
+       reference quads, and every later stripe is misaligned without an
+       error.
+     - The interface document states that a reset discards accepted input and
+       that both upstream sources restart at a stripe boundary. No position
+       marker is added to the reference stream.
+     - integration notes; bench run ``reset`` restarts its sources as stated
+   * - S3
+     - medium
+     - A complete GAINS packet followed by a truncated one swaps in a bank
+       mixing both, and a packet sized for a short stripe leaves later tiles
+       unwritten.
+     - Every GAINS packet carries 256 gains. Its header clears the complete
+       flag, and only a correct end sets it.
+     - bench run ``gains`` (truncated packet after a complete one)
+   * - S4
+     - high
+     - With ``out_ready`` only registered, the output register cannot both
+       advance on a taken word and hold a refused one at one word a cycle.
+     - The raw ``out_ready`` drives the output buffer, within the port budget.
+       The registered stall is used only for the pipeline.
+     - bench runs ``workload`` and ``random``; port timing at sign-off
