@@ -1,0 +1,321 @@
+// -----------------------------------------------------------------------------
+// tnr_blender.sv
+// Weight, blend, inverse transform and clamp
+// -----------------------------------------------------------------------------
+module tnr_blender
+  import tnr_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      reset,
+  input  logic                                      scan_en,
+  input  logic                                      step,
+
+  input  logic                                      ref_enable,
+  input  logic [3:0][PIXEL_BITS-1:0]                black_level,
+  input  logic [3:0][19:0]                          vst_offset,
+  input  logic [3:0][17:0]                          inverse_scale,
+  input  logic [WEIGHT_ENTRIES-1:0][7:0]            weight,
+  input  logic [2:0]                                table_shift,
+  input  logic [1:0][TILE_COLS-1:0][GAIN_BITS-1:0]  gain_table,
+
+  input  logic                                      in_valid,
+  input  logic [3:0][STAB_BITS-1:0]                 cur_stab,
+  input  logic [3:0][STAB_BITS-1:0]                 ref_stab,
+  input  logic [QUAD_BITS-1:0]                      cur_quad,
+  input  logic [ROW_BITS-1:0]                       in_row,
+  input  logic [COL_BITS-1:0]                       in_col,
+  input  logic                                      in_moving,
+
+  output logic                                      dp_valid,
+  output logic [QUAD_BITS-1:0]                      dp_quad,
+  output logic [ROW_BITS-1:0]                       dp_row,
+  output logic [COL_BITS-1:0]                       dp_col,
+  output logic [14:0]                               dp_diff,
+  output logic                                      dp_moving
+);
+
+  // ---------------------------------------------------------------------------
+  // Pipeline control
+  // ---------------------------------------------------------------------------
+
+  // Stage 0 difference, 1 scaled magnitude, 2 table lookup, 3 slope product,
+  // 4 weight, 5 blend, 6 square halves, 7 square less offset, 8 inverse
+  // products, 9 sum and black level, 10 clamp into the output registers
+  localparam int STAGES    = 11;
+  localparam int SIDE_BITS = QUAD_BITS + ROW_BITS + COL_BITS + 1;
+
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_load;
+  logic [STAGES-2:0] stage_clk;
+  logic [STAGES-2:0] upper_clk;
+  logic              valid_clk;
+
+  assign stage_load = {valid[STAGES-2:0], in_valid};
+
+  tnr_clock_gate u_cg_valid (
+    .clk         (clk),
+    .enable      (step | reset),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    if (reset) begin
+      valid <= '0;
+    end else begin
+      valid <= stage_load;
+    end
+  end
+
+  assign dp_valid = valid[STAGES-1];
+
+  // Lanes 0 and 1 on one gate, lanes 2 and 3 on the other
+  for (genvar s = 0; s < STAGES - 1; s++) begin : stage_gate_g
+    tnr_clock_gate u_cg_lower (
+      .clk         (clk),
+      .enable      (step & stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+
+    tnr_clock_gate u_cg_upper (
+      .clk         (clk),
+      .enable      (step & stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk[s])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Side band and quad values
+  // ---------------------------------------------------------------------------
+
+  logic [STAGES-2:0][SIDE_BITS-1:0] side;
+  logic [GAIN_BITS-1:0]             gain;
+  logic [14:0]                      difference;
+  logic [STAGES-2:1][14:0]          difference_pipe;
+  logic [3:0][STAB_BITS-1:0]        magnitude;
+
+  for (genvar s = 0; s < STAGES - 1; s++) begin : side_g
+    logic side_clk;
+
+    tnr_clock_gate u_cg_side (
+      .clk         (clk),
+      .enable      (step & stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (side_clk)
+    );
+
+    logic [SIDE_BITS-1:0] held;
+
+    if (s == 0) begin : first_g
+      always_ff @(posedge side_clk) begin
+        held <= {cur_quad, in_row, in_col, in_moving};
+      end
+    end else begin : next_g
+      always_ff @(posedge side_clk) begin
+        held <= side[s-1];
+      end
+    end
+
+    assign side[s] = held;
+
+    // Tile gain
+    if (s == 0) begin : gain_g
+      always_ff @(posedge side_clk) begin
+        gain <= gain_table[in_row[6]][in_col[7:5]];
+      end
+    end
+
+    // Quad difference magnitude
+    if (s == 1) begin : sum_g
+      assign difference = 15'(magnitude[0]) + 15'(magnitude[1]) + 15'(magnitude[2]) + 15'(magnitude[3]);
+
+      always_ff @(posedge side_clk) begin
+        difference_pipe[s] <= difference;
+      end
+    end else if (s > 1) begin : carry_g
+      always_ff @(posedge side_clk) begin
+        difference_pipe[s] <= difference_pipe[s-1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][PIXEL_BITS-1:0] filtered;
+
+  for (genvar n = 0; n < 4; n++) begin : lane_g
+    logic [STAGES-2:0] lane_clk;
+
+    logic [13:0]                   rise;
+    logic [13:0]                   fall;
+    logic signed [13:0]            delta;
+    logic [12:0]                   delta_abs;
+    logic [4:0][STAB_BITS-1:0]     current;
+    logic [4:1][13:0]              delta_pipe;
+    logic [20:0]                   scaled;
+    logic [14:0]                   table_input;
+    logic [14:0]                   shifted;
+    logic                          saturated;
+    logic [6:0]                    fraction_mask;
+    logic [3:0]                    entry;
+    logic [7:0]                    entry_low;
+    logic [7:0]                    entry_high;
+    logic [7:0]                    base;
+    logic [7:0]                    base_next;
+    logic signed [8:0]             slope;
+    logic [6:0]                    fraction;
+    logic signed [16:0]            slope_product;
+    logic [9:0]                    weight_sum;
+    logic [7:0]                    blend_weight;
+    logic signed [21:0]            blend_sum;
+    logic [STAB_BITS-1:0]          blended;
+    logic [11:0]                   square_high;
+    logic [12:0]                   square_cross;
+    logic [13:0]                   square_low;
+    logic signed [26:0]            square_sum;
+    logic signed [26:0]            offset_square;
+    logic signed [32:0]            inverse_top;
+    logic signed [32:0]            inverse_middle;
+    logic signed [32:0]            inverse_bottom;
+    logic signed [45:0]            inverse_sum;
+    logic signed [21:0]            restored;
+
+    if (n < 2) begin : lower_g
+      assign lane_clk = stage_clk;
+    end else begin : upper_g
+      assign lane_clk = upper_clk;
+    end
+
+    // Stabilized difference
+    assign rise      = {1'b0, ref_stab[n]} - {1'b0, cur_stab[n]};
+    assign fall      = {1'b0, cur_stab[n]} - {1'b0, ref_stab[n]};
+
+    always_ff @(posedge lane_clk[0]) begin
+      delta        <= rise;
+      delta_abs    <= rise[13] ? fall[12:0] : rise[12:0];
+      current[0]   <= cur_stab[n];
+    end
+
+    assign magnitude[n] = delta_abs;
+
+    // Gain-scaled magnitude u
+    assign scaled = 21'(delta_abs) * 21'(gain) + 21'd32;
+
+    always_ff @(posedge lane_clk[1]) begin
+      table_input   <= scaled[20:6];
+      delta_pipe[1] <= delta;
+      current[1]    <= current[0];
+    end
+
+    // Table entry, slope and fraction
+    assign shifted       = table_input >> table_shift;
+    assign saturated     = |shifted[14:4];
+    assign entry         = shifted[3:0];
+    assign fraction_mask = 7'((8'd1 << table_shift) - 8'd1);
+    assign entry_low     = weight[entry];
+    assign entry_high    = weight[5'(entry) + 5'd1];
+
+    always_ff @(posedge lane_clk[2]) begin
+      base          <= saturated ? weight[WEIGHT_ENTRIES-1] : entry_low;
+      slope         <= $signed({1'b0, entry_high}) - $signed({1'b0, entry_low});
+      fraction      <= saturated ? 7'd0 : table_input[6:0] & fraction_mask;
+      delta_pipe[2] <= delta_pipe[1];
+      current[2]    <= current[1];
+    end
+
+    // Interpolation product with its rounding half
+    always_ff @(posedge lane_clk[3]) begin
+      if (table_shift == 3'd0) begin
+        slope_product <= 17'(slope * $signed({1'b0, fraction}));
+      end else begin
+        slope_product <= 17'(slope * $signed({1'b0, fraction})) + 17'(1 << (table_shift - 3'd1));
+      end
+      base_next     <= base;
+      delta_pipe[3] <= delta_pipe[2];
+      current[3]    <= current[2];
+    end
+
+    // Weight
+    assign weight_sum = 10'($signed({2'b00, base_next}) + (slope_product >>> table_shift));
+
+    always_ff @(posedge lane_clk[4]) begin
+      blend_weight  <= weight_sum[7:0];
+      delta_pipe[4] <= delta_pipe[3];
+      current[4]    <= current[3];
+    end
+
+    // Blend
+    // The weight never exceeds 128, so the blend lies between the current and
+    // reference values and fits 13 bits without a sign.
+    assign blend_sum = 22'($signed(delta_pipe[4]) * $signed({1'b0, blend_weight}))
+                     + $signed({2'b00, current[4], 7'd64});
+
+    always_ff @(posedge lane_clk[5]) begin
+      blended <= STAB_BITS'(blend_sum >>> 7);
+    end
+
+    // Square in halves
+    always_ff @(posedge lane_clk[6]) begin
+      square_high  <= blended[12:7] * blended[12:7];
+      square_cross <= blended[12:7] * blended[6:0];
+      square_low   <= blended[6:0] * blended[6:0];
+    end
+
+    assign square_sum = $signed({1'b0, square_high, 14'd0})
+                      + $signed(27'({square_cross, 8'd0}))
+                      + $signed(27'(square_low))
+                      - $signed(27'(vst_offset[n]));
+
+    always_ff @(posedge lane_clk[7]) begin
+      offset_square <= square_sum;
+    end
+
+    // Inverse scale products, six bits of the scale each
+    always_ff @(posedge lane_clk[8]) begin
+      inverse_top    <= 33'(offset_square * $signed({1'b0, inverse_scale[n][17:12]}));
+      inverse_middle <= 33'(offset_square * $signed({1'b0, inverse_scale[n][11:6]}));
+      inverse_bottom <= 33'(offset_square * $signed({1'b0, inverse_scale[n][5:0]}));
+    end
+
+    // Rounded sum with the black level added above the rounding point
+    assign inverse_sum = $signed({inverse_top, 12'd0})
+                       + 46'($signed({inverse_middle, 6'd0}))
+                       + 46'(inverse_bottom)
+                       + $signed({10'd0, black_level[n], 24'h800000});
+
+    always_ff @(posedge lane_clk[9]) begin
+      restored <= inverse_sum[45:24];
+    end
+
+    // Clamp
+    assign filtered[n] = restored[21]          ? '0 :
+                         (|restored[20:12])    ? '1 :
+                                                 restored[11:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output registers
+  // ---------------------------------------------------------------------------
+
+  logic output_clk;
+
+  tnr_clock_gate u_cg_output (
+    .clk         (clk),
+    .enable      (step & stage_load[STAGES-1]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    dp_quad   <= ref_enable ? filtered : side[STAGES-2][SIDE_BITS-1 -: QUAD_BITS];
+    dp_row    <= side[STAGES-2][COL_BITS+1 +: ROW_BITS];
+    dp_col    <= side[STAGES-2][1 +: COL_BITS];
+    dp_diff   <= ref_enable ? difference_pipe[STAGES-2] : '0;
+    dp_moving <= ref_enable & side[STAGES-2][0];
+  end
+
+endmodule

@@ -1,0 +1,456 @@
+// -----------------------------------------------------------------------------
+// tnr_motion_search.sv
+// Luma windows, block matching and motion vectors
+// -----------------------------------------------------------------------------
+module tnr_motion_search
+  import tnr_pkg::*;
+#(
+  parameter int SEARCH_POSITIONS = 5
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 step,
+  input  logic                 tag_valid,
+  input  logic [ROW_BITS-1:0]  tag_row,
+  input  logic [COL_BITS-1:0]  tag_col,
+  input  logic [4:0]           tag_rot,
+  input  logic                 tag_search,
+  input  logic [LUMA_BITS-1:0] tag_live_luma,
+  input  logic [63:0]          tag_cur_word,
+  input  logic [4:0][63:0]     ref_word,
+  input  logic [ROW_BITS-1:0]  stripe_rows,
+  input  logic                 mv_rd_bank,
+  input  logic [5:0]           mv_rd_block,
+  output logic [1:0]           mv_rd_v,
+  output logic [4:0]           mv_rd_h
+);
+
+  // ---------------------------------------------------------------------------
+  // Sizes
+  // ---------------------------------------------------------------------------
+  localparam int H          = SEARCH_POSITIONS;
+  localparam int OFFSETS    = 2 * H + 1;
+  localparam int UNITS      = 3 * OFFSETS;
+  localparam int WHOLE      = 3 * H;
+  localparam int CENTER     = OFFSETS + H;
+  localparam int RANK_BITS  = $clog2(UNITS);
+
+  // Reference columns arrive 3 ahead of the tag. Offsets that reach further
+  // than that are served by processing the current column LAG steps late.
+  localparam int READ_LEAD  = 3;
+  localparam int REACH      = (H + 1) / 2;
+  localparam int LAG        = (REACH > READ_LEAD) ? REACH - READ_LEAD : 0;
+  localparam int TAPS       = REACH + LAG + READ_LEAD + 1;
+  localparam int WRAP_COL   = QUADS_PER_ROW - READ_LEAD;
+
+  function automatic int level_width(input int level);
+    int width;
+    width = WHOLE;
+    for (int i = 0; i < level; i++) begin
+      width = (width + 3) / 4;
+    end
+    return width;
+  endfunction
+
+  function automatic int tree_levels();
+    int levels;
+    levels = 0;
+    while (level_width(levels) > 1) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS     = tree_levels();
+
+  // Leaf 0 is (0, 0) and the rest follow in rank order, so that the tree
+  // resolves ties by position alone.
+  function automatic int leaf_rank(input int leaf);
+    int count;
+    if (leaf == 0) begin
+      return CENTER;
+    end
+    count = 0;
+    for (int rank = 0; rank < UNITS; rank++) begin
+      if (((rank % OFFSETS) % 2 == 1) && (rank != CENTER)) begin
+        count++;
+        if (count == leaf) begin
+          return rank;
+        end
+      end
+    end
+    return CENTER;
+  endfunction
+
+  function automatic logic [4:0] rotate(input logic [4:0] onehot, input int offset);
+    logic [4:0] result;
+    for (int m = 0; m < REF_MACROS; m++) begin
+      result[m] = onehot[(m - offset + 2 * REF_MACROS) % REF_MACROS];
+    end
+    return result;
+  endfunction
+
+  // Vector of a whole-offset rank, moved by shift half quads
+  function automatic logic [6:0] rank_vector(input logic [RANK_BITS-1:0] rank, input int shift);
+    logic [6:0] result;
+    result = '0;
+    for (int v = 0; v < 3; v++) begin
+      for (int o = 0; o < OFFSETS; o++) begin
+        if (rank == RANK_BITS'(v * OFFSETS + o)) begin
+          result = {2'(v - 1), 5'(o - H + shift)};
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Control pipeline
+  // ---------------------------------------------------------------------------
+  logic                  control_clk;
+  logic                  lagged_search;
+  logic [COL_BITS-1:0]   lagged_col;
+  logic                  lagged_bank;
+  logic [LUMA_BITS-1:0]  lagged_cur_top;
+  logic [LUMA_BITS-1:0]  lagged_cur_bottom;
+
+  logic                  window_valid;
+  logic [COL_BITS-1:0]   window_col;
+  logic                  window_bank;
+  logic                  diff_valid;
+  logic                  diff_first;
+  logic                  diff_last;
+  logic [5:0]            diff_block;
+  logic                  diff_bank;
+  logic                  sad_valid;
+  logic [5:0]            sad_block;
+  logic                  sad_bank;
+  logic [LEVELS-2:0]     stage_valid;
+  logic [LEVELS-2:0][5:0] stage_block;
+  logic [LEVELS-2:0]     stage_bank;
+  logic [15:0]           write_group;
+  logic [2:0]            write_entry;
+  logic [ROW_BITS-1:0]   last_row;
+
+  tnr_clock_gate u_cg_control (
+    .clk         (clk),
+    .enable      (step | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      window_valid <= 1'b0;
+      diff_valid   <= 1'b0;
+      sad_valid    <= 1'b0;
+      stage_valid  <= '0;
+      write_group  <= '0;
+    end else begin
+      window_valid <= tag_valid & lagged_search;
+      diff_valid   <= window_valid;
+      sad_valid    <= diff_valid & diff_last;
+      stage_valid[0] <= sad_valid;
+      for (int l = 1; l < LEVELS - 1; l++) begin
+        stage_valid[l] <= stage_valid[l - 1];
+      end
+      for (int g = 0; g < 16; g++) begin
+        write_group[g] <= stage_valid[LEVELS-2] & ({stage_bank[LEVELS-2], stage_block[LEVELS-2][5:3]} == 4'(g));
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    window_col     <= lagged_col;
+    window_bank    <= lagged_bank;
+    diff_first     <= (window_col[1:0] == 2'd0);
+    diff_last      <= (window_col[1:0] == 2'd3);
+    diff_block     <= window_col[7:2];
+    diff_bank      <= window_bank;
+    sad_block      <= diff_block;
+    sad_bank       <= diff_bank;
+    stage_block[0] <= sad_block;
+    stage_bank[0]  <= sad_bank;
+    for (int l = 1; l < LEVELS - 1; l++) begin
+      stage_block[l] <= stage_block[l - 1];
+      stage_bank[l]  <= stage_bank[l - 1];
+    end
+    write_entry    <= stage_block[LEVELS-2][2:0];
+    last_row       <= stripe_rows - ROW_BITS'(1);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tag lag for wide searches
+  // ---------------------------------------------------------------------------
+  if (LAG > 0) begin : lag_g
+    logic                           lag_clk;
+    logic [LAG-1:0]                 search;
+    logic [LAG-1:0][COL_BITS-1:0]   col;
+    logic [LAG-1:0]                 bank;
+    logic [LAG-1:0][LUMA_BITS-1:0]  cur_top;
+    logic [LAG-1:0][LUMA_BITS-1:0]  cur_bottom;
+
+    tnr_clock_gate u_cg_lag (
+      .clk         (clk),
+      .enable      ((step & tag_valid) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (lag_clk)
+    );
+
+    always_ff @(posedge lag_clk) begin
+      if (reset) begin
+        search <= '0;
+      end else begin
+        search[0] <= tag_search;
+        for (int i = 1; i < LAG; i++) begin
+          search[i] <= search[i - 1];
+        end
+      end
+    end
+
+    always_ff @(posedge lag_clk) begin
+      col[0]        <= tag_col;
+      bank[0]       <= tag_row[1];
+      cur_top[0]    <= tag_cur_word[60:48];
+      cur_bottom[0] <= tag_live_luma;
+      for (int i = 1; i < LAG; i++) begin
+        col[i]        <= col[i - 1];
+        bank[i]       <= bank[i - 1];
+        cur_top[i]    <= cur_top[i - 1];
+        cur_bottom[i] <= cur_bottom[i - 1];
+      end
+    end
+
+    assign lagged_search     = search[LAG-1];
+    assign lagged_col        = col[LAG-1];
+    assign lagged_bank       = bank[LAG-1];
+    assign lagged_cur_top    = cur_top[LAG-1];
+    assign lagged_cur_bottom = cur_bottom[LAG-1];
+  end else begin : direct_g
+    assign lagged_search     = tag_search;
+    assign lagged_col        = tag_col;
+    assign lagged_bank       = tag_row[1];
+    assign lagged_cur_top    = tag_cur_word[60:48];
+    assign lagged_cur_bottom = tag_live_luma;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reference row select
+  // ---------------------------------------------------------------------------
+  // Entry i of ref_luma is row R - 2 + i of the band's search row R, clamped
+  // to the stripe. R is the tag row on odd rows. On even rows only columns
+  // 0 to 2 are kept, which belong to the next row's search. The last row is
+  // registered from stripe_rows, which settles long before the last band.
+  logic                      first_band;
+  logic                      last_band;
+  logic [3:0][4:0]           macro_select;
+  logic [3:0][LUMA_BITS-1:0] ref_luma;
+  logic                      pad;
+  logic                      fill;
+
+  assign first_band = (tag_row[ROW_BITS-1:1] == '0);
+  assign last_band  = ((tag_row | ROW_BITS'(1)) == last_row);
+
+  always_comb begin
+    if (tag_row[0]) begin
+      macro_select[0] = first_band ? rotate(tag_rot, -1) : rotate(tag_rot, -2);
+      macro_select[1] = rotate(tag_rot, -1);
+      macro_select[2] = rotate(tag_rot, 0);
+      macro_select[3] = last_band ? rotate(tag_rot, 0) : rotate(tag_rot, 1);
+    end else begin
+      macro_select[0] = first_band ? rotate(tag_rot, 0) : rotate(tag_rot, -1);
+      macro_select[1] = rotate(tag_rot, 0);
+      macro_select[2] = rotate(tag_rot, 1);
+      macro_select[3] = last_band ? rotate(tag_rot, 1) : rotate(tag_rot, 2);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      ref_luma[i] = '0;
+      for (int m = 0; m < REF_MACROS; m++) begin
+        ref_luma[i] = ref_luma[i] | ({LUMA_BITS{macro_select[i][m]}} & ref_word[m][60:48]);
+      end
+    end
+  end
+
+  // Column clamps
+  // Reads from column 253 on have wrapped to the next row. On a search row
+  // they are replaced by column 255, and so are the first LAG reads of the
+  // row after it, which still feed the last columns. On the row before a
+  // search row the read of column 0 fills the whole window.
+  if (LAG > 0) begin : pad_lag_g
+    assign pad = tag_row[0] ? (tag_col >= COL_BITS'(WRAP_COL)) : (tag_col < COL_BITS'(LAG));
+  end else begin : pad_g
+    assign pad = tag_row[0] & (tag_col >= COL_BITS'(WRAP_COL));
+  end
+
+  assign fill = ~tag_row[0] & (tag_col == COL_BITS'(WRAP_COL));
+
+  // ---------------------------------------------------------------------------
+  // Windows and block-match units
+  // ---------------------------------------------------------------------------
+  logic [UNITS-1:0][15:0] sad;
+
+  for (genvar group = 0; group < 3; group++) begin : group_g
+    logic [TAPS-1:0][LUMA_BITS-1:0] top_taps;
+    logic [TAPS-1:0][LUMA_BITS-1:0] bottom_taps;
+    logic [LUMA_BITS-1:0]           cur_top;
+    logic [LUMA_BITS-1:0]           cur_bottom;
+
+    tnr_search_window #(
+      .TAPS (TAPS)
+    ) u_window (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .step          (step),
+      .valid         (tag_valid),
+      .pad           (pad),
+      .fill          (fill),
+      .ref_top       (ref_luma[group]),
+      .ref_bottom    (ref_luma[group + 1]),
+      .cur_top_in    (lagged_cur_top),
+      .cur_bottom_in (lagged_cur_bottom),
+      .top_taps      (top_taps),
+      .bottom_taps   (bottom_taps),
+      .cur_top       (cur_top),
+      .cur_bottom    (cur_bottom)
+    );
+
+    // Tap (o + 1) / 2 is column c + floor(h / 2) for offset h = o - H
+    for (genvar o = 0; o < OFFSETS; o++) begin : offset_g
+      localparam int LEFT  = (o + 1) / 2;
+      localparam int RIGHT = LEFT + ((o % 2 == 0) ? 1 : 0);
+
+      tnr_block_match u_match (
+        .clk              (clk),
+        .scan_en          (scan_en),
+        .step             (step),
+        .active           (window_valid | diff_valid),
+        .first            (diff_first),
+        .cur_top          (cur_top),
+        .cur_bottom       (cur_bottom),
+        .ref_top_left     (top_taps[LEFT]),
+        .ref_top_right    (top_taps[RIGHT]),
+        .ref_bottom_left  (bottom_taps[LEFT]),
+        .ref_bottom_right (bottom_taps[RIGHT]),
+        .sad              (sad[group * OFFSETS + o])
+      );
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Minimum tree
+  // ---------------------------------------------------------------------------
+  logic [WHOLE-1:0][15:0]          leaf_sad;
+  logic [WHOLE-1:0][15:0]          leaf_left;
+  logic [WHOLE-1:0][15:0]          leaf_right;
+  logic [WHOLE-1:0][RANK_BITS-1:0] leaf_rank_value;
+
+  for (genvar leaf = 0; leaf < WHOLE; leaf++) begin : leaf_g
+    localparam int RANK = leaf_rank(leaf);
+
+    assign leaf_sad[leaf]        = sad[RANK];
+    assign leaf_left[leaf]       = sad[RANK - 1];
+    assign leaf_right[leaf]      = sad[RANK + 1];
+    assign leaf_rank_value[leaf] = RANK_BITS'(RANK);
+  end
+
+  for (genvar level = 0; level < LEVELS; level++) begin : tree_g
+    localparam int INPUTS = level_width(level);
+    localparam int NODES  = level_width(level + 1);
+
+    logic [INPUTS-1:0][15:0]          in_sad;
+    logic [INPUTS-1:0][15:0]          in_left;
+    logic [INPUTS-1:0][15:0]          in_right;
+    logic [INPUTS-1:0][RANK_BITS-1:0] in_rank;
+    logic                             in_valid;
+    logic [NODES-1:0][15:0]           out_sad;
+    logic [NODES-1:0][15:0]           out_left;
+    logic [NODES-1:0][15:0]           out_right;
+    logic [NODES-1:0][RANK_BITS-1:0]  out_rank;
+
+    if (level == 0) begin : leaves_g
+      assign in_sad   = leaf_sad;
+      assign in_left  = leaf_left;
+      assign in_right = leaf_right;
+      assign in_rank  = leaf_rank_value;
+      assign in_valid = sad_valid;
+    end else begin : inner_g
+      assign in_sad   = tree_g[level - 1].out_sad;
+      assign in_left  = tree_g[level - 1].out_left;
+      assign in_right = tree_g[level - 1].out_right;
+      assign in_rank  = tree_g[level - 1].out_rank;
+      assign in_valid = stage_valid[level - 1];
+    end
+
+    for (genvar node = 0; node < NODES; node++) begin : node_g
+      localparam int FIRST = 4 * node;
+      localparam int COUNT = (INPUTS - FIRST < 4) ? INPUTS - FIRST : 4;
+
+      tnr_search_compare #(
+        .INPUTS    (COUNT),
+        .RANK_BITS (RANK_BITS)
+      ) u_compare (
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .step       (step),
+        .valid      (in_valid),
+        .sad        (in_sad[FIRST +: COUNT]),
+        .sad_left   (in_left[FIRST +: COUNT]),
+        .sad_right  (in_right[FIRST +: COUNT]),
+        .rank       (in_rank[FIRST +: COUNT]),
+        .best_sad   (out_sad[node]),
+        .best_left  (out_left[node]),
+        .best_right (out_right[node]),
+        .best_rank  (out_rank[node])
+      );
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Half-quad refinement
+  // ---------------------------------------------------------------------------
+  logic [15:0]          final_sad;
+  logic [15:0]          final_left;
+  logic [15:0]          final_right;
+  logic [RANK_BITS-1:0] final_rank;
+  logic                 take_left;
+  logic                 take_right;
+  logic [6:0]           write_vector;
+
+  assign final_sad   = tree_g[LEVELS-1].out_sad[0];
+  assign final_left  = tree_g[LEVELS-1].out_left[0];
+  assign final_right = tree_g[LEVELS-1].out_right[0];
+  assign final_rank  = tree_g[LEVELS-1].out_rank[0];
+
+  assign take_left  = (final_left < final_sad) & ~(final_right < final_left);
+  assign take_right = (final_right < final_sad) & (final_right < final_left);
+
+  always_comb begin
+    if (take_left) begin
+      write_vector = rank_vector(final_rank, -1);
+    end else if (take_right) begin
+      write_vector = rank_vector(final_rank, 1);
+    end else begin
+      write_vector = rank_vector(final_rank, 0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Vector registers
+  // ---------------------------------------------------------------------------
+  tnr_search_vectors u_vectors (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .step         (step),
+    .write_group  (write_group),
+    .write_entry  (write_entry),
+    .write_vector (write_vector),
+    .read_bank    (mv_rd_bank),
+    .read_block   (mv_rd_block),
+    .read_vector  ({mv_rd_v, mv_rd_h})
+  );
+
+endmodule

@@ -1,0 +1,243 @@
+// -----------------------------------------------------------------------------
+// tnr_noise_model.sv
+// Black level and variance-stabilizing transform, four lanes
+// -----------------------------------------------------------------------------
+module tnr_noise_model
+  import tnr_pkg::*;
+#(
+  parameter int SIDE_BITS = 1
+) (
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             scan_en,
+  input  logic                             step,
+
+  input  logic [3:0][PIXEL_BITS-1:0]       black_level,
+  input  logic [3:0][11:0]                 vst_scale,
+  input  logic [3:0][19:0]                 vst_offset,
+
+  input  logic                             in_valid,
+  input  logic [QUAD_BITS-1:0]             in_quad,
+  input  logic [SIDE_BITS-1:0]             in_side,
+
+  output logic                             out_valid,
+  output logic [3:0][STAB_BITS-1:0]        out_stab,
+  output logic [SIDE_BITS-1:0]             out_side
+);
+
+  // ---------------------------------------------------------------------------
+  // Pipeline control
+  // ---------------------------------------------------------------------------
+
+  // Stage 0 level, 1 product halves, 2 argument and root bits 13:12,
+  // 3 to 7 two root bits each, 8 last bits and rounding
+  localparam int STAGES     = 9;
+  localparam int ROOT_STEPS = 5;
+  localparam int STATE_BITS = 27;
+
+  logic [STAGES-1:0] valid;
+  logic [STAGES-1:0] stage_load;
+  logic [STAGES-1:0] stage_clk;
+  logic              valid_clk;
+
+  assign stage_load = {valid[STAGES-2:0], in_valid};
+
+  tnr_clock_gate u_cg_valid (
+    .clk         (clk),
+    .enable      (step | reset),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    if (reset) begin
+      valid <= '0;
+    end else begin
+      valid <= stage_load;
+    end
+  end
+
+  assign out_valid = valid[STAGES-1];
+
+  for (genvar s = 0; s < STAGES; s++) begin : stage_gate_g
+    tnr_clock_gate u_cg_stage (
+      .clk         (clk),
+      .enable      (step & stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Side band
+  // ---------------------------------------------------------------------------
+
+  logic [STAGES-1:0][SIDE_BITS-1:0] side;
+
+  for (genvar s = 0; s < STAGES; s++) begin : side_g
+    logic side_clk;
+
+    // A narrow side band rides on the lane gate to avoid near-empty gates
+    if (SIDE_BITS >= 32) begin : own_gate_g
+      tnr_clock_gate u_cg_side (
+        .clk         (clk),
+        .enable      (step & stage_load[s]),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+      );
+    end else begin : shared_gate_g
+      assign side_clk = stage_clk[s];
+    end
+
+    logic [SIDE_BITS-1:0] held;
+
+    if (s == 0) begin : first_g
+      always_ff @(posedge side_clk) begin
+        held <= in_side;
+      end
+    end else begin : next_g
+      always_ff @(posedge side_clk) begin
+        held <= side[s-1];
+      end
+    end
+
+    assign side[s] = held;
+  end
+
+  assign out_side = side[STAGES-1];
+
+  // ---------------------------------------------------------------------------
+  // Square root step
+  // ---------------------------------------------------------------------------
+
+  // One result bit of the digit-by-digit root. The remainder never exceeds
+  // twice the root, so 15 bits of it carry into the next step.
+  function automatic void root_step(
+    input  logic [13:0] root_in,
+    input  logic [16:0] rest_in,
+    input  logic [1:0]  pair,
+    output logic [13:0] root_out,
+    output logic [16:0] rest_out
+  );
+    logic [16:0] partial;
+    logic [16:0] trial;
+
+    partial = {rest_in[14:0], pair};
+    trial   = {1'b0, root_in, 2'b01};
+
+    if (partial >= trial) begin
+      root_out = {root_in[12:0], 1'b1};
+      rest_out = partial - trial;
+    end else begin
+      root_out = {root_in[12:0], 1'b0};
+      rest_out = partial;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lanes
+  // ---------------------------------------------------------------------------
+
+  for (genvar n = 0; n < 4; n++) begin : lane_g
+    logic [PIXEL_BITS-1:0]                  pixel;
+    logic [PIXEL_BITS:0]                    lifted;
+    logic [PIXEL_BITS-1:0]                  level;
+    logic [17:0]                            product_high;
+    logic [17:0]                            product_low;
+    logic [24:0]                            argument;
+    logic [13:0]                            top_root;
+    logic [16:0]                            top_rest;
+    logic [13:0]                            second_root;
+    logic [16:0]                            second_rest;
+    logic [ROOT_STEPS:0][STATE_BITS-1:0]    state;
+
+    // Black level
+    assign pixel  = in_quad[PIXEL_BITS*n +: PIXEL_BITS];
+    assign lifted = {1'b0, pixel} - {1'b0, black_level[n]};
+
+    always_ff @(posedge stage_clk[0]) begin
+      level <= lifted[PIXEL_BITS] ? '0 : lifted[PIXEL_BITS-1:0];
+    end
+
+    // Scale product in two halves
+    always_ff @(posedge stage_clk[1]) begin
+      product_high <= vst_scale[n] * level[11:6];
+      product_low  <= vst_scale[n] * level[5:0];
+    end
+
+    // Argument t and its first two root bits
+    // The root is taken of 4t, whose pairs are t[25:24] down to {t[1:0]}, 00.
+    assign argument = {1'b0, product_high, 6'd0} + 25'(product_low) + 25'(vst_offset[n]);
+
+    always_comb begin
+      root_step(14'd0, 17'd0, {1'b0, argument[24]}, top_root, top_rest);
+      root_step(top_root, top_rest, argument[23:22], second_root, second_rest);
+    end
+
+    // State packs the known root bits, the remainder and the unused argument
+    logic [STATE_BITS-1:0] first_state;
+
+    always_ff @(posedge stage_clk[2]) begin
+      first_state <= {second_root[1:0], second_rest[2:0], argument[21:0]};
+    end
+
+    assign state[0] = first_state;
+
+    // Two root bits a stage
+    for (genvar s = 0; s < ROOT_STEPS; s++) begin : root_g
+      localparam int KNOWN = 2 + 2 * s;
+      localparam int TAIL  = STATE_BITS - 2 * KNOWN - 1;
+
+      logic [13:0] root_first;
+      logic [16:0] rest_first;
+      logic [13:0] root_next;
+      logic [16:0] rest_next;
+      logic [STATE_BITS-1:0] held;
+
+      always_comb begin
+        root_step(14'(state[s][STATE_BITS-1 -: KNOWN]),
+                  17'(state[s][STATE_BITS-1-KNOWN -: KNOWN+1]),
+                  state[s][TAIL-1 -: 2], root_first, rest_first);
+        root_step(root_first, rest_first, state[s][TAIL-3 -: 2], root_next, rest_next);
+      end
+
+      always_ff @(posedge stage_clk[3+s]) begin
+        held <= {root_next[KNOWN+1:0], rest_next[KNOWN+2:0], state[s][TAIL-5:0]};
+      end
+
+      assign state[s+1] = held;
+    end
+
+    // Last two bits and rounding
+    // (isqrt(4t) + 1) div 2 is the 13-bit root plus its last bit, so the
+    // increment is taken before the last compare settles.
+    logic [11:0] root_upper;
+    logic [11:0] root_upper_next;
+    logic [13:0] root_odd;
+    logic [16:0] rest_odd;
+    logic        last_bit;
+    logic [16:0] last_trial;
+
+    assign root_upper      = state[ROOT_STEPS][STATE_BITS-1 -: 12];
+    assign root_upper_next = root_upper + 12'd1;
+
+    always_comb begin
+      root_step(14'(root_upper), 17'(state[ROOT_STEPS][STATE_BITS-13 -: 13]),
+                state[ROOT_STEPS][1:0], root_odd, rest_odd);
+    end
+
+    assign last_trial = {1'b0, root_odd, 2'b01};
+    assign last_bit   = {rest_odd[14:0], 2'b00} >= last_trial;
+
+    always_ff @(posedge stage_clk[8]) begin
+      if (!last_bit) begin
+        out_stab[n] <= root_odd[12:0];
+      end else if (root_odd[0]) begin
+        out_stab[n] <= {root_upper_next, 1'b0};
+      end else begin
+        out_stab[n] <= {root_upper, 1'b1};
+      end
+    end
+  end
+
+endmodule
