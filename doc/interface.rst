@@ -75,7 +75,7 @@ both valid and ready are high.
      - scan shift enable and clock-gate test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
+     - 26, 26
      - one pair for each scan chain
 
 ``out_valid``, ``out_data``, ``out_packet``, ``out_last``, ``cur_ready`` and
@@ -266,8 +266,9 @@ are replaced by zero quads, and the stripe completes as usual. It still takes
 its full 256 S reference quads. The packet then starts the next stripe as
 above.
 
-A STRIPE packet with S zero, odd or above 2048, or with a length other than 1,
-is malformed: it is counted, and starts and closes nothing.
+A STRIPE packet with S zero, odd or above 2048, with a length other than 1, or
+whose word has ``cur_last`` low, is malformed: it is counted once, and starts
+and closes nothing.
 
 4.5 STATS
 ---------
@@ -301,10 +302,11 @@ fields are zero.
 The error count in a STATS header is the number of the following events, held
 at 65535, between the close of the previous stripe (or reset) and the close of
 this stripe. A stripe closes when its 256 S-th current quad is taken, or at the
-header of the early STRIPE packet that closes it.
+word of the early STRIPE packet that closes it.
 
 - a packet whose header has an unknown type, or whose length does not match
-  its type (STRIPE 1, GAINS 256, CONFIG 1 or more);
+  its type (STRIPE 1, GAINS 256, CONFIG 1 or more): its words up to the next
+  ``cur_last`` are discarded;
 - a packet that ends (``cur_last``) before its stated length, or a quad that
   arrives inside a packet, which ends it;
 - a packet whose last stated word has ``cur_last`` low: words that follow, up
@@ -315,8 +317,10 @@ header of the early STRIPE packet that closes it.
 - a current quad whose ``cur_last`` does not match its column;
 - a current quad that arrives outside a stripe, which is dropped.
 
-Each event counts once. A packet word that arrives with ``cur_packet`` high
-while the decoder expects a header is treated as a header.
+Each event counts once, and one word can raise two (a CONFIG word with an
+unknown address and a misplaced ``cur_last``). A quad ends a discard and is
+taken as a quad. A packet word that arrives with ``cur_packet`` high while the
+decoder expects a header is treated as a header.
 
 5. Flow control
 ===============

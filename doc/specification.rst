@@ -235,8 +235,10 @@ waits for ``out_valid`` cannot hang the block.
 5.2 Tags
 --------
 
-Read data of a step appears two steps later. ``tnr_line_control`` sends with it
-a tag of the step that issued the read: valid, row r, column c, the search flag
+The access of step n is registered at the end of step n, made at the end of
+step n + 1 and registered again at the end of step n + 2, so its read data is
+at the read registers in step n + 3, which is stage A of step n.
+``tnr_line_control`` sends with it a tag of the step that issued the read: valid, row r, column c, the search flag
 (r odd, r below S, reference enabled), the live luma proxy of current quad n,
 and the current row's word read from ``cur_mem``. Tag and read data move
 together from then on.
@@ -321,7 +323,7 @@ registers.
    * - ``tag_valid``
      - line control
      - 1
-     - stage A holds the tag of a step of a running stripe, n >= -3
+     - stage A holds the tag of a step of a running stripe, n >= 0
    * - ``tag_row``, ``tag_col``
      - line control
      - 12, 8
@@ -370,3 +372,46 @@ registers.
      - blender
      - 15, 1
      - its difference magnitude and moving flag
+
+6. Size
+=======
+
+The number of horizontal search positions H sets the number of block-match
+units and the search window lengths, and throughput stays at one quad a step
+at every H. The first synthesis of the complete RTL, at the slow corner with
+every register kept, gave the counts in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H
+     - Cells
+     - Registers
+     - Cell and macro area (um2)
+   * - 3
+     - 55,318
+     - 16,016
+     - 14,079
+   * - 5
+     - 61,343
+     - 17,164
+     - 14,933
+   * - 7
+     - 66,620
+     - 18,594
+     - 15,796
+   * - 9
+     - 71,762
+     - 19,852
+     - 16,611
+
+H is set to 3, the value nearest the planned 48,000 cells. No H comes within
+15% of that figure, because the reference windows of the aligner (4,560
+flops), the pipelined square roots of the two noise-model instances and the
+blender's products hold about 10,600 flops before the search is counted. The
+planned size is therefore corrected to 55,000 cells at H = 3. Nothing was added
+to or removed from the logic for the count.
+
+The scan chain count follows from the register count at H = 3: 16,016 flops
+with 10% spare, at most 700 flops a chain, gives 26 chains of at most 616
+flops.
