@@ -39,9 +39,13 @@ module tnr_aligner
   // ---------------------------------------------------------------------------
 
   // Largest whole-quad shift, taps per row and window length
-  localparam int REACH = (SEARCH_POSITIONS + 1) / 2;
-  localparam int TAPS  = 2 * REACH + 1;
-  localparam int DEPTH = ALIGN_LAG + TAPS;
+  // The reference is read 3 columns ahead of the current quad, so column
+  // c' + s of an output sits ALIGN_LAG + 3 - s entries deep in stage B.
+  localparam int READ_LEAD = 3;
+  localparam int REACH     = (SEARCH_POSITIONS + 1) / 2;
+  localparam int TAPS      = 2 * REACH + 1;
+  localparam int TAP_BASE  = ALIGN_LAG + READ_LEAD - REACH;
+  localparam int DEPTH     = TAP_BASE + TAPS;
   localparam int ROOM  = $clog2(REACH + 1);
 
   // Output quad of the next tag, counted from the present one
@@ -297,7 +301,7 @@ module tnr_aligner
     tap_quad = '0;
     for (int t = 0; t < TAPS; t++) begin
       for (int m = 0; m < REF_MACROS; m++) begin
-        tap_quad[t] = tap_quad[t] | ({QUAD_BITS{b_row_select[m]}} & window[m][ALIGN_LAG + t]);
+        tap_quad[t] = tap_quad[t] | ({QUAD_BITS{b_row_select[m]}} & window[m][TAP_BASE + t]);
       end
     end
   end
