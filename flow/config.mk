@@ -43,6 +43,7 @@ export MACRO_ROWS_HALO_Y    = 2
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/check_supply.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 
 # =============================================================================
@@ -63,7 +64,48 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/check_constraints.tcl
 
 # =============================================================================
+# Timing corners
+# =============================================================================
+
+# The SRAM has a typical view only, so the same file serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export HOLD_SLACK_MARGIN  = 12
+export SETUP_SLACK_MARGIN = 0
+
+# Repair keeps a fifth below the Liberty limits, because the slew that the
+# routed wires give came out over the limit on weak repair inverters.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 24
+export CTS_CLUSTER_DIAMETER   = 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD_PS     = 50
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+
+# =============================================================================
+# Routing
+# =============================================================================
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# =============================================================================
+# Final report
+# =============================================================================
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
+export PWR_NETS_VOLTAGES    = VDD 0.63
+export GND_NETS_VOLTAGES    = VSS 0.0
+
+# =============================================================================
 # Run
 # =============================================================================
-export NUM_CORES          ?= 8
+export NUM_CORES          ?= 4
 export SKIP_REPORT_METRICS = 1

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # picture.py
-# Placement picture from the placed DEF
+# Layout picture from a DEF
 # -----------------------------------------------------------------------------
 import os
 import pya
@@ -18,4 +18,7 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(png_file, 1600, 1100)
+# The caller may set the width in pixels; the height follows the die.
+pixels = int(globals().get("width", 1600))
+box = view.active_cellview().cell.dbbox()
+view.save_image(png_file, pixels, int(pixels * box.height() / box.width()) + 1)

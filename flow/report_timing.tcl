@@ -1,24 +1,41 @@
 # -----------------------------------------------------------------------------
 # report_timing.tcl
-# Slow-corner timing of a placed database
+# Setup at SS and hold at FF of a stage database
 # -----------------------------------------------------------------------------
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach vt {L R SL} {
-  foreach group [list AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                      OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-                      SEQ_${vt}VT_SS_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+set corners {slow fast}
+source [file join [file dirname [info script]] read_corners.tcl]
 
 read_db $::env(STAGE_ODB)
-read_sdc $::env(STAGE_SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_checks -path_delay max -format full_clock_expanded -digits 1
+# Behind the tree the port budgets count from the registers' mean arrival.
+set ::clock_tree_built [expr {[info exists ::env(STAGE_SPEF)] || [info exists ::env(STAGE_TREE)]}]
+read_sdc $::env(STAGE_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(STAGE_SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+# =============================================================================
+# Summary
+# =============================================================================
+foreach {corner check} {slow max fast min slow min} {
+  puts "$corner [expr {$check eq "max" ? "setup" : "hold"}]"
+  report_checks -path_delay $check -scene $corner -format slack_only -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+report_checks -path_delay max -scene slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scene fast -format full_clock_expanded -digits 1
 report_design_area

@@ -38,6 +38,36 @@ if {$per_chain > $::env(SCAN_CHAINS_MAX_FLOPS)} {
 }
 
 # =============================================================================
+# Chain ends
+# =============================================================================
+
+# The scan output is timed in functional mode against the port budget, so
+# each chain ends on the flop nearest its scan_out pin.
+proc pin_centre {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [pin_centre $block "scan_out\[$chain\]"] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach inst $flops {
+    if {$inst in $tails} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  lappend tails $best
+}
+
+# =============================================================================
 # Order
 # =============================================================================
 
@@ -47,6 +77,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {20 * $row_height}]
 set keyed {}
 foreach inst $flops {
+  if {$inst in $tails} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
   set along [expr {$row % 2 ? -$x : $x}]
@@ -88,13 +121,15 @@ proc output_net {block inst} {
 
 set enable_net [port_net $block scan_en]
 set start 0
-set base [expr {[llength $ordered] / $chains}]
-set extra [expr {[llength $ordered] % $chains}]
+set base [expr {[llength $flops] / $chains}]
+set extra [expr {[llength $flops] % $chains}]
 
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set length [expr {$base + ($chain < $extra ? 1 : 0) - 1}]
+  set members [lrange $ordered $start [expr {$start + $length - 1}]]
+  lappend members [lindex $tails $chain]
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach inst [lrange $ordered $start [expr {$start + $length - 1}]] {
+  foreach inst $members {
     [$inst findITerm SI] connect $previous
     [$inst findITerm SE] connect $enable_net
     set previous [output_net $block $inst]
@@ -119,4 +154,70 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $bterm connect $previous
 }
 
-puts "Scan stitch: [llength $ordered] flops on $chains chains of at most [expr {$base + ($extra > 0)}]"
+puts "Scan stitch: [llength $flops] flops on $chains chains of at most [expr {$base + ($extra > 0)}]"
+
+# =============================================================================
+# Scan enable tree
+# =============================================================================
+
+# Placement and repair leave scan_en alone because it is held by case
+# analysis in func, so its tree is built here by location. Each buffer
+# drives at most 24 loads, and the placement that follows moves it.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set db [ord::get_db]
+set loads {}
+foreach pin [$enable_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lassign [[$pin getInst] getLocation] x y
+    lappend loads [list $x $y $pin]
+  }
+}
+
+set level 0
+set buffers 0
+while {[llength $loads] > 1 || $level == 0} {
+  set master [$db findMaster [expr {$level == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]]
+  set next_loads {}
+  set index 0
+  foreach group [split_by_place $loads 24] {
+    set name "scan_enable_${level}_$index"
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y pin
+      $pin disconnect
+      $pin connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    lappend next_loads [list $x $y [$buffer findITerm A]]
+    incr index
+    incr buffers
+  }
+  set loads $next_loads
+  incr level
+}
+[lindex $loads 0 2] connect $enable_net
+global_connect
+
+puts "Scan enable: $buffers buffers on $level levels"

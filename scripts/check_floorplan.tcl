@@ -202,6 +202,26 @@ foreach inst [$block getInsts] {
 }
 result macros [expr {[llength $macros] == 8}] "[llength $macros] SRAMs"
 
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set off_grid {}
+set overlapping {}
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    lappend off_grid [$inst getName]
+  }
+}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  set box [[lindex $macros $first] getBBox]
+  foreach other [lrange $macros [expr {$first + 1}] end] {
+    if {[overlaps [$other getBBox] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+      lappend overlapping "[[lindex $macros $first] getName] [$other getName]"
+    }
+  }
+}
+result macros [expr {[llength $off_grid] == 0}] "[llength $off_grid] off the manufacturing grid: [lrange $off_grid 0 3]"
+result macros [expr {[llength $overlapping] == 0}] "[llength $overlapping] overlapping pairs: [lrange $overlapping 0 3]"
+
 set core_left [um [$core xMin]]
 set core_right [um [$core xMax]]
 set west_limit [expr {$core_left + 2.0 * ($core_right - $core_left) / 3.0}]

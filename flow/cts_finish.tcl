@@ -1,0 +1,206 @@
+# -----------------------------------------------------------------------------
+# cts_finish.tcl
+# SRAM clock taps, constraints and repair after the tree
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set lead $::env(SRAM_CLOCK_LEAD_PS)
+set report [open [file join $::env(REPORTS_DIR) 4_sram_clock.rpt] w]
+
+proc rise_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts_finish: no rising clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Buffers between each SRAM input and the logic that drives it
+proc macro_input_buffers {macros} {
+  set count 0
+  foreach cell $macros {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        incr count
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $count
+}
+
+# =============================================================================
+# Register tree
+# =============================================================================
+
+# Nets of the clock above the gates, reached through buffers alone
+estimate_parasitics -placement
+set clock_net [[$block findBTerm clk] getNet]
+set tree_nets [list $clock_net]
+set tree_drivers [list {}]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach term [[lindex $tree_nets $index] getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend tree_nets [[$inst findITerm Y] getNet]
+    lappend tree_drivers [$inst getName]
+  }
+}
+
+set taps {}
+foreach net $tree_nets driver $tree_drivers {
+  set arrival [expr {$driver eq "" ? 0.0 : [rise_arrival [get_pins "$driver/Y"] slow]}]
+  lappend taps [list $net $arrival]
+}
+
+# =============================================================================
+# SRAM taps
+# =============================================================================
+
+# Each SRAM clock pin gets a buffer of its own beside the macro, so its 25 fF
+# and the long wire do not load the tap. The tap is then moved along the
+# tree until the pin arrives within 5 ps of the target.
+proc nearest_tap {taps wanted tried} {
+  set best {}
+  foreach tap $taps {
+    if {[lindex $tap 0] in $tried} {
+      continue
+    }
+    if {$best eq "" || abs([lindex $tap 1] - $wanted) < abs([lindex $best 1] - $wanted)} {
+      set best $tap
+    }
+  }
+  return $best
+}
+
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set macros [get_cells -filter "ref_name == fakeram_256x64"]
+set chosen {}
+set index 0
+foreach cell $macros {
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+  set arrivals {}
+  foreach register [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend arrivals [rise_arrival $clock_pin slow]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts_finish: no registers drive [get_full_name $cell]"
+  }
+  set target [expr {[median $arrivals] - $lead}]
+
+  set inst [$block findInst [get_full_name $cell]]
+  set macro_box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  set x [expr {$side < 0 ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 3000}]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${index}_buffer"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+
+  set tried {}
+  set wanted [expr {$target - 30.0}]
+  set best_tap {}
+  set best_miss 1e9
+  for {set round 0} {$round < 6} {incr round} {
+    set tap [nearest_tap $taps $wanted $tried]
+    if {$tap eq ""} {
+      break
+    }
+    lappend tried [lindex $tap 0]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [lindex $tap 0]
+    estimate_parasitics -placement
+    set miss [expr {[rise_arrival $clock_pin slow] - $target}]
+    if {abs($miss) < abs($best_miss)} {
+      set best_tap $tap
+      set best_miss $miss
+    }
+    if {abs($miss) <= 5.0} {
+      break
+    }
+    set wanted [expr {[lindex $tap 1] - $miss}]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $best_tap 0]
+
+  # The taps lie some 20 ps apart, so the buffer size takes up the rest.
+  set best_master $buffer_master
+  foreach size {BUFx4 BUFx6f BUFx10 BUFx12f BUFx16f} {
+    $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set miss [expr {[rise_arrival $clock_pin slow] - $target}]
+    if {abs($miss) < abs($best_miss)} {
+      set best_master [$buffer getMaster]
+      set best_miss $miss
+    }
+  }
+  $buffer swapMaster $best_master
+  lappend chosen [list $cell [median $arrivals] [llength $arrivals]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+puts $report [format "%-30s %9s %9s %7s %8s" SRAM registers clock lead drivers]
+foreach entry $chosen {
+  lassign $entry cell register_arrival drivers
+  set clock_arrival [rise_arrival [get_pins -of_objects $cell -filter "name == clk"] slow]
+  puts $report [format "%-30s %9.1f %9.1f %7.1f %8d" [get_full_name $cell] \
+    $register_arrival $clock_arrival [expr {$register_arrival - $clock_arrival}] $drivers]
+}
+
+# =============================================================================
+# Constraints after the tree
+# =============================================================================
+
+# The port budgets in the SDC count from the mean arrival at the registers,
+# which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair
+# =============================================================================
+set buffers_before [macro_input_buffers $macros]
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+set buffers_after [macro_input_buffers $macros]
+
+puts $report ""
+puts $report [format "Buffers on SRAM inputs: %d before repair, %d after, %d added for hold at fast" \
+  $buffers_before $buffers_after [expr {$buffers_after - $buffers_before}]]
+close $report
+puts [exec cat [file join $::env(REPORTS_DIR) 4_sram_clock.rpt]]
+
+report_checks -path_delay max -scene slow -format slack_only -digits 1
+report_checks -path_delay min -scene fast -format slack_only -digits 1

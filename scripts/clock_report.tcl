@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl
+# Insertion delay and skew of the clock tree
+# -----------------------------------------------------------------------------
+set corners {slow fast}
+source [file join [file dirname [info script]] .. flow read_corners.tcl]
+
+read_db $::env(STAGE_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {[info exists ::env(STAGE_SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# =============================================================================
+# Sinks
+# =============================================================================
+set flop_pins {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {[$master isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend flop_pins $pin
+  }
+}
+
+set table [open $::env(CLOCK_TABLE) w]
+puts $table [format "%-6s %-8s %6s %9s %9s %9s %9s" corner sinks count min mean max spread]
+foreach corner $corners {
+  foreach {kind pins} [list registers $flop_pins SRAMs $macro_pins] {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [rise_arrival $pin $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} {
+      error "clock_report: no clock arrives at the $kind at $corner"
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $table [format "%-6s %-8s %6d %9.1f %9.1f %9.1f %9.1f" $corner $kind [llength $arrivals] $low $mean $high \
+      [expr {$high - $low}]]
+  }
+}
+
+# =============================================================================
+# Tree above and below the gates
+# =============================================================================
+set block [ord::get_db_block]
+set above 0
+set nets [list [[$block findBTerm clk] getNet]]
+set gates 0
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  foreach term [[lindex $nets $index] getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* [$master getName]]} {
+      incr above
+      lappend nets [[[$term getInst] findITerm Y] getNet]
+    } elseif {[string match ICG* [$master getName]]} {
+      incr gates
+    }
+  }
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL" &&
+      [sta::is_clock [get_pins -quiet "[$inst getName]/Y"]]} {
+    incr buffers
+  }
+}
+puts $table ""
+puts $table [format "Clock gates on the trunk: %d, buffers above them: %d, below them: %d" \
+  $gates $above [expr {$buffers - $above}]]
+close $table
+puts [exec cat $::env(CLOCK_TABLE)]

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# rideau_tnr.toml
+# Sign-off configuration of the flat block
+# -----------------------------------------------------------------------------
+include = "signoff/rideau_tnr.limits.toml"
+design  = "design.json"
+
+# =============================================================================
+# Built files
+# =============================================================================
+[files]
+synth = "build/flow/synth/rideau_tnr.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "fakeram_256x64"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
