@@ -48,3 +48,12 @@ define run_equiv
 	  > $(1)/job.yaml
 	cd $(1) && $(EQUIV_TOOL) --config job.yaml
 endef
+
+# =============================================================================
+# Simulation
+# =============================================================================
+SIM_TOOL := poppy
+
+# $(call run_sim,top,files and plusargs) runs a four-state simulation with
+# zero delays. It exits non-zero on $error or a failed assertion.
+run_sim = $(SIM_TOOL) sim --top $(1) -nospecify --threads $(THREADS) $(2)
