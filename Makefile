@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final views signoff ci-flow equiv check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final views signoff ci ci-signoff ci-flow equiv check-floorplan test-check-floorplan \
         test-check-supply early clean FORCE
 
 # =============================================================================
@@ -72,7 +72,7 @@ FINAL_INPUTS     = $(ROUTE_ODB) flow/config.mk flow/final_prepare.tcl flow/check
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS))
 
-$(STAMP_DIR)/floorplan.sha: FORCE
+$(STAMP_DIR)/floorplan.sha: $(NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
 $(STAMP_DIR)/place.sha: $(FLOORPLAN_ODB) FORCE
@@ -266,7 +266,116 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 
 ci-flow: place check-floorplan test-check-floorplan test-check-supply early equiv
 
+# =============================================================================
+# Continuous integration
+# =============================================================================
+CI_SIGNOFF_OUT ?= build/signoff/ci
+CI_CHECKS      ?= lock,design,bench,mutants
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT) -j $(THREADS)
+
+ci: ci-signoff ci-flow
+
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
 	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt
+
+# =============================================================================
+# Own checks
+# =============================================================================
+CHECK_DIR     ?= build/checks
+SCAN_NETLIST  ?= $(FINAL_NETLIST)
+RESET_NETLIST ?= $(NETLIST)
+GATING_DEF    ?= $(FINAL_DEF)
+SCAN_CYCLES   ?= 1024
+RESET_SEED    ?= 1
+
+.PHONY: own-checks check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating
+
+own-checks: check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating
+
+# Cell models
+# The kit ships behavioural models for RVT cells only, so every Vt is
+# modelled from its Liberty function. Liberty has no clock gate function,
+# and the gate comes from the bench's own model, which passes the clock
+# while SE is high.
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+              AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+              SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
+MACRO_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+CELL_MODELS  = $(CHECK_DIR)/models/cells.v $(MACRO_MODELS)
+
+$(CHECK_DIR)/models/cells.v:
+	mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
+	  > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+
+# Scan shift
+# $(call scan_shift,netlist,work_dir) traces every chain in the netlist,
+# shifts random bits through all chains at once and compares the two.
+SCAN_MAX_LENGTH  = $(shell sed -n 's/^export SCAN_CHAINS_MAX_FLOPS *= *//p' flow/config.mk)
+SCAN_CHAIN_COUNT = $(shell sed -n 's/.*SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/tnr_pkg.sv)
+
+define scan_shift
+	mkdir -p $(2)
+	python3 scripts/check_scan.py trace $(1) $(2)/trace.json --chains $(SCAN_CHAIN_COUNT) --models $(CELL_MODELS)
+	$(call run_sim,scan_shift_tb,rtl/tnr_pkg.sv $(CELL_MODELS) $(1) tests/scan/scan_shift_tb.sv \
+	  +cycles=$(SCAN_CYCLES) +response=$(2)/response.txt) > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; exit 1; }
+endef
+
+check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/models/cells.v
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECK_DIR)/scan)
+	python3 scripts/check_scan.py compare $(CHECK_DIR)/scan/trace.json $(CHECK_DIR)/scan/response.txt \
+	  --max-length $(SCAN_MAX_LENGTH) | tee $(CHECK_DIR)/scan/check.log
+
+# One scan input in a copy of the netlist is tied low, and its chain must fail.
+test-check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/models/cells.v
+	mkdir -p $(CHECK_DIR)/scan_bad
+	python3 scripts/check_scan_break.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_bad/netlist.v
+	$(call scan_shift,$(CHECK_DIR)/scan_bad/netlist.v,$(CHECK_DIR)/scan_bad)
+	! python3 scripts/check_scan.py compare $(CHECK_DIR)/scan_bad/trace.json $(CHECK_DIR)/scan_bad/response.txt \
+	  --max-length $(SCAN_MAX_LENGTH) > $(CHECK_DIR)/scan_bad/check.log
+	grep -q "pattern never seen at scan_out" $(CHECK_DIR)/scan_bad/check.log
+	grep -q "^FAIL scan: 1 of $(SCAN_CHAIN_COUNT) chains faulty" $(CHECK_DIR)/scan_bad/check.log
+	grep -E "^ +[0-9]+ .*(trace|pattern)|^FAIL" $(CHECK_DIR)/scan_bad/check.log
+
+# Reset to known outputs
+RESET_BENCH = tests/reset/reset_x_tb.sv +seed=$(RESET_SEED)
+
+check-reset-x: $(RESET_NETLIST) $(CHECK_DIR)/models/cells.v
+	mkdir -p $(CHECK_DIR)/reset
+	$(call run_sim,reset_x_tb,$(RTL_FILES) $(MACRO_MODELS) $(RESET_BENCH)) > $(CHECK_DIR)/reset/rtl.log 2>&1 || \
+	  { tail -20 $(CHECK_DIR)/reset/rtl.log; exit 1; }
+	$(call run_sim,reset_x_tb,rtl/tnr_pkg.sv $(CELL_MODELS) $(RESET_NETLIST) $(RESET_BENCH)) \
+	  > $(CHECK_DIR)/reset/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/reset/netlist.log; exit 1; }
+	grep -H "^PASS reset-x" $(CHECK_DIR)/reset/rtl.log $(CHECK_DIR)/reset/netlist.log
+
+# The RTL copy leaves the input buffers' occupancy without reset, which
+# must show as unknown ready outputs.
+test-check-reset-x:
+	rm -rf $(CHECK_DIR)/reset_bad && mkdir -p $(CHECK_DIR)/reset_bad
+	cp -r rtl $(CHECK_DIR)/reset_bad/
+	patch -s -d $(CHECK_DIR)/reset_bad -p1 < tests/cases/reset_x_no_count_reset.patch
+	! $(call run_sim,reset_x_tb,$(addprefix $(CHECK_DIR)/reset_bad/,$(RTL_FILES)) $(MACRO_MODELS) $(RESET_BENCH)) \
+	  > $(CHECK_DIR)/reset_bad/rtl.log 2>&1
+	grep -q "cur_ready x ref_ready x" $(CHECK_DIR)/reset_bad/rtl.log
+	grep "FAIL reset-x" $(CHECK_DIR)/reset_bad/rtl.log
+
+# Gated flops and SLVT share
+check-gating: $(GATING_DEF)
+	mkdir -p $(CHECK_DIR)/gating
+	DESIGN_DEF=$(GATING_DEF) REPORT=$(CHECK_DIR)/gating/gated_flops.rpt $(call run_pnr,scripts/gated_flops.tcl) \
+	  > $(CHECK_DIR)/gating/gated_flops.log 2>&1 || { grep -E "^(PASS|FAIL)" $(CHECK_DIR)/gating/gated_flops.log; exit 1; }
+	grep -E "^(PASS|FAIL)" $(CHECK_DIR)/gating/gated_flops.log
+
+# Each case breaks one share. The fill in the first must not be counted.
+test-check-gating:
+	mkdir -p $(CHECK_DIR)/gating
+	! DESIGN_DEF=tests/cases/gating_bad.def $(call run_pnr,scripts/gated_flops.tcl) > $(CHECK_DIR)/gating/gating_bad.log 2>&1
+	grep -q "^FAIL gating: 50.00% of flops gated" $(CHECK_DIR)/gating/gating_bad.log
+	grep -q "^PASS slvt: 23.08% of 13 cells" $(CHECK_DIR)/gating/gating_bad.log
+	! DESIGN_DEF=tests/cases/slvt_bad.def $(call run_pnr,scripts/gated_flops.tcl) > $(CHECK_DIR)/gating/slvt_bad.log 2>&1
+	grep -q "^FAIL slvt: 40.00% of 10 cells" $(CHECK_DIR)/gating/slvt_bad.log
+	grep -hE "^(PASS|FAIL)" $(CHECK_DIR)/gating/gating_bad.log $(CHECK_DIR)/gating/slvt_bad.log
