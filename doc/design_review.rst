@@ -44,7 +44,7 @@ following table, with the test or run that covers each.
        16 cycles while the first accumulator restarts in the next one.
      - Tile column j is written when its own last quad is counted, 225 steps
        before its accumulator is reused.
-     - bench run ``tiles`` (S = 2048, every tile checked)
+     - bench run ``tall`` (S = 2048, every tile checked)
    * - R4
      - medium
      - A GAINS packet of 256 words arrives in 257 cycles, but the gain memory
@@ -52,14 +52,15 @@ following table, with the test or run that covers each.
        time.
      - GAINS words are taken at the memory's rate, with ``cur_ready`` low in
        between, and a STRIPE packet waits for the last gain write.
-     - bench runs ``gains`` and ``random``
+     - bench runs ``random`` (GAINS inside a stripe and directly before STRIPE)
    * - R5
      - medium
      - GAINS, STRIPE, then STRIPE with no new GAINS swaps to a bank never
        written since reset.
      - Banks swap only after a complete GAINS packet. A stripe with no gains
        since reset uses unity gain.
-     - bench run ``gains``
+     - bench run ``random`` (two stripes on one GAINS packet, a stripe with no
+       GAINS since reset)
    * - R6
      - high
      - A stripe one quad short drops the next STRIPE packet, so its reference
@@ -96,14 +97,14 @@ following table, with the test or run that covers each.
        holds, so one read is lost and the next doubled.
      - In a cycle without a step the macro repeats the previous step's read
        with the write disabled.
-     - bench run ``random`` (random ``out_ready``, bit-exact)
+     - bench runs ``random`` and ``stall`` (random ``out_ready``, bit-exact)
    * - S1
      - high
      - A write DMA that waits for ``out_valid`` before it raises
        ``out_ready`` hangs a block whose registered ready stalls every stage.
      - The stall register is loaded with "the output buffer will hold two
        words", so a low ready stalls only when a word waits.
-     - bench run ``dmawait``
+     - bench run ``stall`` (a write DMA that waits for ``out_valid``)
    * - S2
      - medium
      - A reset of the block alone, in mid-stripe, leaves the read DMA with old
@@ -120,11 +121,11 @@ following table, with the test or run that covers each.
        unwritten.
      - Every GAINS packet carries 256 gains. Its header clears the complete
        flag, and only a correct end sets it.
-     - bench run ``gains`` (truncated packet after a complete one)
+     - bench run ``packets`` (truncated packet after a complete one)
    * - S4
      - high
      - With ``out_ready`` only registered, the output register cannot both
        advance on a taken word and hold a refused one at one word a cycle.
      - The raw ``out_ready`` drives the output buffer, within the port budget.
        The registered stall is used only for the pipeline.
-     - bench runs ``workload`` and ``random``; port timing at sign-off
+     - bench runs ``workload`` and ``stall``; port timing at sign-off

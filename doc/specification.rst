@@ -415,3 +415,153 @@ to or removed from the logic for the count.
 The scan chain count follows from the register count at H = 3: 16,016 flops
 with 10% spare, at most 700 flops a chain, gives 26 chains of at most 616
 flops.
+
+7. Clocks, modes and test
+=========================
+
+The block has one clock, ``clk``, and one synchronous reset, ``rst_n``. The
+two modes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 1.0 GHz
+     - 0
+     - capture and every functional path
+   * - ``shift``
+     - 100 MHz
+     - 1
+     - scan shift, with 3.0 ns on every port each way
+
+Every flop is a mux-scan flop (SDFH, whose only output is QN, so chains
+invert). Flops are swapped in after the floorplan and stitched by location
+after a first global placement into 26 chains of at most 700 flops, each
+ending on the flop nearest its ``scan_out`` pin. The clock gates take
+``scan_en`` as their test enable, so every gated branch shifts.
+
+The clock gates sit at the top of their branches, next to the trunk, so the
+ungated tree above them stays short. The SRAM clock pins are taken off the
+register tree before the tree is built and hung back on it at a point that
+clocks them 40 to 60 ps before the registers that drive their inputs. Their
+50 ps hold requirement is then met with few buffers at the fast corner, and
+setup into the macro keeps over 600 ps.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline is sized after the scan swap, so that standard cells and macros
+fill 54% of the core, at an aspect ratio of 3:2. The floorplan step counts each
+flop at the area of its scan twin and derives the core from that sum. A core
+margin of 2.16 um is added on every side.
+
+8.2 Macros
+----------
+
+The eight macros stand (R0 or MY) in two rows on the north and south edges of
+the western two thirds of the core. Their pins lie on one long edge, so they
+are placed in back-to-back pairs whose pin edges face channels that keep tap
+cells. The western two thirds hold two pairs and three channels, and the
+channel between the pairs takes two pin edges, so it is twice the outer
+channel. The rows are listed in the following table, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+   * - North
+     - ``cur_mem0``, ``cur_mem1``, ``ref_mem0``, ``ref_mem1``
+   * - South
+     - ``ref_mem2``, ``ref_mem3``, ``ref_mem4``, ``tile_mem``
+
+The luma and quad windows, the search and the aligner are placed in the band
+between the rows. The noise-model instances and the blender are placed in the
+eastern third, and the statistics and the output buffer next to ``tile_mem``.
+
+8.3 Keep-out and pins
+---------------------
+
+A 20 x 20 um area at the north-east corner of the die holds no cells and no
+wiring or power on M1 to M5. The rows are cut at its edge, and a placement
+blockage and routing obstructions on M1 to M5 cover it. The pins are placed as
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West, upper half
+     - current stream
+     - M4
+   * - West, lower half
+     - reference stream
+     - M4
+   * - East, below the keep-out and at least 10 um from it
+     - output stream
+     - M4
+   * - South, east of the macro rows
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+
+8.4 Power grid
+--------------
+
+Signals route on M2 to M7 (M1 within cells). M8 and M9 carry only power, as a
+mesh that forms the block's supply pins. Below it are M1 and M2 rails, M5 and
+M6 straps, and sparse M7 straps that join M6 to M8, because M6 and M8 both run
+horizontally. A macro grid on M5 reaches down to the SRAMs' M4 supply pins from
+two sides. Nothing of the grid enters the keep-out on M1 to M5. The static drop
+limit is 3% per rail, with each SRAM taken at 2.5 mW.
+
+9. Timing
+=========
+
+Every path is timed at SS (0.63 V, 100 C) with 5% OCV derates on cells and
+nets, early and late, and 30 ps of setup uncertainty. Hold is also timed at FF
+with 8 ps. The SRAM has a typical view only, so its arcs carry a 10% derate.
+Port budgets count from the mean clock arrival at the registers, so the
+external delays are given to the timer against that arrival. The port budgets
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Left for the block (ps)
+   * - current stream
+     - 400
+     - 450
+     - 570 in, 520 out
+   * - reference stream and ``out_ready``
+     - 500
+     - 450
+     - 470 in, 520 out
+   * - output stream
+     - 500
+     - 450
+     - 520 out
+   * - reset and scan in ``func``
+     - 400
+     - 450
+     - 570 in, 520 out
+   * - every port in ``shift`` (10 ns)
+     - 3,000
+     - 3,000
+     - 6,970
+
+Each port has a register next to it with no logic in between, except
+``out_ready``, which drives the output buffer's pop, its count and the stall
+register's next state within its 470 ps. There is no false or multicycle path
+inside the clock.
