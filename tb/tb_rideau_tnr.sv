@@ -24,6 +24,7 @@ module tb_rideau_tnr;
   localparam int STALL_LIMIT       = 5000;
   localparam int MISMATCH_LIMIT    = 10;
   localparam int STALL_INPUT_LIMIT = 16;
+  localparam int GAINS_GAP_LIMIT   = 3;
 
   typedef struct {
     word_t data;
@@ -155,6 +156,10 @@ module tb_rideau_tnr;
   bit                last_out_valid    = 1'b0;
   int                stall_cur_quads   = 0;
   int                stall_ref_quads   = 0;
+
+  // Packet word cadence
+  bit                watch_packets     = 1'b0;
+  longint            packet_edges[$];
 
   // Model and scoreboard
   decoder_t          decoder;
@@ -498,6 +503,7 @@ module tb_rideau_tnr;
     if (!armed) return;
 
     if (cur_fire) take_current(cur_data, cur_packet, cur_last);
+    if (cur_fire && cur_packet && watch_packets) packet_edges.push_back(edge_number);
     if (ref_fire) ref_log.push_back(ref_data);
     if (out_fire) begin
       word.data   = out_data;
@@ -614,6 +620,25 @@ module tb_rideau_tnr;
     $display("FIGURE %s_start_ns %0d", name, longint'(edge_time_ns(stripes[index].first_quad_edge)));
     $display("FIGURE %s_end_ns %0d", name, longint'(edge_time_ns(stripes[index].last_quad_edge)));
     if (name == "load") $display("FIGURE quads_per_kcycle %0d", 1000 * quads / cycles);
+  endtask
+
+  // With tile_mem idle, GAINS words are taken about one every two cycles.
+  // A gain prefetch left running through a reset would hold the first writes.
+  task automatic check_gains_cadence();
+    longint gap;
+    longint widest;
+    widest = 0;
+    if (packet_edges.size() < GAINS_LENGTH + 1) begin
+      fail($sformatf("%0d packet words seen after the reset, %0d expected", packet_edges.size(), GAINS_LENGTH + 1));
+      return;
+    end
+    for (int i = 2; i <= GAINS_LENGTH; i++) begin
+      gap = packet_edges[i] - packet_edges[i - 1];
+      if (gap > widest) widest = gap;
+    end
+    $display("GAINS after the reset: words 1 to %0d taken over %0d cycles, widest gap %0d",
+             GAINS_LENGTH, packet_edges[GAINS_LENGTH] - packet_edges[1], widest);
+    if (widest > GAINS_GAP_LIMIT) fail($sformatf("GAINS words %0d cycles apart in an idle block", widest));
   endtask
 
   // ===========================================================================
@@ -774,7 +799,7 @@ module tb_rideau_tnr;
     push_frame(SCENE_NATURAL, 2, 1'b1, 0, seed);
 
     // Between stripes: bad types, lengths and S, unknown address, stray quads,
-    // STRIPE word without cur_last (14)
+    // STRIPE word without cur_last, headers that end at once (20)
     push_packet(0, '{48'h1, 48'h2});
     push_packet(TYPE_STATS, '{48'h0});
     stage_cur.push_back('{header_word(7, 0), 1'b1, 1'b1});
@@ -791,10 +816,18 @@ module tb_rideau_tnr;
     stage_cur.push_back('{header_word(TYPE_STRIPE, 1), 1'b1, 1'b0});
     stage_cur.push_back('{stripe_word(2, 1'b1, 0), 1'b1, 1'b0});
     stage_cur.push_back('{48'h5, 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_CONFIG, 0), 1'b1, 1'b0});
+    stage_cur.push_back('{config_word('h00, 999), 1'b1, 1'b0});
+    stage_cur.push_back('{config_word('h0C, 7), 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_CONFIG, 2), 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_GAINS, GAINS_LENGTH), 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_GAINS, 5), 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_STRIPE, 1), 1'b1, 1'b1});
+    stage_cur.push_back('{header_word(TYPE_STRIPE, 3), 1'b1, 1'b1});
 
-    // Inside a stripe: early end, quad inside a packet, missing cur_last,
-    // cur_last on the wrong quads, and a word with two faults whose discard
-    // a quad ends (7)
+    // Inside a stripe: early end, quads inside CONFIG, GAINS and STRIPE
+    // packets, missing cur_last, cur_last on the wrong quads, and a word with
+    // two faults whose discard a quad ends (9)
     make_scene(SCENE_NATURAL, 2, seed + 1, cur, reference);
     push_stripe(2, 1'b1, 1);
     push_quads(cur, 0, 10);
@@ -816,7 +849,12 @@ module tb_rideau_tnr;
     push_quads(cur, 300, 100);
     stage_cur.push_back('{header_word(TYPE_CONFIG, 1), 1'b1, 1'b0});
     stage_cur.push_back('{config_word('h40, 1), 1'b1, 1'b0});
-    push_quads(cur, 400, 112);
+    push_quads(cur, 400, 50);
+    stage_cur.push_back('{header_word(TYPE_GAINS, GAINS_LENGTH), 1'b1, 1'b0});
+    for (int t = 0; t < 3; t++) stage_cur.push_back('{48'(t + 1), 1'b1, 1'b0});
+    push_quads(cur, 450, 30);
+    stage_cur.push_back('{header_word(TYPE_STRIPE, 1), 1'b1, 1'b0});
+    push_quads(cur, 480, 32);
     push_reference(reference);
 
     // GAINS A, then a stripe that uses it
@@ -843,6 +881,13 @@ module tb_rideau_tnr;
     push_quads(cur, 0, 600);
     push_reference(reference);
     push_frame(SCENE_NATURAL, 2, 1'b1, 0, seed + 5);
+    send();
+    wait_done();
+
+    // More stray quads than the count holds: the next header shows 65535
+    cur_gap_mode = GAP_NONE;
+    for (int i = 0; i < ERROR_LIMIT + 5; i++) stage_cur.push_back('{48'(i), 1'b0, 1'b0});
+    push_frame(SCENE_RANDOM, 2, 1'b0, 0, seed + 6);
     send();
     wait_done();
   endtask
@@ -884,6 +929,17 @@ module tb_rideau_tnr;
     realistic_gains(random_state, gains);
     push_gains(gains);
     push_frame(SCENE_NATURAL, 66, 1'b1, 2, seed + 5);
+
+    // Offsets of k (k + 1), whose root rounds down to k: a dark pixel gives
+    // z = -k, which the widest inverse scale takes below zero
+    words.delete();
+    for (int n = 0; n < 4; n++) begin
+      words.push_back(config_word('h00 + n, 4 * n));
+      words.push_back(config_word('h08 + n, (900 + 40 * n) * (901 + 40 * n)));
+      words.push_back(config_word('h0C + n, 262143));
+    end
+    push_config(words);
+    push_frame(SCENE_EXTREME, 2, 1'b1, 1, seed + 6);
     send();
     wait_done();
   endtask
@@ -902,7 +958,8 @@ module tb_rideau_tnr;
     print_throughput("tall", 0);
   endtask
 
-  // Resets in mid-stripe, in the STATS packet and in a GAINS packet
+  // Resets in mid-stripe, in the STATS packet, in a GAINS packet, in the
+  // prefill and at a stripe start
   task automatic test_reset();
     word_t words[$];
     word_t cur[];
@@ -972,6 +1029,29 @@ module tb_rideau_tnr;
     push_frame(SCENE_NATURAL, 4, 1'b1, 1, seed + 6);
     reset_block(random_range(random_state, 1, 6));
     wait_done();
+
+    // Reset in the gain prefetch of a stripe start, then GAINS at full rate.
+    // The third reference quad can only be taken after the stripe has
+    // started, because the input buffer holds two.
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    make_scene(SCENE_NATURAL, 2, seed + 7, cur, reference);
+    push_stripe(2, 1'b1, 2);
+    push_quads(cur, 0, 2 * ROW_QUADS);
+    push_reference(reference);
+    first = stripes.size();
+    send();
+    do @(posedge clk); while (stripes.size() == first || ref_log.size() < stripes[first].ref_base + 3);
+    $display("reset at the stripe start");
+    realistic_gains(random_state, gains);
+    push_gains(gains);
+    push_frame(SCENE_NATURAL, 2, 1'b1, 2, seed + 8);
+    packet_edges.delete();
+    watch_packets = 1'b1;
+    reset_block(1);
+    wait_done();
+    watch_packets = 1'b0;
+    check_gains_cadence();
   endtask
 
   initial begin
