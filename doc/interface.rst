@@ -243,8 +243,9 @@ only when the 256th word arrives with ``cur_last`` high. A packet of any other
 length, or one that ends early, leaves the flag clear, and the gains it has
 written are never used.
 
-GAINS words are taken at about one every two cycles, so ``cur_ready`` is low
-between them. A GAINS packet may arrive inside a stripe. It delays the quads
+GAINS words are taken one every two cycles while no stripe runs, so
+``cur_ready`` is low between them. Inside a stripe the gain memory's own
+traffic can hold a word back for a few more cycles. A GAINS packet may arrive inside a stripe. It delays the quads
 behind it and does not change the gains of the running stripe.
 
 4.4 STRIPE

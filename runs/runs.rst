@@ -1,0 +1,61 @@
+==================
+Rideau-TNR runs
+==================
+
+Each run that decided something is listed in the following table, with its
+record. Slack is in ps at SS for setup and at FF for hold, after the stage
+named. Area is the standard-cell and macro area with the utilization of the
+core. A figure that a stage does not give is marked n/a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs from commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - e549e78 (RTL), at H = 3, 5, 7, 9
+     - synthesis
+     - -106 (ideal)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,079 at H = 3
+   * - 002
+     - 96a612c
+     - global placement
+     - -17.1
+     - -17.1
+     - -6.4 (ideal clock)
+     - n/a
+     - n/a
+     - 15,669 (55%)
+   * - 003
+     - 028e2c5 (flow), 96a612c (RTL)
+     - routed, GDS
+     - +13.1
+     - 0
+     - +9.3
+     - 1
+     - 0
+     - not recorded
+   * - 004
+     - 028e2c5
+     - routed, GDS, views
+     - +20.0
+     - 0
+     - +8.7
+     - 1
+     - 0
+     - 16,347 (57%)
+
+Run 003 was made before the aligner's window taps were corrected, so its
+layout is not of the released RTL. Its figures show that the correction moved
+the timing by a few picoseconds only.
