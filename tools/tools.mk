@@ -57,3 +57,15 @@ SIM_TOOL := poppy
 # $(call run_sim,top,files and plusargs) runs a four-state simulation with
 # zero delays. It exits non-zero on $error or a failed assertion.
 run_sim = $(SIM_TOOL) sim --top $(1) -nospecify --threads $(THREADS) $(2)
+
+# =============================================================================
+# Netlist simulation for power
+# =============================================================================
+# $(call build_gate_sim,obj_dir,top,files) compiles a two-state netlist
+# simulation that can dump values.
+build_gate_sim = $(SIM_TOOL) verilate --binary --timing --trace --trace-underscore \
+                   -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial unique \
+                   --build-jobs $(THREADS) -Mdir $(1) --top-module $(2) -I. $(3)
+
+# $(call run_gate_sim,obj_dir,top,plusargs) runs it from a random start.
+run_gate_sim = $(1)/V$(2) +verilator+rand+reset+2 $(3)
