@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final views signoff ci ci-signoff ci-flow equiv check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-flow equiv check-floorplan test-check-floorplan \
         test-check-supply early clean FORCE
 
 # =============================================================================
@@ -187,15 +187,58 @@ $(LAYOUT_PICTURE): $(FINAL_DEF)
 	test -s $@
 
 # =============================================================================
+# Engineering change on the routed block
+# =============================================================================
+ECO_DIR     := $(BUILD_DIR)/eco
+ECO_ODB     := $(ECO_DIR)/6_final.odb
+ECO_DEF     := $(ECO_DIR)/6_final.def
+ECO_SPEF    := $(ECO_DIR)/6_final.spef
+ECO_NETLIST := $(ECO_DIR)/6_final.v
+ECO_GDS     := $(ECO_DIR)/6_final.gds
+
+# $(call flow_setting,NAME) reads one exported setting from the flow's config.mk.
+flow_setting = $(shell sed -n 's/^\(override \)\?export $(1) *= *//p' flow/config.mk)
+
+ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
+               MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+               MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+               MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+               SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN)
+
+eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log
+
+$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl \
+    flow/check_supply.tcl flow/config.mk constraints/func.sdc
+	mkdir -p $(ECO_DIR)
+	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) \
+	  THREADS=$(THREADS) $(ECO_SETTINGS) $(call run_pnr,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep "^eco: .* \(cells added or resized\|nets rerouted\)" $(ECO_DIR)/eco.log
+
+# The GDS is merged by the flow's own step, pointed at the ECO folder, so
+# that the LEF paths of its layer file count from the ECO's DEF.
+$(ECO_GDS): $(ECO_DEF)
+	rm -f $(ECO_DIR)/6_1_merged.gds
+	$(ORFS) FLOW_VARIANT=eco RESULTS_DIR=$(abspath $(ECO_DIR)) OBJECTS_DIR=$(abspath $(ECO_DIR))/objects \
+	  LOG_DIR=$(abspath $(ECO_DIR)) do-klayout_tech do-klayout do-gds-merged > $(ECO_DIR)/merge.log 2>&1 || \
+	  { tail -20 $(ECO_DIR)/merge.log; exit 1; }
+	mv $(ECO_DIR)/6_1_merged.gds $@
+
+$(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
+	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_SPEF=$(ECO_SPEF) \
+	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
-VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_fast.lib \
-             $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc $(VIEWS_DIR)/rideau_tnr_shift.sdc \
-             $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds
+VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \
+             $(VIEWS_DIR)/rideau_tnr_fast.lib $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc \
+             $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/rideau_tnr.lef: $(FINAL_ODB)
+# The views are written from the block after the ECO.
+$(VIEWS_DIR)/rideau_tnr.lef: $(ECO_ODB)
 	mkdir -p $(@D)
 	STAGE_ODB=$< VIEW_LEF=$@ $(call run_pnr,flow/write_abstract.tcl) > $@.log 2>&1
 
@@ -205,31 +248,31 @@ $(VIEWS_DIR)/func_undriven.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/rideau_tnr_%.lib: $(FINAL_ODB) $(VIEWS_DIR)/func_undriven.sdc
-	STAGE_ODB=$< STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=$(VIEWS_DIR)/func_undriven.sdc VIEW_CORNER=$* \
+$(VIEWS_DIR)/rideau_tnr_%.lib: $(ECO_ODB) $(ECO_SPEF) $(VIEWS_DIR)/func_undriven.sdc
+	STAGE_ODB=$< STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=$(VIEWS_DIR)/func_undriven.sdc VIEW_CORNER=$* \
 	  VIEW_LIB=$@ $(call run_pnr,flow/write_timing_view.tcl) > $@.log 2>&1
 
-$(VIEWS_DIR)/rideau_tnr_%.sdc: $(FINAL_ODB) constraints/%.sdc
+$(VIEWS_DIR)/rideau_tnr_%.sdc: $(ECO_ODB) $(ECO_SPEF) constraints/%.sdc
 	mkdir -p $(@D)
-	STAGE_ODB=$< STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	STAGE_ODB=$< STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
 	  $(call run_pnr,flow/write_mode_sdc.tcl) > $@.log 2>&1
 
-$(VIEWS_DIR)/rideau_tnr.spef: $(FINAL_ODB)
-	mkdir -p $(@D)
-	cp $(RESULTS_DIR)/6_final.spef $@
-
-$(VIEWS_DIR)/rideau_tnr.v: $(FINAL_NETLIST)
+$(VIEWS_DIR)/rideau_tnr.spef: $(ECO_SPEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/rideau_tnr.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/rideau_tnr.v: $(ECO_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-signoff: final views check-floorplan
+signoff: final eco views check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
 # =============================================================================
@@ -379,3 +422,66 @@ test-check-gating:
 	! DESIGN_DEF=tests/cases/slvt_bad.def $(call run_pnr,scripts/gated_flops.tcl) > $(CHECK_DIR)/gating/slvt_bad.log 2>&1
 	grep -q "^FAIL slvt: 40.00% of 10 cells" $(CHECK_DIR)/gating/slvt_bad.log
 	grep -hE "^(PASS|FAIL)" $(CHECK_DIR)/gating/gating_bad.log $(CHECK_DIR)/gating/slvt_bad.log
+
+# =============================================================================
+# Power ratios
+# =============================================================================
+POWER_DIR     ?= build/power
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_SPEF    ?= $(RESULTS_DIR)/6_final.spef
+POWER_SIM_DIR := $(POWER_DIR)/sim
+POWER_SCOPE   := power_bench/tb/dut
+POWER_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Each run is windowed by its own FIGURE lines; the limits are shares of full load in percent.
+POWER_FIGURE.workload := load
+POWER_FIGURE.preview  := preview
+POWER_FIGURE.idle     := idle
+POWER_LIMIT.preview   := 40
+POWER_LIMIT.idle      := 15
+
+POWER_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+POWER_SOURCES = rtl/tnr_pkg.sv $(POWER_DIR)/models/cells.v tb/models/fakeram_256x64.v $(POWER_NETLIST) \
+                $(POWER_BENCH_FILES) tests/power/power_bench.sv
+
+POWER_REPORT = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) $(call run_pnr,scripts/power_report.tcl)
+
+.PHONY: check-power test-check-power
+.PRECIOUS: $(POWER_DIR)/%.vcd
+
+check-power: $(POWER_DIR)/workload.json $(POWER_DIR)/preview.json $(POWER_DIR)/idle.json
+	tclsh scripts/power_ratios.tcl $(POWER_DIR)/ratios.txt $(POWER_DIR)/workload.json \
+	  $(foreach run,preview idle,$(run):$(POWER_LIMIT.$(run)):$(POWER_DIR)/$(run).json)
+
+$(POWER_DIR)/models/cells.v: $(POWER_NETLIST) scripts/power_models.tcl
+	tclsh scripts/power_models.tcl $(POWER_NETLIST) $(POWER_KIT) $@
+
+$(POWER_SIM_DIR)/Vpower_bench: $(POWER_SOURCES)
+	rm -rf $(POWER_SIM_DIR) && mkdir -p $(POWER_DIR)
+	$(call build_gate_sim,$(POWER_SIM_DIR),power_bench,$(POWER_SOURCES)) > $(POWER_DIR)/sim_build.log 2>&1 || \
+	  { tail -20 $(POWER_DIR)/sim_build.log; exit 1; }
+
+# The whole run is dumped and must pass; the dump is then cut to the run's window.
+$(POWER_DIR)/%.vcd: $(POWER_SIM_DIR)/Vpower_bench
+	$(call run_gate_sim,$(POWER_SIM_DIR),power_bench,+test=$* +period_ns=1 +dump_file=$(POWER_DIR)/$*_run.vcd) \
+	  > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
+	grep '^BENCH' $(POWER_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' || { grep -m5 -E '^(ERROR|BENCH)' $(POWER_DIR)/$*.log; exit 1; }
+	from=$$(sed -n 's/^FIGURE $(POWER_FIGURE.$*)_start_ns //p' $(POWER_DIR)/$*.log); \
+	to=$$(sed -n 's/^FIGURE $(POWER_FIGURE.$*)_end_ns //p' $(POWER_DIR)/$*.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "no FIGURE $(POWER_FIGURE.$*) window in $(POWER_DIR)/$*.log"; exit 1; }; \
+	awk -v from_ns=$$from -v to_ns=$$to -f scripts/power_window.awk $(POWER_DIR)/$*_run.vcd > $@
+	rm -f $(POWER_DIR)/$*_run.vcd
+
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.vcd scripts/power_report.tcl $(POWER_NETLIST) $(POWER_SPEF) constraints/func.sdc
+	POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$@ $(POWER_REPORT) > $(POWER_DIR)/$*_power.log 2>&1 || \
+	  { grep -E 'power_report|ERROR' $(POWER_DIR)/$*_power.log; exit 1; }
+	grep -E '^(activity:|Total )' $(POWER_DIR)/$*_power.log
+
+# A dump read at the wrong scope and one that names no pin of the block must both fail.
+test-check-power: $(POWER_DIR)/idle.vcd
+	! POWER_VCD=$(POWER_DIR)/idle.vcd POWER_SCOPE=power_bench/tb POWER_RESULT=$(POWER_DIR)/bad_scope.json \
+	  $(POWER_REPORT) > $(POWER_DIR)/bad_scope.log 2>&1
+	grep "power_report: the dump covers" $(POWER_DIR)/bad_scope.log
+	! POWER_VCD=tests/power/empty.vcd POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$(POWER_DIR)/empty.json \
+	  $(POWER_REPORT) > $(POWER_DIR)/empty.log 2>&1
+	grep "power_report: the dump covers" $(POWER_DIR)/empty.log
