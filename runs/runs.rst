@@ -56,6 +56,25 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 16,347 (57%)
 
+   * - 006
+     - 183b18a (RTL), testbench of 56777bf
+     - mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 008
+     - 028e2c5
+     - power ratios on run 004
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.

@@ -30,15 +30,17 @@ Figures are from run 004 and its sign-off run 005, both made from commit
 | Hold | FF, 8 ps uncertainty | +8.7 ps | run 004, sign-off slack PASS |
 | Scan shift mode | 100 MHz | slack PASS | run 005 |
 | Throughput | 1000 quads per kcycle | 1000 | bench run `workload` |
-| Cells | about 48,000 planned, corrected to 55,000 at H = 3 | 55,318 synthesized, 64,696 placed with taps and buffers | runs 001, 004 |
+| Cells | about 48,000 planned, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,696 placed (taps and fill aside) | runs 001, 005 |
 | Starting utilization | 54% | 54.0% after the scan swap, 57% routed | runs 002, 004 |
 | SLVT share | at most 32% of cells | 5.3% | `make check-gating`, run 004 |
 | Flops behind clock gates | at least 90% | 99.6% | `make check-gating`, run 004 |
 | Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted | `make check-scan`, run 004 |
-| Idle power ratio | at most 15% of full load | open | `make check-power` |
-| Quarter-load power ratio | at most 40% of full load | open | `make check-power` |
-| Static IR drop | at most 3% per rail | open | sign-off ir |
-| Routing, DRC | no violation | 0 router violations | run 004 |
+| Idle power ratio | at most 15% of full load | 4.4% (1.6 of 37.2 mW) | `make check-power`, run 008 |
+| Quarter-load power ratio | at most 40% of full load | 31.7% (11.8 of 37.2 mW) | `make check-power`, run 008 |
+| Static IR drop | at most 3% per rail | 0.89% | sign-off ir, run 005 |
+| Routing, DRC, LVS | no violation | 0 router and 0 DRC violations, LVS pass | run 005 |
+| Slew | Liberty and SDC limits | 9 pins 0.5 ps over | sign-off electrical, run 005 |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30, 20 of 20; 99.75% lines, 99.62% branches | run 006 |
 
 ## What is closed and what is open
 
@@ -48,8 +50,8 @@ synthesis, the floorplan with its keep-out and pin edges, scan insertion and
 stitching, clock tree, routing and GDS, equivalence of the placed netlist to
 the RTL, and the project's own scan, reset and gating checks.
 
-Open: the items in `signoff/pending`, the power ratios, and the release of
-the hand-off views. See the sign-off record in `runs/`.
+Open: the slew item in `signoff/pending`, which an ECO stage on the routed
+database is to close. See the sign-off record in `runs/`.
 
 ## Building
 
