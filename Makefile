@@ -313,12 +313,14 @@ ci-flow: place check-floorplan test-check-floorplan test-check-supply early equi
 # Continuous integration
 # =============================================================================
 CI_SIGNOFF_OUT ?= build/signoff/ci
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT) -j $(THREADS)
 
-ci: ci-signoff ci-flow
+# The sign-off checks and the flow share nothing, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j3 ci-signoff ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \

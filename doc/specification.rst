@@ -565,3 +565,13 @@ Each port has a register next to it with no logic in between, except
 ``out_ready``, which drives the output buffer's pop, its count and the stall
 register's next state within its 470 ps. There is no false or multicycle path
 inside the clock.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 183b18a, the RTL that the first full sign-off run
+was made on. From then on an RTL change needs a reason from a report, a review
+or a failing test, and is recorded in the run table with that reason.
+
+At freeze the 54% starting utilization gives a core of 207.198 x 138.24 um and
+a die of 211.518 x 142.56 um, 30,154 um2 (run 005).

@@ -15,6 +15,9 @@ x 142.6 um. Flops are coloured by unit: search green, aligner blue, noise
 models purple, blender red, statistics brown, decoder pink, line control
 orange, output cyan. Combinational cells are grey.
 
+**RTL freeze:** the RTL is frozen at commit 183b18a. The die at freeze is
+211.518 x 142.56 um (30,154 um2).
+
 **Status: not signed off.** The design is routed to GDS and the full sign-off
 command has run on it once (run 005); the open items are listed below and in
 `signoff/pending`.
@@ -60,7 +63,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench and its mutants, then the flow through global placement with the
+testbench, its mutants and coverage, then the flow through global placement with the
 floorplan and scan check, the early sign-off on the placed DEF, and the
 equivalence of the placed netlist to the RTL.
 
