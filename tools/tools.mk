@@ -33,20 +33,32 @@ EQ_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz I
             $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
           $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# $(call run_equiv,work_dir,netlist,stages_dir,rtl_files)
-# The checker refuses links and inputs in its own folder, so it runs in the
-# resolved folder with its inputs one level below.
-define run_equiv
-	rm -rf $(1) && mkdir -p $(1)/in
-	cp $(2) $(1)/in/netlist.v
-	cp -r $(3) $(1)/in/stages
-	$(SYNTH_TOOL) ref --top rideau_tnr $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(1)/in/reference.found -o $(1)/in/reference.v $(4)
-	sed -e 's|@LIBS@|$(EQ_LIBS)|' tools/eqcheck.yaml.in | \
+# $(call equiv_job,folder,hints) writes the job from the template.
+equiv_job = sed -e 's|@LIBS@|$(EQ_LIBS)|' -e 's|@HINTS@|$(2)|' tools/eqcheck.yaml.in | \
 	  awk '{ if ($$0 ~ /^liberty_files:/) { n = split($$0, word, " "); printf "liberty_files: ["; \
 	    for (i = 2; i <= n; i++) printf "%s%s", (i > 2 ? ", " : ""), "\x27" word[i] "\x27"; print "]" } else print }' \
 	  > $(1)/job.yaml
-	cd $(1) && $(EQUIV_TOOL) --config job.yaml
+
+# $(call run_equiv,work_dir,netlist,stages_dir,rtl_files,synth_netlist)
+# The RTL is proved against the synthesized netlist with the synthesis stages
+# as hints, then that netlist against the placed one. A direct proof of the
+# placed netlist ran out of its 20 minutes on the blender's products, where
+# the repaired netlist no longer follows the stages. The checker refuses links
+# and inputs in its own folder, so each proof runs in the resolved folder
+# with its inputs one level below.
+define run_equiv
+	rm -rf $(1) && mkdir -p $(1)/rtl/in $(1)/layout/in
+	cp $(5) $(1)/rtl/in/netlist.v
+	cp -r $(3) $(1)/rtl/in/stages
+	$(SYNTH_TOOL) ref --top rideau_tnr $(addprefix --lib ,$(EQ_LIBS)) \
+	  --findings $(1)/rtl/in/reference.found -o $(1)/rtl/in/reference.v $(4)
+	$(call equiv_job,$(1)/rtl,hints: [\x27in/stages\x27])
+	cd $(1)/rtl && $(EQUIV_TOOL) --config job.yaml
+	cp $(2) $(1)/layout/in/netlist.v
+	$(SYNTH_TOOL) ref --top rideau_tnr $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(1)/layout/in/reference.found -o $(1)/layout/in/reference.v $(5)
+	$(call equiv_job,$(1)/layout,)
+	cd $(1)/layout && $(EQUIV_TOOL) --config job.yaml
 endef
 
 # =============================================================================
