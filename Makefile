@@ -305,7 +305,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 equiv: $(PLACED_NETLIST) $(NETLIST)
-	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES))
+	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
 ci-flow: place check-floorplan test-check-floorplan test-check-supply early equiv
 
