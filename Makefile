@@ -41,7 +41,8 @@ VIEWS_DIR     := $(BUILD_DIR)/views
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own Makefile races under a parallel make, so it always runs serially.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(PNR_DIR)) \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
@@ -63,9 +64,9 @@ endef
 
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                   flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl constraints/func.sdc
+                   flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl constraints/func.sdc flow/flow.sdc
 PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/check_constraints.tcl
-CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc
+CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc flow/flow.sdc
 ROUTE_INPUTS     = $(CTS_ODB) flow/config.mk
 FINAL_INPUTS     = $(ROUTE_ODB) flow/config.mk flow/final_prepare.tcl flow/check_supply.tcl
 
@@ -272,8 +273,10 @@ $(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 # =============================================================================
 # Sign-off
 # =============================================================================
-signoff: final eco views check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+# The layout is signed off after the ECO stage, with the project's own checks
+# of what the sign-off command does not measure.
+signoff: final eco views check-floorplan own-checks check-power
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # =============================================================================
 # Checks
@@ -331,9 +334,9 @@ clean:
 # Own checks
 # =============================================================================
 CHECK_DIR     ?= build/checks
-SCAN_NETLIST  ?= $(FINAL_NETLIST)
+SCAN_NETLIST  ?= $(ECO_NETLIST)
 RESET_NETLIST ?= $(NETLIST)
-GATING_DEF    ?= $(FINAL_DEF)
+GATING_DEF    ?= $(ECO_DEF)
 SCAN_CYCLES   ?= 1024
 RESET_SEED    ?= 1
 
@@ -429,8 +432,8 @@ test-check-gating:
 # Power ratios
 # =============================================================================
 POWER_DIR     ?= build/power
-POWER_NETLIST ?= $(FINAL_NETLIST)
-POWER_SPEF    ?= $(RESULTS_DIR)/6_final.spef
+POWER_NETLIST ?= $(ECO_NETLIST)
+POWER_SPEF    ?= $(ECO_SPEF)
 POWER_SIM_DIR := $(POWER_DIR)/sim
 POWER_SCOPE   := power_bench/tb/dut
 POWER_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -24,8 +24,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # =============================================================================
 # Constraints
 # =============================================================================
-export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE        = $(FLOW_DIR)/flow.sdc
 export PROJECT_SDC     = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FLOW        = $(FLOW_DIR)/flow.sdc
 
 # =============================================================================
 # Floorplan

@@ -183,7 +183,7 @@ foreach entry $chosen {
 # The port budgets in the SDC count from the mean arrival at the registers,
 # which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
 # read_corners.tcl
-# Liberty of the slow and fast corners
+# Liberty of the slow, typical and fast corners
 # -----------------------------------------------------------------------------
 
-# The caller names the corners in corners, slow, fast or both.
+# The caller names the corners in corners: slow, typ, fast or several.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corner_tags {slow SS fast FF}
+set corner_tags {slow SS typ TT fast FF}
 
 if {[llength $corners] > 1} {
   define_corners {*}$corners

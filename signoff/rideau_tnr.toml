@@ -10,8 +10,8 @@ design  = "design.json"
 # =============================================================================
 [files]
 synth = "build/flow/synth/rideau_tnr.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/flow/eco/6_final.def"      # routed block after the ECO
+gds   = "build/flow/eco/6_final.gds"
 
 # =============================================================================
 # Modes

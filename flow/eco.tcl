@@ -1,0 +1,169 @@
+# -----------------------------------------------------------------------------
+# eco.tcl
+# Slew and load repair on the routed block
+# -----------------------------------------------------------------------------
+set_thread_count $::env(THREADS)
+set eco_dir $::env(ECO_DIR)
+set corners {slow fast}
+source [file join [file dirname [info script]] read_corners.tcl]
+
+read_db $::env(STAGE_ODB)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+foreach corner $corners {
+  read_spef -corner $corner $::env(STAGE_SPEF)
+}
+
+proc signal_nets {insts} {
+  set nets {}
+  foreach inst $insts {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# =============================================================================
+# Limits before the repair
+# =============================================================================
+
+# The SDC holds scan_en at 0, and the timer then gives the whole enable tree
+# no slew, so the flow's repair never saw it. Sign-off times slew on that
+# tree in both modes, so the case is lifted here for the repair and the
+# reports.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# =============================================================================
+# Fillers and incremental route
+# =============================================================================
+set filler_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    dict set filler_masters [[$inst getMaster] getName] 1
+  }
+}
+set filler_masters [dict keys $filler_masters]
+remove_fillers
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+global_route -start_incremental
+
+# =============================================================================
+# Repair
+# =============================================================================
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    puts "eco: added   $name [[$inst getMaster] getName]"
+    dict set changed $name $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    puts "eco: resized $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName]"
+    dict set changed $name $inst
+  }
+}
+puts "eco: [dict size $changed] cells added or resized"
+
+# =============================================================================
+# Legalization of the changed cells
+# =============================================================================
+
+# Every other placed cell is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "eco: $moved locked cells moved in legalization"
+}
+
+# =============================================================================
+# Reroute
+# =============================================================================
+set rerouted [signal_nets [dict values $changed]]
+foreach net $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: reroute [$net getName]"
+}
+puts "eco: [llength $rerouted] nets rerouted"
+
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
+if {[file size $eco_dir/route_drc.rpt] > 0} {
+  error "eco: the router left violations, see $eco_dir/route_drc.rpt"
+}
+
+# =============================================================================
+# Fill and supplies
+# =============================================================================
+filler_placement $filler_masters
+check_placement
+global_connect
+source [file join [file dirname [info script]] check_supply.tcl]
+
+# =============================================================================
+# Results
+# =============================================================================
+
+# Database and DEF go out before extraction, which drops the router's patches.
+write_db $eco_dir/6_final.odb
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $eco_dir/6_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $eco_dir/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+
+# =============================================================================
+# Limits after the repair
+# =============================================================================
+foreach corner $corners {
+  read_spef -corner $corner $eco_dir/6_final.spef
+}
+report_check_types -max_slew -max_capacitance -violators -digits 3
+report_check_types -max_slew -max_capacitance -digits 3
