@@ -25,7 +25,7 @@ LOG_DIR     := $(PNR_DIR)/logs/asap7/rideau_tnr/base
 
 NETLIST       := $(SYNTH_DIR)/rideau_tnr.v
 FLOORPLAN_ODB := $(RESULTS_DIR)/2_floorplan.odb
-PLACED_ODB    := $(RESULTS_DIR)/3_3_place_gp.odb
+PLACED_ODB    := $(RESULTS_DIR)/3_place.odb
 FLOORPLAN_DEF := $(BUILD_DIR)/floorplan.def
 PLACED_DEF    := $(BUILD_DIR)/placed.def
 PLACED_NETLIST := $(BUILD_DIR)/placed.v
@@ -116,6 +116,9 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_ODB)
 # =============================================================================
 place: $(PLACED_DEF) $(PICTURE)
 
+# Global placement is followed by resizing and legalization, so that the
+# floorplan check judges cells in rows, not cells still spread over the
+# keep-out's edge.
 $(PLACED_ODB): $(STAMP_DIR)/place.sha $(FLOORPLAN_ODB)
 	rm -f $(RESULTS_DIR)/3_*
 	$(ORFS) $(ORFS_KEEP_SYNTH) $(abspath $(PLACED_ODB))
@@ -137,10 +140,9 @@ $(PICTURE): $(PLACED_DEF)
 # =============================================================================
 cts: $(CTS_ODB) $(BUILD_DIR)/timing_cts.log $(BUILD_DIR)/clock_cts.txt
 
-# Resizing and detailed placement run in this stage too, ahead of the tree.
 $(CTS_ODB): $(STAMP_DIR)/cts.sha $(PLACED_ODB)
-	rm -f $(RESULTS_DIR)/3_4_* $(RESULTS_DIR)/3_5_* $(RESULTS_DIR)/3_place.* $(RESULTS_DIR)/4_*
-	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(abspath $(PLACED_ODB)) $(abspath $(CTS_ODB))
+	rm -f $(RESULTS_DIR)/4_*
+	$(ORFS) $(ORFS_KEEP_SYNTH) -o $(abspath $(PLACED_ODB)) -o $(abspath $(RESULTS_DIR))/3_place.sdc $(abspath $(CTS_ODB))
 
 $(BUILD_DIR)/timing_cts.log: $(CTS_ODB)
 	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_TREE=1 $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1

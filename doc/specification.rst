@@ -414,7 +414,9 @@ to or removed from the logic for the count.
 
 The scan chain count follows from the register count at H = 3: 16,016 flops
 with 10% spare, at most 700 flops a chain, gives 26 chains of at most 616
-flops.
+flops. The released RTL, with the aligner's window one entry deeper, has
+16,256 flops in 26 chains of at most 626, and 276 clock gates, which hold
+99.6% of the flops behind them.
 
 7. Clocks, modes and test
 =========================

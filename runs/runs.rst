@@ -65,6 +65,15 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - n/a
+   * - 007
+     - 840d4c7 (ECO stage) on run 004
+     - ECO, routed
+     - +24.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - n/a
+     - 0
+     - 64,704 cells
    * - 008
      - 028e2c5
      - power ratios on run 004

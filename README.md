@@ -22,6 +22,9 @@ orange, output cyan. Combinational cells are grey.
 command has run on it once (run 005); the open items are listed below and in
 `signoff/pending`.
 
+The block is implemented flat, as one level, so flat timing across a
+hierarchy does not apply to it.
+
 ## Targets and results
 
 Figures are from run 004 and its sign-off run 005, both made from commit
