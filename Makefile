@@ -208,7 +208,12 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
                MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
                SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN)
 
-eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log
+eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png
+
+$(ECO_DIR)/layout.png: $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) -rd png_file=$(abspath $@) \
+	  -rd width=800 > $@.log 2>&1
+	test -s $@
 
 $(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl \
     flow/check_supply.tcl flow/config.mk constraints/func.sdc

@@ -84,6 +84,16 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
 
+   * - 009
+     - 1eee74a
+     - routed, ECO, GDS, views, full sign-off
+     - +17.9 (flow), +25.0 (sign-off)
+     - 0
+     - +9.8 (flow), +8.4 (sign-off)
+     - 7
+     - 0
+     - 16,384 (57%)
+
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.

@@ -10,54 +10,59 @@ processor carries two instances.
 
 ![Placed and routed block: flops coloured by unit, SRAMs in tan, the monitor keep-out in red](doc/images/layout.png)
 
-The picture is the routed layout of run 004 (inputs of commit 028e2c5), 211.5
-x 142.6 um. Flops are coloured by unit: search green, aligner blue, noise
-models purple, blender red, statistics brown, decoder pink, line control
-orange, output cyan. Combinational cells are grey.
+The picture is the routed layout of run 009 (commit 1eee74a), 211.5 x 142.6
+um, drawn by `flow/picture.py`. Flops are coloured by unit: search green,
+aligner blue, noise models purple, blender red, statistics brown, decoder
+pink, line control orange, output cyan. Combinational cells are grey.
 
 **RTL freeze:** the RTL is frozen at commit 183b18a. The die at freeze is
 211.518 x 142.56 um (30,154 um2).
 
-**Status: not signed off.** The design is routed to GDS and the full sign-off
-command has run on it once (run 005); the open items are listed below and in
-`signoff/pending`.
+**Status: not signed off.** The whole sign-off command ran on the routed
+layout of run 009 and passed every check but `record`, which only needed the
+first `runs/signoff.csv`; run 010 recorded it. See the run records.
 
 The block is implemented flat, as one level, so flat timing across a
 hierarchy does not apply to it.
 
 ## Targets and results
 
-Figures are from run 004 and its sign-off run 005, both made from commit
-028e2c5, unless the row names another run. Records are in `runs/`.
+Figures are from run 009, made from commit 1eee74a, unless the row names
+another run. Records are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +20.0 ps, TNS 0 | run 004, sign-off slack PASS |
-| Hold | FF, 8 ps uncertainty | +8.7 ps | run 004, sign-off slack PASS |
-| Scan shift mode | 100 MHz | slack PASS | run 005 |
+| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +25.0 ps | sign-off slack |
+| Hold | FF, 8 ps uncertainty | +8.4 ps | sign-off slack |
+| Scan shift mode | 100 MHz | setup +6,579 ps, hold met | sign-off slack |
+| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 30.0 ps | sign-off slack, clocks |
 | Throughput | 1000 quads per kcycle | 1000 | bench run `workload` |
-| Cells | about 48,000 planned, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,696 placed (taps and fill aside) | runs 001, 005 |
-| Starting utilization | 54% | 54.0% after the scan swap, 57% routed | runs 002, 004 |
-| SLVT share | at most 32% of cells | 5.3% | `make check-gating`, run 004 |
-| Flops behind clock gates | at least 90% | 99.6% | `make check-gating`, run 004 |
-| Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted | `make check-scan`, run 004 |
-| Idle power ratio | at most 15% of full load | 4.4% (1.6 of 37.2 mW) | `make check-power`, run 008 |
-| Quarter-load power ratio | at most 40% of full load | 31.7% (11.8 of 37.2 mW) | `make check-power`, run 008 |
-| Static IR drop | at most 3% per rail | 0.89% | sign-off ir, run 005 |
-| Routing, DRC, LVS | no violation | 0 router and 0 DRC violations, LVS pass | run 005 |
-| Slew | Liberty and SDC limits | 9 pins 0.5 ps over | sign-off electrical, run 005 |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30, 20 of 20; 99.75% lines, 99.62% branches | run 006 |
+| Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,774 placed | runs 001, 009 |
+| Starting utilization | 54% | 54.0% after the scan swap, 57.2% routed | floorplan check, sign-off |
+| SLVT share | at most 32% of cells | 4.8% | `make check-gating` |
+| Flops behind clock gates | at least 90% | 99.6% of 16,256 | `make check-gating` |
+| Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted | `make check-scan` |
+| Idle power ratio | at most 15% of full load | 4.2% (1.6 of 37.6 mW) | `make check-power` |
+| Quarter-load power ratio | at most 40% of full load | 31.6% (11.9 of 37.6 mW) | `make check-power` |
+| Static IR drop | at most 3% per rail | 0.83% | sign-off ir |
+| Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
+| Routing, DRC, LVS | no violation | 0 router and 0 DRC violations, LVS pass | sign-off |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30, 20 of 20; 99.75% lines, 99.62% branches | sign-off |
+
+The SRAM has a typical view only, so its paths and its power are estimates,
+as are the power ratios that include its pin loads.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the reference
-model and the self-checking testbench (eleven runs, all passing on the RTL),
-synthesis, the floorplan with its keep-out and pin edges, scan insertion and
-stitching, clock tree, routing and GDS, equivalence of the placed netlist to
-the RTL, and the project's own scan, reset and gating checks.
+model and the self-checking testbench, synthesis, the floorplan with its
+keep-out and pin edges, scan insertion and stitching, clock tree, routing,
+the ECO stage, GDS and the hand-off views, equivalence of the placed netlist
+to the RTL, and the project's own scan, reset, gating and power checks.
 
-Open: the slew item in `signoff/pending`, which an ECO stage on the routed
-database is to close. See the sign-off record in `runs/`.
+Open: `signoff/pending` lists the locked cell count, which is twice the
+specification's planned size. The sign-off verdict after the first record
+is in run 010.
 
 ## Building
 
