@@ -145,7 +145,7 @@ to the aligned reference quad, each in its own instance.
 -----------------
 
 H is the number of horizontal search positions (parameter
-``SEARCH_POSITIONS``, odd, 3 to 9, at 5). L(q, c) is the luma proxy of
+``SEARCH_POSITIONS``, odd, 3 to 9, set to 3 in Section 6). L(q, c) is the luma proxy of
 reference quad (q, c) after clamping q to [0, S - 1] and c to [0, 255]. For a
 half-quad offset h (an integer from -H to H, in pixels), the reference proxy is
 
@@ -247,20 +247,26 @@ together from then on.
 -----------------
 
 Each vertical offset group keeps its own copy of the two reference luma rows
-that it reads, 7 columns long, so that the window fans out to 2H + 1 units
-rather than to all of them. Each unit adds two differences a step for four
-steps. The minimum is found by a pipelined compare tree on
-{SAD, rank}, then refined. The vector of block b is written to a double-banked
-vector register file (bank k mod 2) no later than the tag of column
-4b + 3 + 8. It stays there for both rows of the band.
+that it reads, (H + 1) / 2 + 4 columns long at H up to 5 (6 at H = 3), so that
+the window fans out to 2H + 1 units rather than to all of them. At H = 7 and 9
+the offsets reach past the 3-column read lead, so the current column is
+processed 1 or 2 steps late and the window grows by as much. Each unit adds
+two differences a step for four steps. The minimum is found by a pipelined
+radix-4 compare tree on {SAD, rank}, then refined. The vector of block b is
+written to a double-banked vector register file (bank k mod 2) no later than
+the tag of column 4b + 3 + 8. It stays there for both rows of the band. The
+search takes 5 steps from the tag of column 4b + 3 to the write at H = 3 and
+5, and 8 at H = 9.
 
 5.4 Aligner and datapath
 ------------------------
 
-The aligner keeps one window of quads for each reference macro, 19 columns
-long. It forms output column c' = c - 12 of row r - 1 while the tag of row r,
-column c is at its input (the column wraps into the next row near the end of a
-row), so its taps are 12 to 18 columns behind the newest read. The row
+The aligner keeps one window of quads for each reference macro. It forms
+output column c' = c - 12 of row r - 1 while the tag of row r, column c is at
+its input (the column wraps into the next row near the end of a row). The
+reference is read 3 columns ahead, so column c' + s sits 15 - s entries
+behind the newest read, and the window is 16 + (H + 1) / 2 entries long (18
+at H = 3). The row
 multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
 select. The current quad is delayed by the same 12 steps. The two noise-model
 instances, the blender and the inverse transform follow as a pipeline of
