@@ -83,7 +83,8 @@ following table, with the test or run that covers each.
      - SRAMs clocked 60 ps after their registers need about 3,000 hold buffers
        on 592 inputs at FF.
      - SRAM clock pins 40 to 60 ps before their registers.
-     - first routed run: hold at FF and the buffer count on macro inputs
+     - run 009: hold met at FF, SRAMs clocked 38 to 57 ps early, 19 hold
+       buffers added on SRAM inputs
    * - R9
      - medium
      - Chain count and outline sized before the size is chosen: H = 9 gives

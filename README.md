@@ -71,14 +71,16 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, its mutants and coverage, then the flow through global placement with the
-floorplan and scan check, the early sign-off on the placed DEF, and the
-equivalence of the placed netlist to the RTL.
+testbench, its mutants and coverage, and beside it the flow through global
+placement and legalization with the floorplan and scan check, the early
+sign-off on the placed DEF, and the equivalence of the placed netlist to the
+RTL. It takes about 9 minutes on 15 cores.
 
 Other targets: `make final views` (routed GDS and the hand-off views: LEF,
-Liberty per corner, netlist, SPEF, SDC by mode), `make signoff` (everything,
-then the whole sign-off command), `make own-checks` (scan shift, reset-X,
-gating and SLVT), `make check-power`.
+Liberty at SS, TT and FF, netlist, SPEF, SDC by mode), `make eco` (slew and
+load repair on the routed database), `make signoff` (everything, the
+project's own checks, then the whole sign-off command), `make own-checks`
+(scan shift, reset-X, gating and SLVT) and `make check-power`.
 
 Point `build/` at a scratch folder before the first build, for example
 `ln -s /var/cache/rideau_build build`.
