@@ -121,7 +121,7 @@ place: $(PLACED_DEF) $(PICTURE)
 # keep-out's edge.
 $(PLACED_ODB): $(STAMP_DIR)/place.sha $(FLOORPLAN_ODB)
 	rm -f $(RESULTS_DIR)/3_*
-	$(ORFS) $(ORFS_KEEP_SYNTH) $(abspath $(PLACED_ODB))
+	$(ORFS) $(ORFS_KEEP_SYNTH) $(abspath $(PLACED_ODB)) $(abspath $(RESULTS_DIR))/3_place.sdc
 
 $(PLACED_DEF): $(PLACED_ODB)
 	STAGE_ODB=$< STAGE_DEF=$@ $(call run_pnr,flow/write_def.tcl) > $@.log 2>&1
