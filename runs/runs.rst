@@ -94,6 +94,16 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 16,384 (57%)
 
+   * - 010
+     - 6bc4dff, layout of run 009
+     - full sign-off with record, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +8.4
+     - 7
+     - 0
+     - 16,384 (57%)
+
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.
