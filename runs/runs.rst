@@ -104,6 +104,16 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 16,384 (57%)
 
+   * - 011
+     - ac4737b, clean checkout
+     - make signoff, SIGNOFF PASS
+     - +25.0
+     - 0
+     - +8.4
+     - 7
+     - 0
+     - 16,384 (57%)
+
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.

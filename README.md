@@ -10,25 +10,28 @@ processor carries two instances.
 
 ![Placed and routed block: flops coloured by unit, SRAMs in tan, the monitor keep-out in red](doc/images/layout.png)
 
-The picture is the routed layout of run 009 (commit 1eee74a), 211.5 x 142.6
-um, drawn by `flow/picture.py`. Flops are coloured by unit: search green,
-aligner blue, noise models purple, blender red, statistics brown, decoder
-pink, line control orange, output cyan. Combinational cells are grey.
+The picture is the routed layout of run 009 (commit 1eee74a), which run 011
+rebuilt identically, 211.5 x 142.6 um, drawn by `flow/picture.py`. Flops are
+coloured by unit: search green, aligner blue, noise models purple, blender
+red, statistics brown, decoder pink, line control orange, output cyan.
+Combinational cells are grey.
 
 **RTL freeze:** the RTL is frozen at commit 183b18a. The die at freeze is
 211.518 x 142.56 um (30,154 um2).
 
-**Status: not signed off.** The whole sign-off command ran on the routed
-layout of run 009 and passed every check but `record`, which only needed the
-first `runs/signoff.csv`; run 010 recorded it. See the run records.
+**Status: signed off.** `make signoff` from a clean checkout of commit
+ac4737b rebuilt the block and ended in SIGNOFF PASS, with the project's own
+checks passing (run 011, recorded in `runs/`). The SRAM has a typical view
+only, so its paths and its power are estimates.
 
 The block is implemented flat, as one level, so flat timing across a
 hierarchy does not apply to it.
 
 ## Targets and results
 
-Figures are from run 009, made from commit 1eee74a, unless the row names
-another run. Records are in `runs/`.
+Figures are from run 011 (clean checkout of commit ac4737b), which equals
+run 009 figure for figure, unless the row names another run. Records are in
+`runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -61,8 +64,13 @@ the ECO stage, GDS and the hand-off views, equivalence of the placed netlist
 to the RTL, and the project's own scan, reset, gating and power checks.
 
 Open: `signoff/pending` lists the locked cell count, which is twice the
-specification's planned size. The sign-off verdict after the first record
-is in run 010.
+specification's planned size, so the sign-off size check is looser than the
+specification. Not measured by sign-off: the DRC deck samples 66 of 330
+windows, LVS traces metal to cell pins because the kit has no LVS deck, and
+1,148 of 49,421 compare points of the final netlist against the RTL
+(blender products) rest on random cycles. The project's own two-step proof
+covers the placed netlist in full, and sign-off's equiv check proves the final
+netlist against the synthesized one.
 
 ## Building
 
