@@ -55,7 +55,15 @@ core. A figure that a stage does not give is marked n/a.
      - 1
      - 0
      - 16,347 (57%)
-
+   * - 005
+     - 028e2c5, layout of run 004
+     - full sign-off, SIGNOFF FAIL (electrical)
+     - +24.6 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 1
+     - 0
+     - 16,347 (57%)
    * - 006
      - 183b18a (RTL), testbench of 56777bf
      - mutants and coverage
@@ -83,7 +91,6 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - n/a
-
    * - 009
      - 1eee74a
      - routed, ECO, GDS, views, full sign-off
@@ -93,7 +100,6 @@ core. A figure that a stage does not give is marked n/a.
      - 7
      - 0
      - 16,384 (57%)
-
    * - 010
      - 6bc4dff, layout of run 009
      - full sign-off with record, SIGNOFF PASS
@@ -103,7 +109,6 @@ core. A figure that a stage does not give is marked n/a.
      - 7
      - 0
      - 16,384 (57%)
-
    * - 011
      - ac4737b, clean checkout
      - make signoff, SIGNOFF PASS

@@ -72,3 +72,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 54% starting utilization, 3:2, 211.518 x 142.56 um
+[[goal]]
+figure = "die_area_um2"
+max    = 30154
