@@ -48,7 +48,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-flow equiv check-floorplan test-check-floorplan \
-        test-check-supply early clean FORCE
+        test-check-supply check-keepout test-check-keepout early clean FORCE
 
 # =============================================================================
 # Content stamps
@@ -282,7 +282,7 @@ $(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 # =============================================================================
 # The layout is signed off after the ECO stage, with the project's own checks
 # of what the sign-off command does not measure.
-signoff: final eco views check-floorplan own-checks check-power
+signoff: final eco views check-floorplan check-keepout own-checks check-power
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # =============================================================================
@@ -311,13 +311,32 @@ test-check-supply: $(FLOORPLAN_ODB)
 	! STAGE_ODB=$(FLOORPLAN_ODB) $(call run_pnr,tests/cases/supply_open.tcl) > $(BUILD_DIR)/check_supply_bad.log 2>&1
 	grep -q "check_supply: 1 supply pins unconnected" $(BUILD_DIR)/check_supply_bad.log
 
+# The routed block after the ECO and its abstract must leave the monitor's
+# keep-out clear on M1 to M5.
+CHECK_KEEPOUT = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/check_keepout.py
+
+check-keepout: $(ECO_DEF) $(VIEWS_DIR)/rideau_tnr.lef
+	$(CHECK_KEEPOUT) -rd def_file=$(abspath $(ECO_DEF)) -rd lef_file=$(abspath $(VIEWS_DIR)/rideau_tnr.lef) \
+	  > $(BUILD_DIR)/check_keepout.log 2>&1 || { grep "^FAIL" $(BUILD_DIR)/check_keepout.log; exit 1; }
+	grep "^PASS" $(BUILD_DIR)/check_keepout.log
+
+# A cell and a wire in the keep-out, and an abstract obstructed over it, must fail.
+test-check-keepout:
+	mkdir -p $(BUILD_DIR)
+	! $(CHECK_KEEPOUT) -rd def_file=$(abspath tests/cases/keepout_bad.def) -rd lef_file=$(abspath tests/cases/keepout_bad.lef) \
+	  > $(BUILD_DIR)/check_keepout_bad.log 2>&1
+	grep -q "^FAIL keep-out cells: 1 of 2 instances inside" $(BUILD_DIR)/check_keepout_bad.log
+	grep -q "^FAIL keep-out layout: 1 shapes on M4 inside" $(BUILD_DIR)/check_keepout_bad.log
+	grep -q "^FAIL keep-out abstract: 1 shapes on M3.OBS inside" $(BUILD_DIR)/check_keepout_bad.log
+	grep "^FAIL" $(BUILD_DIR)/check_keepout_bad.log
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
-ci-flow: place check-floorplan test-check-floorplan test-check-supply early equiv
+ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv
 
 # =============================================================================
 # Continuous integration
