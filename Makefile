@@ -241,7 +241,8 @@ $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 # =============================================================================
 VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \
              $(VIEWS_DIR)/rideau_tnr_fast.lib $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc \
-             $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds
+             $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds \
+             $(VIEWS_DIR)/rideau_tnr_scan.txt
 
 views: $(VIEW_FILES)
 
@@ -272,6 +273,11 @@ $(VIEWS_DIR)/rideau_tnr.spef: $(ECO_SPEF)
 $(VIEWS_DIR)/rideau_tnr.v: $(ECO_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
+
+# Scan chains of the netlist view, for the test pattern tool
+$(VIEWS_DIR)/rideau_tnr_scan.txt: $(ECO_NETLIST) scripts/check_scan.py
+	mkdir -p $(@D)
+	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT)
 
 $(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 	mkdir -p $(@D)
@@ -387,33 +393,54 @@ $(CHECK_DIR)/models/cells.v:
 	  > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
 
 # Scan shift
-# $(call scan_shift,netlist,work_dir) traces every chain in the netlist,
-# shifts random bits through all chains at once and compares the two.
+# $(call scan_shift,netlist,work_dir) shifts random bits through all chains
+# at once and records both ends of every chain at each edge.
 SCAN_MAX_LENGTH  = $(shell sed -n 's/^export SCAN_CHAINS_MAX_FLOPS *= *//p' flow/config.mk)
 SCAN_CHAIN_COUNT = $(shell sed -n 's/.*SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/tnr_pkg.sv)
+SCAN_DESCRIPTION ?= $(VIEWS_DIR)/rideau_tnr_scan.txt
+SCAN_COMPARE     = python3 scripts/check_scan.py compare --chains $(SCAN_CHAIN_COUNT) --max-length $(SCAN_MAX_LENGTH)
+SCAN_BAD_DIR     = $(CHECK_DIR)/scan_bad
 
 define scan_shift
 	mkdir -p $(2)
-	python3 scripts/check_scan.py trace $(1) $(2)/trace.json --chains $(SCAN_CHAIN_COUNT) --models $(CELL_MODELS)
 	$(call run_sim,scan_shift_tb,rtl/tnr_pkg.sv $(CELL_MODELS) $(1) tests/scan/scan_shift_tb.sv \
 	  +cycles=$(SCAN_CYCLES) +response=$(2)/response.txt) > $(2)/sim.log 2>&1 || { tail -20 $(2)/sim.log; exit 1; }
 endef
 
-check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/models/cells.v
+# The expected outputs come from the scan description of the views, whose
+# flop lists must also match the chains traced in the netlist.
+check-scan: $(SCAN_NETLIST) $(SCAN_DESCRIPTION) $(CHECK_DIR)/models/cells.v
 	$(call scan_shift,$(SCAN_NETLIST),$(CHECK_DIR)/scan)
-	python3 scripts/check_scan.py compare $(CHECK_DIR)/scan/trace.json $(CHECK_DIR)/scan/response.txt \
-	  --max-length $(SCAN_MAX_LENGTH) | tee $(CHECK_DIR)/scan/check.log
+	$(SCAN_COMPARE) $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(CHECK_DIR)/scan/response.txt | tee $(CHECK_DIR)/scan/check.log
 
-# One scan input in a copy of the netlist is tied low, and its chain must fail.
-test-check-scan: $(SCAN_NETLIST) $(CHECK_DIR)/models/cells.v
-	mkdir -p $(CHECK_DIR)/scan_bad
-	python3 scripts/check_scan_break.py $(SCAN_NETLIST) $(CHECK_DIR)/scan_bad/netlist.v
-	$(call scan_shift,$(CHECK_DIR)/scan_bad/netlist.v,$(CHECK_DIR)/scan_bad)
-	! python3 scripts/check_scan.py compare $(CHECK_DIR)/scan_bad/trace.json $(CHECK_DIR)/scan_bad/response.txt \
-	  --max-length $(SCAN_MAX_LENGTH) > $(CHECK_DIR)/scan_bad/check.log
-	grep -q "pattern never seen at scan_out" $(CHECK_DIR)/scan_bad/check.log
-	grep -q "^FAIL scan: 1 of $(SCAN_CHAIN_COUNT) chains faulty" $(CHECK_DIR)/scan_bad/check.log
-	grep -E "^ +[0-9]+ .*(trace|pattern)|^FAIL" $(CHECK_DIR)/scan_bad/check.log
+# The bad cases are judged against the description of the good netlist and
+# reuse its shift response, so check-scan runs first.
+test-check-scan: check-scan
+	mkdir -p $(SCAN_BAD_DIR)
+
+# Netlist with one scan input tied low
+	python3 scripts/check_scan_break.py $(SCAN_NETLIST) $(SCAN_BAD_DIR)/netlist.v
+	$(call scan_shift,$(SCAN_BAD_DIR)/netlist.v,$(SCAN_BAD_DIR))
+	! $(SCAN_COMPARE) $(SCAN_DESCRIPTION) $(SCAN_BAD_DIR)/netlist.v $(SCAN_BAD_DIR)/response.txt \
+	  > $(SCAN_BAD_DIR)/check.log
+	grep -q "netlist trace: 0 scan successors" $(SCAN_BAD_DIR)/check.log
+	grep -q "scan_out differs from the description" $(SCAN_BAD_DIR)/check.log
+	grep -q "^FAIL scan: 1 of $(SCAN_CHAIN_COUNT) chains faulty" $(SCAN_BAD_DIR)/check.log
+
+# Description with a wrong parity
+	awk -f tests/cases/scan_parity_flip.awk $(SCAN_DESCRIPTION) > $(SCAN_BAD_DIR)/parity.txt
+	! $(SCAN_COMPARE) $(SCAN_BAD_DIR)/parity.txt $(SCAN_NETLIST) $(CHECK_DIR)/scan/response.txt \
+	  > $(SCAN_BAD_DIR)/parity.log
+	grep -qE "^ +3 .*scan_out differs from the description" $(SCAN_BAD_DIR)/parity.log
+
+# Description with two flops swapped
+	awk -f tests/cases/scan_order_swap.awk $(SCAN_DESCRIPTION) > $(SCAN_BAD_DIR)/order.txt
+	! $(SCAN_COMPARE) $(SCAN_BAD_DIR)/order.txt $(SCAN_NETLIST) $(CHECK_DIR)/scan/response.txt \
+	  > $(SCAN_BAD_DIR)/order.log
+	grep -qE "^ +10 .*flop list differs from the netlist at position 1" $(SCAN_BAD_DIR)/order.log
+
+	grep -hE "^ +[0-9]+ .*(trace|differs)|^FAIL" $(SCAN_BAD_DIR)/check.log $(SCAN_BAD_DIR)/parity.log \
+	  $(SCAN_BAD_DIR)/order.log
 
 # Reset to known outputs
 RESET_BENCH = tests/reset/reset_x_tb.sv +seed=$(RESET_SEED)
