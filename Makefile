@@ -206,9 +206,13 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
                MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
                MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
                MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-               SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN)
+               SLEW_MARGIN=$(call flow_setting,SLEW_MARGIN) CAP_MARGIN=$(call flow_setting,CAP_MARGIN) \
+               SRAM_CLOCK_LEAD_PS=$(call flow_setting,SRAM_CLOCK_LEAD_PS)
 
-eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png
+eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png $(ECO_DIR)/clock.txt
+
+$(ECO_DIR)/clock.txt: $(ECO_ODB) $(ECO_SPEF) scripts/clock_report.tcl
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 $(ECO_DIR)/layout.png: $(ECO_DEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) -rd png_file=$(abspath $@) \
@@ -289,7 +293,7 @@ $(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 # The layout is signed off after the ECO stage, with the project's own checks
 # of what the sign-off command does not measure.
 signoff: final eco views check-floorplan check-keepout own-checks check-power
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # =============================================================================
 # Checks
@@ -337,7 +341,7 @@ test-check-keepout:
 	grep "^FAIL" $(BUILD_DIR)/check_keepout_bad.log
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
 
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))

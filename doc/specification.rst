@@ -457,7 +457,12 @@ ungated tree above them stays short. The SRAM clock pins are taken off the
 register tree before the tree is built and hung back on it at a point that
 clocks them 40 to 60 ps before the registers that drive their inputs. Their
 50 ps hold requirement is then met with few buffers at the fast corner, and
-setup into the macro keeps over 600 ps.
+setup into the macro keeps over 600 ps. The tap is chosen on estimated wires,
+before timing repair and routing, which moved the lead by up to 20 ps (37.8 to
+57.4 ps at the tree, 46.7 to 65.0 ps routed, in run 011). The ECO stage
+therefore sizes each SRAM's clock buffer again on the extracted block, towards
+a lead of 50 ps, and the clock report of the ECO stage lists the lead of each
+SRAM.
 
 8. Floorplan
 ============

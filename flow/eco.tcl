@@ -64,6 +64,74 @@ source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 global_route -start_incremental
 
 # =============================================================================
+# SRAM clock lead
+# =============================================================================
+
+# The lead is set when the tree is built, on estimated wires and before
+# repair and routing, which moved it by up to 20 ps. Each SRAM's clock buffer
+# is therefore sized again here on the extracted block, towards the same
+# target.
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 2 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "eco: no rising clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc sram_lead {cell} {
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+  set arrivals {}
+  foreach register [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend arrivals [rise_arrival $clock_pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "eco: no registers drive [get_full_name $cell]"
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  return [expr {$median - [rise_arrival [get_pins -of_objects $cell -filter "name == clk"]]}]
+}
+
+set lead_target $::env(SRAM_CLOCK_LEAD_PS)
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+foreach cell [get_cells -filter "ref_name == fakeram_256x64"] {
+  set clock_term [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm clk]
+  set buffer "NULL"
+  foreach term [[$clock_term getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set buffer [$term getInst]
+    }
+  }
+  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "eco: no clock buffer drives [get_full_name $cell]"
+  }
+  set before_lead [sram_lead $cell]
+  set best_master [$buffer getMaster]
+  set best_miss [expr {$before_lead - $lead_target}]
+  foreach size $buffer_sizes {
+    foreach vt {L R} {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $buffer swapMaster $master
+      set miss [expr {[sram_lead $cell] - $lead_target}]
+      if {abs($miss) < abs($best_miss)} {
+        set best_master $master
+        set best_miss $miss
+      }
+    }
+  }
+  $buffer swapMaster $best_master
+  puts [format "eco: SRAM clock %s lead %.1f -> %.1f ps with %s" [get_full_name $cell] $before_lead \
+    [expr {$lead_target + $best_miss}] [$best_master getName]]
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -63,6 +63,34 @@ foreach corner $corners {
 }
 
 # =============================================================================
+# SRAM clock lead
+# =============================================================================
+
+# Lead of each SRAM's clock over the median clock of the registers that drive
+# its inputs, at the slow corner
+puts $table ""
+puts $table [format "%-30s %9s %9s %7s %8s" SRAM registers clock lead drivers]
+foreach pin $macro_pins {
+  set cell [get_cells -of_objects $pin]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+  set arrivals {}
+  foreach register [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $clock_pin] == 1} {
+      lappend arrivals [rise_arrival $clock_pin slow]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "clock_report: no registers drive [get_full_name $cell]"
+  }
+  set sorted [lsort -real $arrivals]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set arrival [rise_arrival $pin slow]
+  puts $table [format "%-30s %9.1f %9.1f %7.1f %8d" [get_full_name $cell] $median $arrival \
+    [expr {$median - $arrival}] [llength $arrivals]]
+}
+
+# =============================================================================
 # Tree above and below the gates
 # =============================================================================
 set block [ord::get_db_block]

@@ -5,13 +5,17 @@
 include = "signoff/rideau_tnr.limits.toml"
 design  = "design.json"
 
+# The build folder can be changed for a second layout, e.g. -D flow=build/r012
+[vars]
+flow = "build/flow"
+
 # =============================================================================
 # Built files
 # =============================================================================
 [files]
-synth = "build/flow/synth/rideau_tnr.v"
-def   = "build/flow/eco/6_final.def"      # routed block after the ECO
-gds   = "build/flow/eco/6_final.gds"
+synth = "$flow/synth/rideau_tnr.v"
+def   = "$flow/eco/6_final.def"      # routed block after the ECO
+gds   = "$flow/eco/6_final.gds"
 
 # =============================================================================
 # Modes
