@@ -247,6 +247,7 @@ VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEW
              $(VIEWS_DIR)/rideau_tnr_fast.lib $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc \
              $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds \
              $(VIEWS_DIR)/rideau_tnr_scan.txt
+VIEW_FILES += $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_$(run).rpt)
 
 views: $(VIEW_FILES)
 
@@ -502,13 +503,22 @@ POWER_FIGURE.idle     := idle
 POWER_LIMIT.preview   := 40
 POWER_LIMIT.idle      := 15
 
+# Share of the block's pins, in percent, that must take their activity from the dump
+POWER_FLOOR_PCT := 95
+
+# Stimulus of each run
+POWER_STIMULUS.workload := one quad every cycle on both inputs
+POWER_STIMULUS.preview  := one quad every fourth cycle on both inputs
+POWER_STIMULUS.idle     := input idle after configuration and gains
+
 POWER_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 POWER_SOURCES = rtl/tnr_pkg.sv $(POWER_DIR)/models/cells.v tb/models/fakeram_256x64.v $(POWER_NETLIST) \
                 $(POWER_BENCH_FILES) tests/power/power_bench.sv
 
-POWER_REPORT = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) $(call run_pnr,scripts/power_report.tcl)
+POWER_REPORT = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_FLOOR_PCT=$(POWER_FLOOR_PCT) \
+               $(call run_pnr,scripts/power_report.tcl)
 
-.PHONY: check-power test-check-power
+.PHONY: check-power test-check-power test-power-reports
 .PRECIOUS: $(POWER_DIR)/%.vcd
 
 check-power: $(POWER_DIR)/workload.json $(POWER_DIR)/preview.json $(POWER_DIR)/idle.json
@@ -534,7 +544,8 @@ $(POWER_DIR)/%.vcd: $(POWER_SIM_DIR)/Vpower_bench
 	awk -v from_ns=$$from -v to_ns=$$to -f scripts/power_window.awk $(POWER_DIR)/$*_run.vcd > $@
 	rm -f $(POWER_DIR)/$*_run.vcd
 
-$(POWER_DIR)/%.json: $(POWER_DIR)/%.vcd scripts/power_report.tcl $(POWER_NETLIST) $(POWER_SPEF) constraints/func.sdc
+$(POWER_DIR)/%.json: $(POWER_DIR)/%.vcd scripts/power_report.tcl scripts/power_annotation.tcl $(POWER_NETLIST) \
+    $(POWER_SPEF) constraints/func.sdc
 	POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$@ $(POWER_REPORT) > $(POWER_DIR)/$*_power.log 2>&1 || \
 	  { grep -E 'power_report|ERROR' $(POWER_DIR)/$*_power.log; exit 1; }
 	grep -E '^(activity:|Total )' $(POWER_DIR)/$*_power.log
@@ -547,3 +558,47 @@ test-check-power: $(POWER_DIR)/idle.vcd
 	! POWER_VCD=tests/power/empty.vcd POWER_SCOPE=$(POWER_SCOPE) POWER_RESULT=$(POWER_DIR)/empty.json \
 	  $(POWER_REPORT) > $(POWER_DIR)/empty.log 2>&1
 	grep "power_report: the dump covers" $(POWER_DIR)/empty.log
+
+# Hand-off reports
+# These rules stand here rather than with the other views, because make
+# expands a rule's prerequisites where it reads the rule, and POWER_DIR is
+# set only in this section.
+# $(call power_view,run,results_dir,netlist_view,report)
+power_view = POWER_RUN=$(1) POWER_FIGURE=$(POWER_FIGURE.$(1)) POWER_STIMULUS='$(POWER_STIMULUS.$(1))' \
+             POWER_RESULTS=$(2) POWER_FLOOR_PCT=$(POWER_FLOOR_PCT) VIEW_NETLIST=$(3) \
+             VIEW_SPEF=$(VIEWS_DIR)/rideau_tnr.spef VIEW_REPORT=$(4) tclsh scripts/power_view.tcl
+
+$(VIEWS_DIR)/rideau_tnr_power_%.rpt: $(POWER_DIR)/%.json $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.spef \
+    scripts/power_view.tcl scripts/power_annotation.tcl
+	$(call power_view,$*,$(POWER_DIR),$(VIEWS_DIR)/rideau_tnr.v,$@)
+
+# A failed run, an annotation below the floor and a netlist unlike the view
+# must each stop the report.
+POWER_BAD_DIR = $(POWER_DIR)/bad_reports
+
+test-power-reports: $(POWER_DIR)/idle.json $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.spef
+	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/failed $(POWER_BAD_DIR)/sparse $(POWER_BAD_DIR)/edited
+
+# Idle run that ended in BENCH FAIL
+	cp $(addprefix $(POWER_DIR)/idle.,json annotation groups inputs) $(POWER_BAD_DIR)/failed/
+	cp tests/cases/power_idle_failed.log $(POWER_BAD_DIR)/failed/idle.log
+	! $(call power_view,idle,$(POWER_BAD_DIR)/failed,$(VIEWS_DIR)/rideau_tnr.v,$(POWER_BAD_DIR)/failed.rpt) \
+	  > $(POWER_BAD_DIR)/failed.log
+	grep "power_view: the idle run did not end in BENCH PASS" $(POWER_BAD_DIR)/failed.log
+	test ! -e $(POWER_BAD_DIR)/failed.rpt
+
+# Annotation just below the floor
+	cp $(addprefix $(POWER_DIR)/idle.,json log groups inputs) $(POWER_BAD_DIR)/sparse/
+	cp tests/cases/power_sparse.annotation $(POWER_BAD_DIR)/sparse/idle.annotation
+	! $(call power_view,idle,$(POWER_BAD_DIR)/sparse,$(VIEWS_DIR)/rideau_tnr.v,$(POWER_BAD_DIR)/sparse.rpt) \
+	  > $(POWER_BAD_DIR)/sparse.log
+	grep "power_view: 94.9% of the pins annotated from the dump, below 95%" $(POWER_BAD_DIR)/sparse.log
+	test ! -e $(POWER_BAD_DIR)/sparse.rpt
+
+# Netlist view with one line added
+	sed '1i // edited' $(VIEWS_DIR)/rideau_tnr.v > $(POWER_BAD_DIR)/edited/rideau_tnr.v
+	! $(call power_view,idle,$(POWER_DIR),$(POWER_BAD_DIR)/edited/rideau_tnr.v,$(POWER_BAD_DIR)/edited.rpt) \
+	  > $(POWER_BAD_DIR)/edited.log
+	grep "power_view: rideau_tnr.v does not match" $(POWER_BAD_DIR)/edited.log
+	test ! -e $(POWER_BAD_DIR)/edited.rpt
+

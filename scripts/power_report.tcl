@@ -2,25 +2,37 @@
 # power_report.tcl
 # Typical-corner power of one bench run
 # -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] power_annotation.tcl]
+
 set netlist_file $::env(POWER_NETLIST)
 set spef_file    $::env(POWER_SPEF)
 set vcd_file     $::env(POWER_VCD)
 set vcd_scope    $::env(POWER_SCOPE)
 set result_file  $::env(POWER_RESULT)
-set minimum_pct  95.0
+set minimum_pct  $::env(POWER_FLOOR_PCT)
 
 # =============================================================================
 # Libraries at TT, 0.70 V, 25 C
 # =============================================================================
+set corner      TT
+set sram_cell   fakeram_256x64
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set liberty_files {}
 foreach vt {L R SL} {
-  foreach group [list AO_${vt}VT_TT_nldm_211120.lib.gz INVBUF_${vt}VT_TT_nldm_220122.lib.gz \
-                      OA_${vt}VT_TT_nldm_211120.lib.gz SIMPLE_${vt}VT_TT_nldm_211120.lib.gz \
-                      SEQ_${vt}VT_TT_nldm_220123.lib] {
-    read_liberty $library_dir/asap7sc7p5t_$group
+  foreach group [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                      OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                      SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+    lappend liberty_files $library_dir/asap7sc7p5t_$group
   }
 }
-read_liberty $library_dir/fakeram_256x64.lib
+
+# The SRAM has a typical view only, so its power is an estimate.
+lappend liberty_files $library_dir/$sram_cell.lib
+
+foreach liberty_file $liberty_files {
+  read_liberty $liberty_file
+}
 
 # =============================================================================
 # Routed netlist, constraints and parasitics
@@ -42,17 +54,7 @@ read_vcd -scope $vcd_scope $vcd_file
 # empty or misplaced dump would pass as a quiet design.
 set annotation_file [file rootname $result_file].annotation
 report_activity_annotation > $annotation_file
-set handle [open $annotation_file]
-set pin_counts [dict create]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*([a-z_]+)\s+(\d+)\s*$} $line -> source count]} {
-    dict set pin_counts $source $count
-  }
-}
-close $handle
-
-set total_pins [tcl::mathop::+ 0 {*}[dict values $pin_counts]]
-set dumped_pins [expr {[dict exists $pin_counts vcd] ? [dict get $pin_counts vcd] : 0}]
+lassign [annotated_pins $annotation_file] dumped_pins total_pins
 set dumped_pct [expr {$total_pins > 0 ? 100.0 * $dumped_pins / $total_pins : 0.0}]
 puts [format "activity: %d of %d pins from the dump (%.1f%%)" $dumped_pins $total_pins $dumped_pct]
 if {$dumped_pct < $minimum_pct} {
@@ -61,7 +63,31 @@ if {$dumped_pct < $minimum_pct} {
 }
 
 # =============================================================================
+# Inputs of the analysis
+# =============================================================================
+
+# The digests are taken here, from the files that were read, so that a
+# hand-off report can be held against the views.
+set handle [open [file rootname $result_file].inputs w]
+puts $handle "corner  $corner"
+foreach liberty_file $liberty_files {
+  puts $handle "liberty $liberty_file"
+}
+puts $handle "netlist $netlist_file [lindex [exec sha256sum $netlist_file] 0]"
+puts $handle "spef    $spef_file [lindex [exec sha256sum $spef_file] 0]"
+foreach clock [all_clocks] {
+  puts $handle "clock   [get_name $clock] [get_property $clock period] [sta::unit_scaled_suffix time]"
+}
+puts $handle "macro   $sram_cell [llength [get_cells -hierarchical -filter "ref_name == $sram_cell"]]"
+puts $handle "scope   $vcd_scope"
+close $handle
+
+# =============================================================================
 # Reports
 # =============================================================================
 report_power -digits 4
+report_power -digits 4 > [file rootname $result_file].groups
+
+# The result is written last, because make takes it as the mark of a
+# complete analysis.
 report_power -digits 6 -format json > $result_file
