@@ -289,6 +289,49 @@ $(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
 	cp $< $@
 
 # =============================================================================
+# Closure report
+# =============================================================================
+CLOSURE_DIR     ?= $(BUILD_DIR)/closure
+CLOSURE_REPORTS  = $(addprefix $(CLOSURE_DIR)/,setup_slow_func.txt hold_fast_func.txt hold_fast_shift.txt)
+
+# Parasitics: the ECO stage's own extraction, or, with CLOSURE_SPEF_DIR set
+# to a sign-off run's parasitics folder, sign-off's extraction of each corner.
+CLOSURE_SPEF_DIR    ?=
+CLOSURE_SPEF.slow    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/SS.spef,$(ECO_SPEF))
+CLOSURE_SPEF.fast    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/FF.spef,$(ECO_SPEF))
+
+# Registered downstream ready, and the endpoints listed for each check
+CLOSURE_STALL       := u_output_mux.stall
+CLOSURE_COUNT.setup := 10
+CLOSURE_COUNT.hold  := 5
+
+.PHONY: closure test-closure
+
+closure: $(CLOSURE_REPORTS)
+
+# A report is named CHECK_CORNER_MODE.txt and gets a session of its own.
+$(CLOSURE_DIR)/%.txt: $(ECO_ODB) $(ECO_SPEF) scripts/closure_report.tcl flow/read_corners.tcl \
+    constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(@D)
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(CLOSURE_SPEF.$(word 2,$(subst _, ,$*))) \
+	  STAGE_SDC=constraints/$(word 3,$(subst _, ,$*)).sdc \
+	  CLOSURE_CHECK=$(word 1,$(subst _, ,$*)) CLOSURE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLOSURE_COUNT=$(CLOSURE_COUNT.$(word 1,$(subst _, ,$*))) CLOSURE_STALL=$(CLOSURE_STALL) \
+	  CLOSURE_REPORT=$@ THREADS=$(THREADS) $(call run_pnr,scripts/closure_report.tcl) > $(@:.txt=.log) 2>&1 || \
+	  { grep -m1 "^Error" $(@:.txt=.log); exit 1; }
+	cat $@
+
+# Constraints that time nothing must stop the report, not give an empty one.
+test-closure:
+	mkdir -p $(CLOSURE_DIR)/bad
+	! STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=tests/cases/closure_no_clock.sdc \
+	  CLOSURE_CHECK=setup CLOSURE_CORNER=slow CLOSURE_COUNT=10 CLOSURE_STALL=$(CLOSURE_STALL) \
+	  CLOSURE_REPORT=$(CLOSURE_DIR)/bad/setup.txt THREADS=$(THREADS) $(call run_pnr,scripts/closure_report.tcl) \
+	  > $(CLOSURE_DIR)/bad/setup.log 2>&1
+	grep "closure_report: no setup path at slow in closure_no_clock" $(CLOSURE_DIR)/bad/setup.log
+	test ! -e $(CLOSURE_DIR)/bad/setup.txt
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The layout is signed off after the ECO stage, with the project's own checks
