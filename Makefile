@@ -138,7 +138,7 @@ $(PICTURE): $(PLACED_DEF)
 # =============================================================================
 # Clock tree
 # =============================================================================
-cts: $(CTS_ODB) $(BUILD_DIR)/timing_cts.log $(BUILD_DIR)/clock_cts.txt
+cts: $(CTS_ODB) $(BUILD_DIR)/timing_cts.log $(BUILD_DIR)/clock_cts.txt $(BUILD_DIR)/congestion.rpt
 
 $(CTS_ODB): $(STAMP_DIR)/cts.sha $(PLACED_ODB)
 	rm -f $(RESULTS_DIR)/4_*
@@ -146,6 +146,14 @@ $(CTS_ODB): $(STAMP_DIR)/cts.sha $(PLACED_ODB)
 
 $(BUILD_DIR)/timing_cts.log: $(CTS_ODB)
 	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_TREE=1 $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
+
+# Overflow that the router meets on the tree's database before its extra
+# congestion iterations, with the place of each overflowing edge
+$(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
+	STAGE_ODB=$< CONGESTION_REPORT=$@ THREADS=$(THREADS) $(ECO_SETTINGS) \
+	  $(call run_pnr,scripts/congestion_report.tcl) > $@.log 2>&1
+	grep "Overflow of the first routes" $@.log
+	sed -n '/Final congestion report/,/^Total/p' $@.log
 
 $(BUILD_DIR)/clock_cts.txt: $(CTS_ODB)
 	STAGE_ODB=$< CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
@@ -161,7 +169,7 @@ $(ROUTE_ODB): $(STAMP_DIR)/route.sha $(CTS_ODB)
 	  $(abspath $(ROUTE_ODB)) $(abspath $(RESULTS_DIR))/5_route.sdc
 
 final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(LAYOUT_PICTURE) $(BUILD_DIR)/timing_final.log \
-       $(BUILD_DIR)/clock_final.txt
+       $(BUILD_DIR)/clock_final.txt $(BUILD_DIR)/congestion.rpt
 
 $(FINAL_ODB): $(STAMP_DIR)/final.sha $(ROUTE_ODB)
 	rm -f $(RESULTS_DIR)/6_*
