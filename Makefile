@@ -344,8 +344,11 @@ test-closure:
 # =============================================================================
 # The layout is signed off after the ECO stage, with the project's own checks
 # of what the sign-off command does not measure.
-signoff: final eco views check-floorplan check-keepout own-checks check-power
+# The closure report then reads sign-off's own extraction.
+signoff: final eco views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
+         test-power-reports test-closure test-top-trial
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
+	$(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 # =============================================================================
 # Checks
@@ -416,7 +419,7 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure
 
 # =============================================================================
 # Own checks
@@ -653,3 +656,75 @@ test-power-reports: $(POWER_DIR)/idle.json $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR
 	grep "power_view: rideau_tnr.v does not match" $(POWER_BAD_DIR)/edited.log
 	test ! -e $(POWER_BAD_DIR)/edited.rpt
 
+# =============================================================================
+# Top-level trial
+# =============================================================================
+TOP_DIR       ?= $(BUILD_DIR)/top_trial
+TOP_BAD_DIR   ?= $(BUILD_DIR)/top_trial_bad
+TOP_BLOCK_LEF ?= $(VIEWS_DIR)/rideau_tnr.lef
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+TOP_TECH_LEF  := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+TOP_CELL_LEF  := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+.PHONY: top-trial test-top-trial
+
+# The trial reads the hand-off views as they stand and never rebuilds them,
+# so that it cannot start the block's flow. A missing view stops it.
+# $(call top_views_present,block_lef)
+top_views_present = test -s $(1) && test -s $(VIEWS_DIR)/rideau_tnr_typ.lib || \
+                    { echo "top_trial: $(1) or the typical Liberty view is missing, run make views"; exit 1; }
+
+# $(call top_trial,block_lef,out_dir)
+top_trial = TECH_LEF=$(TOP_TECH_LEF) CELL_LEF=$(TOP_CELL_LEF) \
+            TRACKS_TCL=$(TOP_PLATFORM)/openRoad/make_tracks.tcl PLACE_SITE=$(call flow_setting,PLACE_SITE) \
+            BLOCK_LEF=$(1) BLOCK_LIB=$(VIEWS_DIR)/rideau_tnr_typ.lib MONITOR_LEF=tests/cases/monitor_standin.lef \
+            TOP_VERILOG=tests/cases/top_trial.v KEEPOUT_UM=$(call flow_setting,KEEPOUT_UM) THREADS=$(THREADS) \
+            TOP_DIR=$(2) $(call run_pnr,tests/top/top_trial.tcl) > $(2)/top_trial.log 2>&1
+
+# $(call top_check,block_lef,def,stage,log)
+top_check = TECH_LEF=$(TOP_TECH_LEF) CELL_LEF=$(TOP_CELL_LEF) \
+            BLOCK_LEF=$(1) MONITOR_LEF=tests/cases/monitor_standin.lef KEEPOUT_UM=$(call flow_setting,KEEPOUT_UM) \
+            CHECK_DEF=$(2) CHECK_STAGE=$(3) $(call run_pnr,tests/top/check_top.tcl) > $(4) 2>&1
+
+top-trial:
+	mkdir -p $(TOP_DIR)
+	$(call top_views_present,$(TOP_BLOCK_LEF))
+	$(call top_trial,$(TOP_BLOCK_LEF),$(TOP_DIR)) || { grep -E "^(top_trial|Error)" $(TOP_DIR)/top_trial.log; \
+	  $(call top_check,$(TOP_BLOCK_LEF),$(TOP_DIR)/placed.def,placed,$(TOP_DIR)/check_placed.log) || \
+	  grep "^FAIL" $(TOP_DIR)/check_placed.log; exit 1; }
+	$(call top_check,$(TOP_BLOCK_LEF),$(TOP_DIR)/routed.def,routed,$(TOP_DIR)/check.log) || \
+	  { grep -E "^(FAIL|Error)" $(TOP_DIR)/check.log; exit 1; }
+	grep -q "^top_trial: router violations 0$$" $(TOP_DIR)/top_trial.log
+	grep -q "^check_top: open nets 0$$" $(TOP_DIR)/check.log
+	grep -hE "^(top_trial: (router|detailed)|PASS (keep-out|supply)|check_top)" $(TOP_DIR)/top_trial.log \
+	  $(TOP_DIR)/check.log
+
+# Each bad case must fail for its own reason: the abstract obstructed over
+# the keep-out as the bloated writer gave it, a monitor moved across its
+# keep-out's edge, and the routed layout with one route and one strap cut.
+test-top-trial: top-trial
+	rm -rf $(TOP_BAD_DIR) && mkdir -p $(TOP_BAD_DIR)
+
+# Bloated abstract
+	tclsh tests/top/bloat_abstract.tcl $(TOP_BLOCK_LEF) $(TOP_BAD_DIR)/rideau_tnr_bloated.lef
+	! $(call top_trial,$(TOP_BAD_DIR)/rideau_tnr_bloated.lef,$(TOP_BAD_DIR))
+	grep -q "^top_trial: global route stopped" $(TOP_BAD_DIR)/top_trial.log
+	! grep -q "^top_trial: router violations" $(TOP_BAD_DIR)/top_trial.log
+	! $(call top_check,$(TOP_BAD_DIR)/rideau_tnr_bloated.lef,$(TOP_BAD_DIR)/placed.def,placed,$(TOP_BAD_DIR)/check_bloated.log)
+	grep -q "^FAIL overlap: u_monitor0 lies on shapes of u_tnr0 on .* M3 " $(TOP_BAD_DIR)/check_bloated.log
+	grep -q "^FAIL overlap: u_monitor1 lies on shapes of u_tnr1 on .* M3 " $(TOP_BAD_DIR)/check_bloated.log
+
+# Monitor out of its keep-out
+	awk -f tests/cases/top_monitor_moved.awk $(TOP_DIR)/routed.def > $(TOP_BAD_DIR)/moved.def
+	! $(call top_check,$(TOP_BLOCK_LEF),$(TOP_BAD_DIR)/moved.def,routed,$(TOP_BAD_DIR)/check_moved.log)
+	grep -q "^FAIL keep-out: u_monitor1 " $(TOP_BAD_DIR)/check_moved.log
+	grep -q "^FAIL overlap: u_monitor1 lies on shapes of u_tnr1 " $(TOP_BAD_DIR)/check_moved.log
+
+# Route and strap cut
+	awk -f tests/cases/top_wires_cut.awk $(TOP_DIR)/routed.def > $(TOP_BAD_DIR)/cut.def
+	! $(call top_check,$(TOP_BLOCK_LEF),$(TOP_BAD_DIR)/cut.def,routed,$(TOP_BAD_DIR)/check_cut.log)
+	grep -q "^FAIL connectivity: monitor0_reading joins 1 of 2 pins" $(TOP_BAD_DIR)/check_cut.log
+	grep -q "^FAIL supply: monitor1_vss " $(TOP_BAD_DIR)/check_cut.log
+	grep -q "^check_top: open nets 1$$" $(TOP_BAD_DIR)/check_cut.log
+	grep -h "^top_trial: global" $(TOP_BAD_DIR)/top_trial.log
+	grep -h "^FAIL" $(TOP_BAD_DIR)/check_bloated.log $(TOP_BAD_DIR)/check_moved.log $(TOP_BAD_DIR)/check_cut.log
