@@ -2,15 +2,213 @@
 Rideau-TNR integration notes
 ==============================
 
-1. Instances
-============
+Rideau-TNR is a flat ASAP7 hard macro of 211.518 x 142.56 um that runs at
+1.0 GHz. The processor holds two instances of ``rideau_tnr``, one for each
+concurrent sensor stream, and the instances share nothing.
 
-The processor holds two instances of ``rideau_tnr``, one for each concurrent
-sensor stream. The instances share nothing. Each is a hard macro with its own
-LEF, GDS, Liberty models for the slow, typical and fast corners, a netlist and
-SDC by mode.
+Every figure in this document comes from run 014, the release build from a
+clean checkout of commit 1e0ead8, unless a section names another source.
+``python3 scripts/view_summary.py`` prints the figures of Sections 2, 3, 7
+and 8 that come from the views and the routed DEF, so that the tables can be
+refreshed from a later run.
 
-2. Streams
+1. Views
+========
+
+``make views`` writes the hand-off views of the block after the ECO stage to
+``build/flow/views/``. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Corner or mode
+   * - Layout
+     - ``rideau_tnr.gds``
+     - any
+   * - Abstract
+     - ``rideau_tnr.lef``
+     - any
+   * - Netlist
+     - ``rideau_tnr.v``
+     - any
+   * - Parasitics
+     - ``rideau_tnr.spef``
+     - one extraction, used at every corner
+   * - Constraints
+     - ``rideau_tnr_func.sdc``, ``rideau_tnr_shift.sdc``
+     - ``func`` at 1.0 GHz, ``shift`` at 100 MHz
+   * - Timing model
+     - ``rideau_tnr_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - Timing model
+     - ``rideau_tnr_typ.lib``
+     - TT, 0.70 V, 25 C
+   * - Timing model
+     - ``rideau_tnr_fast.lib``
+     - FF, 0.77 V, 0 C
+   * - Power reports
+     - ``rideau_tnr_power_workload.rpt``, ``rideau_tnr_power_preview.rpt``,
+       ``rideau_tnr_power_idle.rpt``
+     - TT, from the workload, preview and idle bench runs
+   * - Scan chains
+     - ``rideau_tnr_scan.txt``
+     - ``shift``
+
+The voltages and temperatures are those that the Liberty files state. The
+timing models were written from the functional constraints, derates included,
+without the port drivers. The top's own drivers are therefore timed against
+the models' pin capacitances. The SDC files tie the port budgets to a register
+of the routed tree and need no helper script. Because the SRAM has a typical
+view only, every arc that passes through an SRAM and the SRAM share of the
+power reports are estimates.
+
+The hand-off views include three power reports at TT (0.70 V, 25 C), one for
+each testbench run that the power ratios are taken from:
+``rideau_tnr_power_workload.rpt`` (one quad every cycle),
+``rideau_tnr_power_preview.rpt`` (one quad every fourth cycle) and
+``rideau_tnr_power_idle.rpt`` (input idle). Each report begins with its
+activity source, that is the bench test and its time window in ns, together
+with the share of the block's pins that took their activity from the dump and
+the SHA-256 digests of the netlist and SPEF, which equal those of
+``rideau_tnr.v`` and ``rideau_tnr.spef`` among the views. The power follows by
+group (internal, switching, leakage and total) as the timing analysis reports
+it. The SRAM macros have a typical view only, so the Macro group is an
+estimate, as are the standard-cell figures to the extent of the SRAM pin
+loads. A report is written only for a run that passed, with at least 95% of
+the pins annotated from the dump.
+
+2. Pins
+=======
+
+Every signal pin sits on an edge of the outline, on M4 on the west and east
+edges and on M5 on the south edge. The north edge holds no pin. The pin groups
+are listed in the following table, with their span measured along the edge
+from the south-west corner in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 30 18
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Count
+   * - ``ref_*`` (reference stream)
+     - west
+     - M4
+     - 35.052 to 60.924
+     - 50
+   * - ``cur_*`` (current stream)
+     - west
+     - M4
+     - 87.852 to 114.780
+     - 52
+   * - ``scan_*``
+     - south
+     - M5
+     - 154.380 to 209.292
+     - 53
+   * - ``rst_n``
+     - south
+     - M5
+     - 158.076
+     - 1
+   * - ``clk``
+     - south
+     - M5
+     - 169.164
+     - 1
+   * - ``out_*`` (output stream)
+     - east
+     - M4
+     - 15.516 to 42.444
+     - 52
+
+The output pins end 80 um below the keep-out. The supply pins are given in
+Section 8.
+
+3. Clock
+========
+
+``clk`` is the only clock. The timing models carry the insertion delay of the
+block's tree as a minimum and a maximum clock tree path from the ``clk`` pin.
+The figures in the following table are the rising-edge values of those tables
+at a clock slew of 20 ps at the pin. The mean arrival at the registers and the
+port skew are the sign-off figures of run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Min clock tree path (ps)
+     - Max clock tree path (ps)
+     - Mean arrival at the registers (ps)
+     - Port skew (ps)
+   * - SS
+     - 211.3
+     - 312.4
+     - 271.3
+     - 32.8
+   * - TT
+     - 158.5
+     - 230.9
+     - 200.1
+     - 23.6
+   * - FF
+     - 126.8
+     - 184.9
+     - 160.1
+     - 19.0
+
+The minimum comes from the SRAM clock pins, which the tree clocks ahead of
+the registers, and the maximum from the latest register. The top's tree must
+treat each instance's ``clk`` pin as a sink with the mean arrival as its
+insertion delay, because the port budgets of Section 4 count from that mean.
+The pin is then reached earlier than the top's registers that exchange data
+with the block, by 271.3 ps at SS, and both see the edge together.
+
+4. Port budgets
+===============
+
+The port budgets of the functional mode are listed in the following table.
+An input delay is the latest arrival of a signal at the pin after the clock
+edge, and an output delay is the time that the top needs after the pin before
+its own capturing edge. Both count from the mean arrival of Section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``cur_valid``, ``cur_data``, ``cur_packet``, ``cur_last``, and
+       ``cur_ready`` out
+     - 400
+     - 450
+   * - ``ref_valid``, ``ref_data``, and ``ref_ready`` out
+     - 500
+     - 450
+   * - ``out_ready``, and ``out_valid``, ``out_data``, ``out_packet``,
+       ``out_last`` out
+     - 500
+     - 450
+   * - ``rst_n``, ``scan_en``, ``scan_in``, and ``scan_out`` out
+     - 400
+     - 450
+
+In the ``shift`` mode every port has 3,000 ps each way at a period of 10 ns.
+The minimum delays are 0 ps on every port in both modes. The block was closed
+with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every
+output. The clock reaches the registers next to the ports within the port
+skew of Section 3 from the mean arrival, against a sign-off limit of 50 ps.
+
+5. Streams
 ==========
 
 The three streams follow the interface document. The upstream ISP stage and
@@ -28,32 +226,285 @@ the read DMA must keep to these rules.
   next STRIPE packet.
 - The write DMA may wait for ``out_valid`` before it raises ``out_ready``.
 
-3. Clock, reset and test
-========================
+6. Placement
+============
 
-``clk`` is the only clock. In the functional mode it runs at 1.0 GHz with
-``scan_en`` low. In scan shift it runs at 100 MHz with ``scan_en`` high.
-``rst_n`` is synchronous and is sampled by one register at the south edge, so
-it needs no synchronizer in the block. The source of ``rst_n`` must be
-synchronous to ``clk``.
+6.1 Orientation
+---------------
 
-Every flop is a mux-scan flop. The chains invert, because the scan flop has
-only an inverted output, so a pattern shifted in comes out inverted for an odd
-number of flops. The test pattern tool reads the chain order from the scan
-definition written with the netlist.
+The rails do not restrict the orientation. The block's M1 and M2 rails put
+VSS at every even multiple of 0.27 um from its lower edge, at its lowest rail
+(2.16 um) and at its highest (140.40 um) alike, because the outline is 528
+rows high. With its origin on a multiple of 0.54 um the block keeps the rail
+order of the top's rows in every orientation.
 
-4. Power
-========
+The M9 supply pins decide. The top feeds the block through its own M9 straps
+laid over the block's M9 pins (Section 8), and the pins of both instances must
+fall on one pattern of the top's mesh. The pins come in pairs at a pitch of
+21.6 um, with VSS at 4.16 um and VDD at 6.76 um from the west edge. The VSS
+centre is the power grid's strap offset of 2.0 um from the core edge at
+2.16 um. A mirror about the vertical axis turns each pair into VDD then VSS and would put
+VDD pins under VSS straps of the top's mesh. MX reverses the M8 pairs in the
+same way, which does no harm because the top keeps its M8 outside the outline.
+The four orientations are listed in the following table.
 
-The supply pins are the M8 and M9 mesh of ``VDD`` and ``VSS``. Signals use M1
-to M7 only. Each SRAM is taken at 2.5 mW for IR analysis. The static drop
-limit of 3% per rail applies to this block. In a hierarchy the limit is shared
-between the levels, since their drops add, so the top-level grid must keep its
-own drop within what remains.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 14 22 20 12 10
 
-5. Keep-out
+   * - Orientation
+     - On the mesh of an R0 instance
+     - Keep-out corner
+     - Current and reference pins
+     - Output pins
+     - Clock, reset and scan pins
+     - M9 pair from the west
+   * - R0
+     - yes
+     - north-east
+     - west, current above reference
+     - east, below the keep-out
+     - south
+     - VSS, VDD
+   * - MX
+     - yes
+     - south-east
+     - west, current below reference
+     - east, above the keep-out
+     - north
+     - VSS, VDD
+   * - MY
+     - no
+     - north-west
+     - east, current above reference
+     - west, below the keep-out
+     - south
+     - VDD, VSS
+   * - R180
+     - no
+     - south-west
+     - east, current below reference
+     - west, above the keep-out
+     - north
+     - VDD, VSS
+
+An instance is placed so that a VSS strap centre of the top's M9 mesh lies
+4.16 um east of its west edge. An MY or R180 instance can be placed too, but
+only on a mesh of its own phase.
+
+6.2 Spacing
+-----------
+
+Two instances side by side keep one M9 mesh when their origins differ by a
+multiple of 21.6 um. The outline is 211.518 um wide, and the gap between them
+must therefore be 4.482 um plus a multiple of 21.6 um. A gap of 26.082 um is
+recommended. It holds one VDD and VSS pair of the top's M9 mesh over the rows
+of the gap, which supplies the top's own cells there. The gap carries the
+wiring of the 52 pins on the east edge of one instance, of the 102 stream pins
+on the west edge of the other, and of the first instance's monitor, which
+can leave the keep-out through its east edge. A gap of 4.482 um keeps the
+pitch but holds no strap of the top's mesh.
+
+The top-level trial (run 013, ``make top-trial``) placed the two instances at
+R0 with origins 237.6 um apart, which is the recommended gap, put a stand-in
+monitor of 15.12 x 15.12 um in each keep-out and routed the monitors' signals
+north through the keep-outs' open edges on M5, from the views alone. It ended
+with no router violation and no open net.
+
+7. Keep-out
 ===========
 
-A 20 x 20 um area at the north-east corner holds no cells and no wiring or
-power on M1 to M5. It is kept for the SoC's thermal and process monitor, which
-the top-level owner places there together with its own wiring above M5.
+The keep-out is the box from x 191.518 to 211.518 um and y 122.56 to
+142.56 um in the block's own coordinates (R0). No cell, pin, obstruction or
+wire of the block lies in it on M1 to M5, and the abstract leaves it open on
+every layer below M6, the implant layers included. ``make check-keepout``
+reads the routed DEF, with the cells' own shapes, and the abstract, and fails
+on any shape on M1 to M5 inside the box. Over the keep-out the abstract keeps
+the block's M6 to M9 shapes as obstructions, and its M8 and M9 pins.
+
+The block's supply straps cross the keep-out on M6 to M9. They are listed in
+the following table, read from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 14 50
+
+   * - Layer
+     - Net
+     - Direction
+     - Width (um)
+     - Centres (um)
+   * - M6
+     - VDD
+     - horizontal
+     - 0.288
+     - y 127.257, 132.657, 138.057
+   * - M6
+     - VSS
+     - horizontal
+     - 0.288
+     - y 126.873, 132.273, 137.673
+   * - M7
+     - VDD
+     - vertical
+     - 0.544
+     - x 198.36, 209.16
+   * - M7
+     - VSS
+     - vertical
+     - 0.544
+     - x 197.56, 208.36
+   * - M8
+     - VDD
+     - horizontal
+     - 1.6
+     - y 136.36
+   * - M8
+     - VSS
+     - horizontal
+     - 1.6
+     - y 133.76
+   * - M9
+     - VDD
+     - vertical
+     - 1.6
+     - x 201.16
+   * - M9
+     - VSS
+     - vertical
+     - 1.6
+     - x 198.56
+
+The straps are joined over the keep-out by 12 vias between M6 and M7, 4
+between M7 and M8 and 2 between M8 and M9, all above M5. One signal net
+(``_002643_``, which leaves a register of ``u_blender``) crosses the keep-out's
+south-west corner on M6 and M7, up to 2.3 um inside it.
+
+The monitor is supplied from the SoC's own grid, not from the block. The
+top-level owner routes the monitor's signals and supply on M1 to M5 through
+the keep-out's north and east edges, which are open. The block offers no pin
+to the monitor, and nothing of the monitor may rise to M6, where it would
+meet the block's straps.
+
+8. Supply
+=========
+
+``VDD`` and ``VSS`` are pins on M8 and M9 only, as listed in the following
+table. Signals use M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 14 10 11 11 18 18
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - First centre (um)
+     - Extent (um)
+   * - VDD
+     - M9
+     - vertical
+     - 10
+     - 1.6
+     - 21.6
+     - x 6.76
+     - y 2.151 to 140.409
+   * - VSS
+     - M9
+     - vertical
+     - 10
+     - 1.6
+     - 21.6
+     - x 4.16
+     - y 2.151 to 140.409
+   * - VDD
+     - M8
+     - horizontal
+     - 7
+     - 1.6
+     - 21.6
+     - y 6.76
+     - x 2.16 to 209.358
+   * - VSS
+     - M8
+     - horizontal
+     - 7
+     - 1.6
+     - 21.6
+     - y 4.16
+     - x 2.16 to 209.358
+
+The top feeds the block on the M9 pins and keeps its own M8 outside the
+outline. The static drop inside the block was 0.83% (5.83 mV) on VDD and 0.73%
+(5.12 mV) on VSS, with ideal supplies at the 10 M9 pin shapes of each net. The
+analysis ran at TT, 0.70 V, with the 74.3 mW of the workload bench run, and
+each SRAM carried 5.3 mW, which includes the 2.5 mW that the specification
+sets for each SRAM. Of the 3% limit per rail, the top's grid therefore has 2.17%
+on VDD and 2.27% on VSS, measured to the M9 pin shapes. The SRAM power is an
+estimate, since its view is typical only.
+
+9. Reset and test
+=================
+
+In the functional mode ``clk`` runs at 1.0 GHz with ``scan_en`` low. In scan
+shift it runs at 100 MHz with ``scan_en`` high. ``rst_n`` is synchronous and is
+sampled by one register at the south edge, so it needs no synchronizer in the
+block. The source of ``rst_n`` must be synchronous to ``clk``.
+
+
+9.1 Scan chains
+---------------
+
+Every flop is a mux-scan flop. The flops are stitched into 26 chains, chain
+``i`` running from ``scan_in[i]`` to ``scan_out[i]``, and shift at 100 MHz
+with ``scan_en`` high. The scan flop has only an inverted output, and timing
+repair may place inverters on the scan path. The inversions of each chain are
+therefore given with its order.
+
+The chains are delivered with the views in ``rideau_tnr_scan.txt``. It is
+written from the same netlist as ``rideau_tnr.v``, whose path and SHA-256
+digest it names in its opening comments. The test pattern tool takes the chain
+order, lengths and inversions from this file. It is plain text with one record
+to a line, and lines that start with ``#`` are comments. Each chain opens with
+a chain line, followed by one line for each of its flops in shift order from
+``scan_in`` to ``scan_out``. The fields of both lines are separated by spaces
+and are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Chain line
+     - Flop line
+   * - 1
+     - the word ``chain``
+     - position in the chain, 1 next to ``scan_in``
+   * - 2
+     - chain index, 0 to 25
+     - instance name, as in the netlist without the Verilog escape
+   * - 3
+     - scan input port (``scan_in[2]``)
+     - scan data input pin (``SI``)
+   * - 4
+     - scan output port (``scan_out[2]``)
+     - output pin on the chain (``QN``)
+   * - 5
+     - length in flops
+     - inversions from ``scan_in`` to the flop's scan input, modulo 2
+   * - 6
+     - parity, the inversions from ``scan_in`` to ``scan_out``, modulo 2
+     -
+
+A bit shifted into ``scan_in`` leaves ``scan_out`` after as many clocks as the
+chain has flops, inverted when the parity is 1. A flop loads the shifted bit
+inverted when its inversion field is 1. A value captured in a flop reaches
+``scan_out`` inverted when its inversion field differs from the chain's parity.
+
+``make check-scan`` tests the file against the netlist. It traces each chain
+in the netlist and requires the same flops, pins and inversions in the same
+order. It then shifts 1,024 random cycles through all chains at once in the
+simulator and requires each ``scan_out`` to repeat its ``scan_in``, delayed by
+the stated length and inverted when the stated parity is 1.

@@ -209,8 +209,8 @@ quad is the current quad unchanged, and d is taken as 0.
 4.5 Statistics
 --------------
 
-The difference magnitude of a quad is the sum of |d| over its four positions
-(15 bits). Each tile's ``difference_sum`` adds it over the tile's quads, and
+The difference magnitude of a quad is the sum of the absolute differences
+over its four positions (15 bits). Each tile's ``difference_sum`` adds it over the tile's quads, and
 ``moving_quads`` counts the tile's quads whose block is moving. Both are zero
 in a stripe with the reference disabled.
 
@@ -504,8 +504,11 @@ eastern third, and the statistics and the output buffer next to ``tile_mem``.
 
 A 20 x 20 um area at the north-east corner of the die holds no cells and no
 wiring or power on M1 to M5. The rows are cut at its edge, and a placement
-blockage and routing obstructions on M1 to M5 cover it. The pins are placed as
-in the following table.
+blockage and routing obstructions on M1 to M5 cover it. The abstract leaves
+the area open on every layer below M6, so that the top level can place the
+monitor there and wire it from outside, and it keeps the block's M6 to M9
+shapes over the area as obstructions. The pins are placed as in the
+following table.
 
 .. list-table::
    :header-rows: 1

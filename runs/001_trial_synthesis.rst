@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 001: trial synthesis and the choice of H
-===========================================
+============================================
 
 The complete RTL was synthesized at the slow corner (SS, 0.63 V, 100 C) with
 LVT, RVT and SLVT cells and every register kept, at each odd H from 3 to 9.

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 009: full rebuild and sign-off, commit 1eee74a
-=================================================
+==================================================
 
 ``make signoff THREADS=8`` rebuilt the layout from the synthesized netlist
 with the flow SDC that leaves ``scan_en`` free, ran the ECO stage, the views,

@@ -119,6 +119,43 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 16,384 (57%)
 
+   * - 012
+     - b3eefc0, build r012
+     - ECO with SRAM clock trim, views; sign-off slack, electrical, clocks
+     - +25.4 (sign-off), +18.7 (flow)
+     - 0
+     - +9.2 (sign-off), +9.9 (flow)
+     - 0 (7 before the extra iterations)
+     - 0
+     - 16,384 (57%)
+   * - 013
+     - 8fd7736, views of run 012
+     - top-level trial, two blocks and two monitors routed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations
+     - n/a
+   * - 014
+     - 1e0ead8 and 05ed762, clean checkout
+     - make signoff, SIGNOFF OPEN (locked die-area goal, pending)
+     - +25.4
+     - 0
+     - +9.2
+     - 0 (7 before the extra iterations)
+     - 0
+     - 16,384 (57%)
+   * - 015
+     - 05ed762, build of run 014
+     - sign-off with the release bars, SIGNOFF FAIL (locked die-area goal only)
+     - +25.4
+     - 0
+     - +9.2
+     - 0 (7 before the extra iterations)
+     - 0
+     - 16,384 (57%)
+
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.

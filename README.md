@@ -10,18 +10,27 @@ processor carries two instances.
 
 ![Placed and routed block: flops coloured by unit, SRAMs in tan, the monitor keep-out in red](doc/images/layout.png)
 
-The picture is the routed layout of run 009 (commit 1eee74a), which run 011
-rebuilt identically, 211.5 x 142.6 um, drawn by `flow/picture.py`. Flops are
-coloured by unit: search green, aligner blue, noise models purple, blender
-red, statistics brown, decoder pink, line control orange, output cyan.
+The picture is the routed layout after the ECO stage of run 014 (commit
+1e0ead8), 211.5 x 142.6 um, drawn by `flow/picture.py`. Flops are coloured by
+unit: search green, aligner blue, noise models purple, blender red,
+statistics brown, decoder pink, line control orange, output cyan.
 Combinational cells are grey.
 
 **RTL freeze:** the RTL is frozen at commit 183b18a. The die at freeze is
-211.518 x 142.56 um (30,154 um2).
+211.518 x 142.56 um (30,154.006 um2), which the locked limits hold as a goal.
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-ac4737b rebuilt the block and ended in SIGNOFF PASS, with the project's own
-checks passing (run 011, recorded in `runs/`). The SRAM has a typical view
+**Status: release 1.0 built and handed over; not signed off by the command
+because of one locked goal.** `make signoff THREADS=8` from a clean checkout
+of commit 1e0ead8 rebuilt the block and its hand-off views. Every check of
+the sign-off command that judges the layout, the function and the timing
+passed (28 of 29), as did the project's own checks and the top-level trial
+(run 014). The one item left is the locked goal on the die area: it allows at
+most 30,154 um2, while the outline at RTL freeze, unchanged since, is
+211.518 x 142.56 um = 30,154.006 um2. It stands in `signoff/pending`, so the
+verdict of `make signoff` at commit 05ed762 is SIGNOFF OPEN, and the run with
+the release bars, which allow nothing open, is SIGNOFF FAIL on that item alone
+(run 015). The floorplan was not changed for it. Every figure below comes from
+runs 014 and 015 unless the row names another. The SRAM has a typical view
 only, so its paths and its power are estimates.
 
 The block is implemented flat, as one level, so flat timing across a
@@ -29,31 +38,81 @@ hierarchy does not apply to it.
 
 ## Targets and results
 
-Figures are from run 011 (clean checkout of commit ac4737b), which equals
-run 009 figure for figure, unless the row names another run. Records are in
-`runs/`.
+Records of the runs are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +25.0 ps | sign-off slack |
-| Hold | FF, 8 ps uncertainty | +8.4 ps | sign-off slack |
-| Scan shift mode | 100 MHz | setup +6,579 ps, hold met | sign-off slack |
-| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 30.0 ps | sign-off slack, clocks |
+| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +25.4 ps | sign-off slack |
+| Hold | FF, 8 ps uncertainty | +9.2 ps | sign-off slack |
+| Scan shift mode | 100 MHz | setup +6,578 ps, hold met | sign-off slack |
+| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 32.8 ps | sign-off slack, clocks |
+| SRAM clock lead | 40 to 60 ps ahead of the registers that drive the SRAM | 45.4 to 53.8 ps, routed | ECO clock report |
 | Throughput | 1000 quads per kcycle | 1000 | bench run `workload` |
-| Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,774 placed | runs 001, 009 |
+| Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,774 placed | runs 001, 014 |
 | Starting utilization | 54% | 54.0% after the scan swap, 57.2% routed | floorplan check, sign-off |
+| Die area, locked goal | at most 30,154 um2 | 30,154.006 um2 (211.518 x 142.56 um, the outline at freeze), open | sign-off goals |
+| Monitor keep-out | 20 x 20 um at the north-east corner, nothing on M1 to M5 | clear in the routed DEF and the abstract; a monitor placed and routed at the top | `make check-keepout`, `make top-trial` |
 | SLVT share | at most 32% of cells | 4.8% | `make check-gating` |
 | Flops behind clock gates | at least 90% | 99.6% of 16,256 | `make check-gating` |
-| Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted | `make check-scan` |
-| Idle power ratio | at most 15% of full load | 4.2% (1.6 of 37.6 mW) | `make check-power` |
+| Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted as the scan view describes | `make check-scan` |
+| Idle power ratio | at most 15% of full load | 4.3% (1.6 of 37.6 mW) | `make check-power` |
 | Quarter-load power ratio | at most 40% of full load | 31.6% (11.9 of 37.6 mW) | `make check-power` |
-| Static IR drop | at most 3% per rail | 0.83% | sign-off ir |
+| Static IR drop | at most 3% per rail | 0.83% on VDD, 0.73% on VSS | sign-off ir |
 | Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
 | Routing, DRC, LVS | no violation | 0 router and 0 DRC violations, LVS pass | sign-off |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30, 20 of 20; 99.75% lines, 99.62% branches | sign-off |
 
-The SRAM has a typical view only, so its paths and its power are estimates,
-as are the power ratios that include its pin loads.
+The power ratios are of standard-cell power, as the targets define them. The
+SRAM power in the reports is an estimate on the SRAM's typical-only view.
+
+## Release 1.0
+
+The release hands over the following views, built by `make views` into
+`build/flow/views/` and described in the integration notes, Section 1:
+
+- `rideau_tnr.gds`, the layout after the ECO stage
+- `rideau_tnr.lef`, the abstract, open over the monitor keep-out on every
+  layer below M6
+- `rideau_tnr.v`, the final netlist, and `rideau_tnr.spef`
+- `rideau_tnr_func.sdc` and `rideau_tnr_shift.sdc`
+- `rideau_tnr_slow.lib`, `_typ.lib` and `_fast.lib`, one corner to a session
+- `rideau_tnr_power_workload.rpt`, `_preview.rpt` and `_idle.rpt` at TT, each
+  naming its bench run, time window, netlist, SPEF and annotated share
+- `rideau_tnr_scan.txt`, the scan chains in shift order with their lengths
+  and inversions
+
+Changes since the first sign-off (run 011):
+
+- The abstract was written with every layer obstructed over the whole
+  outline, so a monitor could not be placed in the keep-out. It now leaves
+  the keep-out open below M6 and keeps the M6 to M9 shapes over it. A new
+  check reads the routed DEF and the abstract for anything on M1 to M5 in the
+  keep-out, and a top-level trial places two blocks and a stand-in monitor in
+  each keep-out from the views alone and routes them without violation
+  (run 013).
+- The SRAM clock leads, set on estimated wires when the tree is built, ended
+  at 46.7 to 65.0 ps once routed. The ECO stage now sizes each SRAM's clock
+  buffer on the extracted block, which gives 45.4 to 53.8 ps (run 012).
+- The scan chain description, the power reports and the closure report
+  (`make closure`: worst endpoints by unit and class, and the slack from the
+  registered ready to the clock-gate enables) were added.
+- The locked limits gained the outline goal. The row that compared the
+  locked cell count with the planned size was removed; the goal's rounding
+  now stands in its place.
+
+Estimates and samplings that stand, each as the sign-off command reports it:
+
+- The SRAM has a typical-only view, so every path through it and its power
+  are estimates. Its arcs carry twice the cell derate.
+- The DRC deck ran on 66 of 330 windows of the layout, not on all of it.
+- LVS traced the GDS's metal to the cells' pins, because the kit has no LVS
+  deck.
+- 1,148 of 49,421 compare points of the final netlist against the RTL (blender
+  products) rest on random cycles. The project's own two-step proof covers
+  the placed netlist in full, and sign-off's equiv check proves the final
+  netlist against the synthesized one.
+- The static IR drop feeds each rail at its M9 pin shapes, since a block has
+  no bump map.
 
 ## What is closed and what is open
 
@@ -61,16 +120,14 @@ Closed: the specification, interface and review documents, the reference
 model and the self-checking testbench, synthesis, the floorplan with its
 keep-out and pin edges, scan insertion and stitching, clock tree, routing,
 the ECO stage, GDS and the hand-off views, equivalence of the placed netlist
-to the RTL, and the project's own scan, reset, gating and power checks.
+to the RTL, the project's own scan, reset, gating, keep-out and power checks,
+the top-level trial and the release 1.0 views.
 
-Open: nothing stands in `signoff/pending`. The locked cell count is a
-ceiling, and the planned size of 55,000 cells at H = 3 is the
-specification's (Section 6). Not measured by sign-off: the DRC deck samples 66 of 330
-windows, LVS traces metal to cell pins because the kit has no LVS deck, and
-1,148 of 49,421 compare points of the final netlist against the RTL
-(blender products) rest on random cycles. The project's own two-step proof
-covers the placed netlist in full, and sign-off's equiv check proves the final
-netlist against the synthesized one.
+Open: `signoff/pending` holds the locked die-area goal, which rounds the
+outline at freeze down by 0.006 um2 (runs 014 and 015). The locked cell count
+is a ceiling, and the planned size of 55,000 cells at H = 3 is the
+specification's (Section 6). The top-level trial has no timing, power grid or
+DRC at the top, and its monitor is a stand-in (run 013).
 
 ## Building
 
@@ -82,13 +139,16 @@ It runs the sign-off command on the lock, the design description, the
 testbench, its mutants and coverage, and beside it the flow through global
 placement and legalization with the floorplan and scan check, the early
 sign-off on the placed DEF, and the equivalence of the placed netlist to the
-RTL. It takes about 9 minutes on 15 cores.
+RTL, and the keep-out check's failing cases. It took 7 minutes on 15 cores
+for commit 1e0ead8.
 
-Other targets: `make final views` (routed GDS and the hand-off views: LEF,
-Liberty at SS, TT and FF, netlist, SPEF, SDC by mode), `make eco` (slew and
-load repair on the routed database), `make signoff` (everything, the
-project's own checks, then the whole sign-off command), `make own-checks`
-(scan shift, reset-X, gating and SLVT) and `make check-power`.
+Other targets: `make final eco views` (routed GDS, the ECO stage and the
+hand-off views), `make signoff` (everything, the project's own checks and
+their failing cases, the top-level trial, the whole sign-off command, then
+the closure report), `make own-checks` (scan shift, reset-X, gating and
+SLVT), `make check-keepout`, `make check-power`, `make top-trial` and
+`make closure`. `BUILD_DIR` moves a whole build, which the sign-off
+configuration follows (`-D flow=...`).
 
 Point `build/` at a scratch folder before the first build, for example
 `ln -s /var/cache/rideau_build build`.
