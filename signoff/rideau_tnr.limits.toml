@@ -74,6 +74,8 @@ figure = "bench_quads_per_kcycle"
 min    = 1000
 
 # Outline at RTL freeze: 54% starting utilization, 3:2, 211.518 x 142.56 um
+# = 30,154.006 um2. The ceiling is that outline rounded up to the next um2;
+# one more placement site of width (0.054 um) adds 7.7 um2 and fails it.
 [[goal]]
 figure = "die_area_um2"
-max    = 30154
+max    = 30155
