@@ -401,7 +401,8 @@ early: $(PLACED_DEF)
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
-ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv
+ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv \
+         check-sram-clock test-check-sram-clock
 
 # =============================================================================
 # Continuous integration
@@ -433,7 +434,8 @@ RESET_SEED    ?= 1
 
 .PHONY: own-checks check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating
 
-own-checks: check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating
+own-checks: check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating \
+            check-sram-clock test-check-sram-clock
 
 # Cell models
 # The kit ships behavioural models for RVT cells only, so every Vt is
@@ -522,6 +524,44 @@ test-check-reset-x:
 	  > $(CHECK_DIR)/reset_bad/rtl.log 2>&1
 	grep -q "cur_ready x ref_ready x" $(CHECK_DIR)/reset_bad/rtl.log
 	grep "FAIL reset-x" $(CHECK_DIR)/reset_bad/rtl.log
+
+# SRAM wrapper macro clock
+SRAM_SEED  ?= 1
+SRAM_FILES  = rtl/tnr_clock_gate.sv rtl/tnr_sram_256x64.sv
+SRAM_BENCH  = tests/sram/sram_clock_tb.sv +seed=$(SRAM_SEED)
+
+.PHONY: check-sram-clock test-check-sram-clock
+
+check-sram-clock:
+	mkdir -p $(CHECK_DIR)/sram
+	$(call run_sim,sram_clock_tb,$(SRAM_FILES) $(MACRO_MODELS) $(SRAM_BENCH)) > $(CHECK_DIR)/sram/rtl.log 2>&1 || \
+	  { tail -20 $(CHECK_DIR)/sram/rtl.log; exit 1; }
+	grep -H "^PASS sram-clock" $(CHECK_DIR)/sram/rtl.log
+
+# Each RTL copy must fail the bench for its own reason, so that a crash of
+# the simulator is not taken for a catch.
+test-check-sram-clock:
+	rm -rf $(CHECK_DIR)/sram_bad_open $(CHECK_DIR)/sram_bad_dropped
+	mkdir -p $(CHECK_DIR)/sram_bad_open $(CHECK_DIR)/sram_bad_dropped
+
+# Macro gate held open, which clocks the macro in idle, stalled and shift cycles
+	cp -r rtl $(CHECK_DIR)/sram_bad_open/
+	patch -s -d $(CHECK_DIR)/sram_bad_open -p1 < tests/cases/sram_gate_open.patch
+	! $(call run_sim,sram_clock_tb,$(addprefix $(CHECK_DIR)/sram_bad_open/,$(SRAM_FILES)) $(MACRO_MODELS) \
+	  $(SRAM_BENCH)) > $(CHECK_DIR)/sram_bad_open/rtl.log 2>&1
+	grep -qE "^FAIL sram-clock: idle [1-9][0-9]*, stalled [1-9][0-9]*, shift [1-9][0-9]* macro edges outside accesses" \
+	  $(CHECK_DIR)/sram_bad_open/rtl.log
+
+# Macro gate enabled by the presented access, so that an access followed by a
+# step without one is never made
+	cp -r rtl $(CHECK_DIR)/sram_bad_dropped/
+	patch -s -d $(CHECK_DIR)/sram_bad_dropped -p1 < tests/cases/sram_access_dropped.patch
+	! $(call run_sim,sram_clock_tb,$(addprefix $(CHECK_DIR)/sram_bad_dropped/,$(SRAM_FILES)) $(MACRO_MODELS) \
+	  $(SRAM_BENCH)) > $(CHECK_DIR)/sram_bad_dropped/rtl.log 2>&1
+	grep -qE "^FAIL sram-clock: .*[0-9]+ stepped access steps without one macro edge.*[0-9]+ free access steps" \
+	  $(CHECK_DIR)/sram_bad_dropped/rtl.log
+
+	grep -h "^FAIL sram-clock" $(CHECK_DIR)/sram_bad_open/rtl.log $(CHECK_DIR)/sram_bad_dropped/rtl.log
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)

@@ -73,16 +73,32 @@ Reads are only made for reference periods 1 to S. Outside the stripe, rows and
 columns are clamped to the edge in the window multiplexers and never read
 again.
 
-2.3 Stall replay
-----------------
+2.3 Macro clock
+---------------
 
 Every macro access is set up in registers next to the macro in one step and
-made at the next clock edge. Read data is registered at once, in the following
-step. The address registers move on at each step, so in a cycle with no step
-the macro is given the previous step's address and read enable with the write
-enable low. It repeats the read whose data the held read register still needs,
-and no data is lost or doubled. The read enable falls only when no read is
-pending, because the macro's model drives X after a cycle with the enable low.
+made at the next clock edge, and its read data is registered in the step
+after that. Each macro has a clock gate of its own, enabled in a step whose
+access register is set. In every other cycle (idle, stalled, or a step that
+does not access that macro) the macro gets no clock edge and keeps its read
+data on its outputs, so a stalled read loses nothing and the read register
+takes the data at the next step. A write is made at the same edge as a read
+would be, with the write register set.
+
+The macro draws 1.345 pJ of clock energy on each clock edge, whatever its
+enable, so a macro that is clocked in every cycle draws 2.7 mW at 1.0 GHz
+with nothing to do. Release 1.0 clocked every macro in every cycle and, in a
+cycle with no step, repeated the previous read so that the held outputs
+stayed defined. That repeat is removed, because without a clock edge the
+outputs already hold, and the repeat would cost an edge in every stalled
+cycle.
+
+The gate's test enable is tied low, and ``scan_en`` closes the gate. In scan
+shift no macro is clocked or written, so the chains shift without the
+macros' clock power and leave their contents as they were before the shift.
+In capture ``scan_en`` is low and the gate follows the captured access
+register, so the macro and the registers around it are clocked as in
+function and the read path is tested.
 
 ``tile_mem`` serves the gain and statistics traffic of Section 5.6 and runs
 free of the step.
@@ -115,7 +131,7 @@ The units and their order are listed in the following table.
    * - ``tnr_output_mux``
      - quads and statistics onto the output, two-entry output buffer, stall
    * - ``tnr_sram_256x64``, ``tnr_clock_gate``, ``tnr_skid_buffer``
-     - macro wrapper with stall replay, clock gate, input buffers
+     - macro wrapper with its own clock gate, clock gate, input buffers
 
 4. Arithmetic
 =============
@@ -450,18 +466,22 @@ Every flop is a mux-scan flop (SDFH, whose only output is QN, so chains
 invert). Flops are swapped in after the floorplan and stitched by location
 after a first global placement into 26 chains of at most 700 flops, each
 ending on the flop nearest its ``scan_out`` pin. The clock gates take
-``scan_en`` as their test enable, so every gated branch shifts.
+``scan_en`` as their test enable, so every gated branch of registers shifts.
+The macros' own gates are the exception of Section 2.3, and are closed in
+shift.
 
 The clock gates sit at the top of their branches, next to the trunk, so the
-ungated tree above them stays short. The SRAM clock pins are taken off the
-register tree before the tree is built and hung back on it at a point that
-clocks them 40 to 60 ps before the registers that drive their inputs. Their
-50 ps hold requirement is then met with few buffers at the fast corner, and
-setup into the macro keeps over 600 ps. The tap is chosen on estimated wires,
+ungated tree above them stays short. Each SRAM's own clock gate is taken off
+the register tree before the tree is built, placed beside the macro's clock
+pin, and hung back on the tree through a buffer of its own at a point that
+clocks the macro 40 to 60 ps before the registers that drive its inputs. The
+gate lies ahead of that lead, so its enable is timed against a clock that
+arrives earlier still. The macros' 50 ps hold requirement is then met with
+few buffers at the fast corner, and setup into the macro keeps over 600 ps. The tap is chosen on estimated wires,
 before timing repair and routing, which moved the lead by up to 20 ps (37.8 to
 57.4 ps at the tree, 46.7 to 65.0 ps routed, in run 011). The ECO stage
-therefore sizes each SRAM's clock buffer again on the extracted block, towards
-a lead of 50 ps, and the clock report of the ECO stage lists the lead of each
+therefore sizes the buffer ahead of each SRAM's gate again on the extracted
+block, towards a lead of 50 ps, and the clock report of the ECO stage lists the lead of each
 SRAM.
 
 8. Floorplan
