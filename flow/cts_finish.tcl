@@ -14,6 +14,14 @@ proc rise_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+proc rise_slew {pin scene} {
+  with_output_to_variable text {report_slews -scene $scene $pin}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "cts_finish: no slew at [get_full_name $pin]"
+  }
+  return $late
+}
+
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -74,9 +82,11 @@ foreach net $tree_nets driver $tree_drivers {
 # SRAM taps
 # =============================================================================
 
-# Each SRAM clock pin gets a buffer of its own beside the macro, so its 25 fF
-# and the long wire do not load the tap. The tap is then moved along the
-# tree until the pin arrives within 5 ps of the target.
+# Each SRAM's clock gate is placed beside the macro's clock pin, so that it
+# drives the pin's 25 fF over a short wire, and gets a buffer of its own
+# beside it, so that the long wire from the tap is driven apart from the
+# tap's other loads. The tap is then moved along the tree until the pin
+# arrives within 5 ps of the target.
 proc nearest_tap {taps wanted tried} {
   set best {}
   foreach tap $taps {
@@ -92,6 +102,13 @@ proc nearest_tap {taps wanted tried} {
 
 set db [ord::get_db]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+
+# The macro's clock pin takes 25 fF, which the synthesized ICGx2 drives with
+# 120 ps of slew at the slow corner. The gate starts at ICGx5 and is sized
+# within 75 ps at slow, some 50 ps at typical, against sign-off's 60.
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+set gate_sizes {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+set gate_slew_limit 75.0
 set macros [get_cells -filter "ref_name == fakeram_256x64"]
 set chosen {}
 set index 0
@@ -110,21 +127,30 @@ foreach cell $macros {
   set target [expr {[median $arrivals] - $lead}]
 
   set inst [$block findInst [get_full_name $cell]]
+  set gate "NULL"
+  foreach term [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set gate [$term getInst]
+    }
+  }
   set macro_box [$inst getBBox]
   set pin_box [[$inst findITerm clk] getBBox]
   set side [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
   set x [expr {$side < 0 ? [$macro_box xMin] - 3000 : [$macro_box xMax] + 3000}]
+  $gate swapMaster $gate_master
+  $gate setLocation $x [$pin_box yMin]
+  $gate setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_${index}_buffer"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  $buffer setLocation $x [$pin_box yMin]
+  $buffer setLocation [expr {$x + $side * 3000}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
+  [$gate findITerm CLK] connect $net
   set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
 
   set tried {}
-  set wanted [expr {$target - 30.0}]
+  set wanted [expr {$target - 85.0}]
   set best_tap {}
   set best_miss 1e9
   for {set round 0} {$round < 6} {incr round} {
@@ -161,6 +187,24 @@ foreach cell $macros {
     }
   }
   $buffer swapMaster $best_master
+
+  # The gate's size and threshold take up what the buffer leaves.
+  set best_gate [$gate getMaster]
+  foreach size $gate_sizes {
+    foreach vt {L R} {
+      $gate swapMaster [$db findMaster ${size}_ASAP7_75t_$vt]
+      estimate_parasitics -placement
+      if {[rise_slew $clock_pin slow] > $gate_slew_limit} {
+        continue
+      }
+      set miss [expr {[rise_arrival $clock_pin slow] - $target}]
+      if {abs($miss) < abs($best_miss)} {
+        set best_gate [$gate getMaster]
+        set best_miss $miss
+      }
+    }
+  }
+  $gate swapMaster $best_gate
   lappend chosen [list $cell [median $arrivals] [llength $arrivals]]
   incr index
 }
@@ -168,12 +212,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-puts $report [format "%-30s %9s %9s %7s %8s" SRAM registers clock lead drivers]
+puts $report [format "%-30s %9s %9s %7s %8s %7s" SRAM registers clock lead drivers slew]
 foreach entry $chosen {
   lassign $entry cell register_arrival drivers
-  set clock_arrival [rise_arrival [get_pins -of_objects $cell -filter "name == clk"] slow]
-  puts $report [format "%-30s %9.1f %9.1f %7.1f %8d" [get_full_name $cell] \
-    $register_arrival $clock_arrival [expr {$register_arrival - $clock_arrival}] $drivers]
+  set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+  set clock_arrival [rise_arrival $clock_pin slow]
+  puts $report [format "%-30s %9.1f %9.1f %7.1f %8d %7.1f" [get_full_name $cell] \
+    $register_arrival $clock_arrival [expr {$register_arrival - $clock_arrival}] $drivers [rise_slew $clock_pin slow]]
 }
 
 # =============================================================================

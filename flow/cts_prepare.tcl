@@ -12,20 +12,30 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # =============================================================================
 
-# The tree builder would put the SRAMs on a macro tree of their own. They
-# come off the clock here and go back onto the register tree afterwards, at
-# a point that clocks them ahead of the registers that drive their inputs.
+# The tree builder would put the SRAMs on a macro tree of their own. Each
+# SRAM's own clock gate comes off the clock here, and goes back onto the
+# register tree afterwards at a point that clocks the SRAM ahead of the
+# registers that drive its inputs.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set gate "NULL"
+  foreach term [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts_prepare: no clock gate drives [$inst getName]"
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} {
-    error "cts_prepare: [$inst getName] has no clock"
+    error "cts_prepare: [$gate getName] has no clock"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  lappend ::sram_clock_pins [list [$inst getName] [$gate getName] [$net getName]]
   $pin disconnect
 }
-puts "SRAM clocks: [llength $::sram_clock_pins] clock pins taken off the tree"
+puts "SRAM clocks: [llength $::sram_clock_pins] SRAM clock gates taken off the tree"

@@ -68,9 +68,9 @@ global_route -start_incremental
 # =============================================================================
 
 # The lead is set when the tree is built, on estimated wires and before
-# repair and routing, which moved it by up to 20 ps. Each SRAM's clock buffer
-# is therefore sized again here on the extracted block, towards the same
-# target.
+# repair and routing, which moved it by up to 20 ps. The buffer ahead of each
+# SRAM's clock gate is therefore sized again here on the extracted block,
+# towards the same target.
 proc rise_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 2 $pin}
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -96,12 +96,66 @@ proc sram_lead {cell} {
   return [expr {$median - [rise_arrival [get_pins -of_objects $cell -filter "name == clk"]]}]
 }
 
+proc rise_slew {pin} {
+  with_output_to_variable text {report_slews -scene slow $pin}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "eco: no slew at [get_full_name $pin]"
+  }
+  return $late
+}
+
+# Size the gate or the buffer ahead of it towards the lead, keeping the
+# macro's clock pin within 75 ps of slew at slow (some 50 ps at typical).
+proc size_towards_lead {cell inst masters best_miss} {
+  set clock_pin [get_pins -of_objects $cell -filter "name == clk"]
+  set best_master [$inst getMaster]
+  if {[rise_slew $clock_pin] > 75.0} {
+    set best_miss 1e9
+  }
+  foreach master $masters {
+    $inst swapMaster $master
+    if {[rise_slew $clock_pin] > 75.0} {
+      continue
+    }
+    set miss [expr {[sram_lead $cell] - $::lead_target}]
+    if {abs($miss) < abs($best_miss)} {
+      set best_master $master
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster $best_master
+  return $best_miss
+}
+
+proc masters {sizes vts} {
+  set found {}
+  foreach size $sizes {
+    foreach vt $vts {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+      if {$master ne "NULL"} {
+        lappend found $master
+      }
+    }
+  }
+  return $found
+}
+
 set lead_target $::env(SRAM_CLOCK_LEAD_PS)
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set buffer_masters [masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {L R}]
+set gate_masters [masters {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {L R}]
 foreach cell [get_cells -filter "ref_name == fakeram_256x64"] {
   set clock_term [[[ord::get_db_block] findInst [get_full_name $cell]] findITerm clk]
-  set buffer "NULL"
+  set gate "NULL"
   foreach term [[$clock_term getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "eco: no clock gate drives [get_full_name $cell]"
+  }
+  set buffer "NULL"
+  foreach term [[[$gate findITerm CLK] getNet] getITerms] {
     if {[$term isOutputSignal]} {
       set buffer [$term getInst]
     }
@@ -110,25 +164,13 @@ foreach cell [get_cells -filter "ref_name == fakeram_256x64"] {
     error "eco: no clock buffer drives [get_full_name $cell]"
   }
   set before_lead [sram_lead $cell]
-  set best_master [$buffer getMaster]
   set best_miss [expr {$before_lead - $lead_target}]
-  foreach size $buffer_sizes {
-    foreach vt {L R} {
-      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
-      if {$master eq "NULL"} {
-        continue
-      }
-      $buffer swapMaster $master
-      set miss [expr {[sram_lead $cell] - $lead_target}]
-      if {abs($miss) < abs($best_miss)} {
-        set best_master $master
-        set best_miss $miss
-      }
-    }
-  }
-  $buffer swapMaster $best_master
-  puts [format "eco: SRAM clock %s lead %.1f -> %.1f ps with %s" [get_full_name $cell] $before_lead \
-    [expr {$lead_target + $best_miss}] [$best_master getName]]
+  set best_miss [size_towards_lead $cell $gate $gate_masters $best_miss]
+  set best_miss [size_towards_lead $cell $buffer $buffer_masters $best_miss]
+  set best_miss [size_towards_lead $cell $gate $gate_masters $best_miss]
+  set best_master [$buffer getMaster]
+  puts [format "eco: SRAM clock %s lead %.1f -> %.1f ps with %s and %s" [get_full_name $cell] $before_lead \
+    [expr {$lead_target + $best_miss}] [$best_master getName] [[$gate getMaster] getName]]
 }
 
 # =============================================================================

@@ -45,6 +45,12 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
+# A core fixed in the settings wins, so that an RTL change keeps the
+# floorplan and its pins.
+if {[info exists ::env(CORE_SIZE_UM)] && $::env(CORE_SIZE_UM) ne ""} {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+}
+
 set margin $::env(CORE_MARGIN_UM)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -53,5 +59,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, %.2f%% used" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -155,6 +155,31 @@ if {$check eq "setup"} {
   }
   set gate_ranked [lsort -real -index 0 [lmap end $gate_ends {list [get_property $end slack] $end}]]
   lassign [lindex $gate_ranked 0] gate_slack gate_worst
+
+  # Each SRAM's own gate sits ahead of the SRAM's clock lead, so its enable
+  # is timed against the earliest clock of all the gates.
+  set sram_rows {}
+  foreach macro [get_cells -filter "ref_name == fakeram_256x64"] {
+    set clock_net [get_nets -of_objects [get_pins -of_objects $macro -filter "name == clk"]]
+    set gate [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
+    if {[llength $gate] != 1 || ![get_property $gate is_clock_gate]} {
+      error "closure_report: no clock gate drives [get_full_name $macro]"
+    }
+    set enable [get_pins -of_objects $gate -filter "name == ENA"]
+    set from_stall [find_timing_paths -path_delay max -from $stall_cells -to $enable]
+    set stall_slack [expr {[llength $from_stall] ? [format %.1f [expr {[get_property $from_stall slack] * $picoseconds}]] : "none"}]
+    set any [find_timing_paths -path_delay max -to $enable]
+    if {![llength $any]} {
+      error "closure_report: the enable of [get_full_name $gate] is not timed at $corner in $mode"
+    }
+    with_output_to_variable text {report_arrival -digits 2 [get_pins -of_objects $gate -filter "name == CLK"]}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "closure_report: no rising clock at [get_full_name $gate]/CLK"
+    }
+    lappend sram_rows [list [get_full_name $macro] [get_full_name $gate] $stall_slack \
+      [format %.1f [expr {[get_property $any slack] * $picoseconds}]] [format %.1f $late] \
+      [get_full_name [get_property $any startpoint]]]
+  }
 }
 
 # =============================================================================
@@ -188,5 +213,13 @@ if {$check eq "setup"} {
   puts $report [format "%-18s %d of %d" gates_reached [llength $gate_ends] [llength $gate_cells]]
   puts $report [format "%-18s %.1f ps" worst_slack [expr {$gate_slack * $picoseconds}]]
   puts $report [format "%-18s %s" worst_endpoint [get_full_name [get_property $gate_worst endpoint]]]
+  puts $report ""
+  puts $report "SRAM clock gates: slack from the stall register and from any start, gate clock arrival"
+  puts $report ""
+  set sram_format "%-16s %-28s %10s %10s %9s  %s"
+  puts $report [format $sram_format sram gate stall_ps worst_ps clock_ps worst_start]
+  foreach row $sram_rows {
+    puts $report [format $sram_format {*}$row]
+  }
 }
 close $report
