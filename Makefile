@@ -446,12 +446,21 @@ CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/l
               AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
               SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib))
 MACRO_MODELS = tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram_256x64.v
-CELL_MODELS  = $(CHECK_DIR)/models/cells.v $(MACRO_MODELS)
+CELL_MODELS  = $(CHECK_DIR)/models/cells.v $(CHECK_DIR)/models/clock_gates.v $(MACRO_MODELS)
 
-$(CHECK_DIR)/models/cells.v:
+$(CHECK_DIR)/models/cells.v: $(CHECK_DIR)/models/clock_gates.v
 	mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" \
 	  > $(@D)/cells.log 2>&1 || { tail -20 $(@D)/cells.log; exit 1; }
+
+# The SRAMs' own gates are sized in the layout, so every other clock gate of
+# the kit gets a copy of the bench's model under its own name.
+$(CHECK_DIR)/models/clock_gates.v: tb/models/ICGx2_ASAP7_75t_L.v
+	mkdir -p $(@D)
+	cells=$$(zcat -f $(filter %SEQ_LVT_TT_nldm_220123.lib %SEQ_RVT_TT_nldm_220123.lib %SEQ_SLVT_TT_nldm_220123.lib,$(CELL_LIBS)) | \
+	  sed -n 's/^ *cell *( *\(ICG[A-Za-z0-9]*_ASAP7_75t_[LRS]*\) *).*/\1/p' | sort -u | grep -vx ICGx2_ASAP7_75t_L); \
+	[ -n "$$cells" ] || { echo "no clock gate cells in the Liberty files"; exit 1; }; \
+	for cell in $$cells; do sed -e '/^\/\//d' -e "s/ICGx2_ASAP7_75t_L/$$cell/" $<; done > $@
 
 # Scan shift
 # $(call scan_shift,netlist,work_dir) shifts random bits through all chains
