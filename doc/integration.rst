@@ -454,6 +454,15 @@ shift it runs at 100 MHz with ``scan_en`` high. ``rst_n`` is synchronous and is
 sampled by one register at the south edge, so it needs no synchronizer in the
 block. The source of ``rst_n`` must be synchronous to ``clk``.
 
+Each SRAM is clocked through a gate of its own, only in a cycle in which it is
+read or written. The SRAMs are on no chain. In scan shift their gates are
+closed, so they take no clock edge, nothing is written, and their contents are
+those from before the shift. In a capture cycle ``scan_en`` is low, and an SRAM
+whose captured access register is set is clocked as in function, so it may be
+written at the captured address. The pattern tool must therefore treat the
+SRAMs' outputs as unknown until they have been read in capture, and their
+contents as unknown after a capture.
+
 
 9.1 Scan chains
 ---------------

@@ -436,9 +436,11 @@ to or removed from the logic for the count.
 
 The scan chain count follows from the register count at H = 3: 16,016 flops
 with 10% spare, at most 700 flops a chain, gives 26 chains of at most 616
-flops. The released RTL, with the aligner's window one entry deeper, has
-16,256 flops in 26 chains of at most 626, and 276 clock gates, which hold
-99.6% of the flops behind them.
+flops. The RTL of release 1.0, with the aligner's window one entry deeper,
+has 16,256 flops in 26 chains of at most 626, and 276 clock gates, which hold
+99.6% of the flops behind them. Release 1.1 gives each SRAM a gate of its own
+and drops the replay's address registers, which leaves 16,200 flops in 26
+chains of at most 624, and 284 clock gates.
 
 7. Clocks, modes and test
 =========================
@@ -493,7 +495,9 @@ SRAM.
 The outline is sized after the scan swap, so that standard cells and macros
 fill 54% of the core, at an aspect ratio of 3:2. The floorplan step counts each
 flop at the area of its scan twin and derives the core from that sum. A core
-margin of 2.16 um is added on every side.
+margin of 2.16 um is added on every side. Since release 1.0 the core is held
+at its size of that release (``CORE_SIZE_UM``), and the floorplan step
+reports the utilization that the netlist gives in it.
 
 8.2 Macros
 ----------
@@ -609,5 +613,12 @@ The RTL is frozen at commit 183b18a, the RTL that the first full sign-off run
 was made on. From then on an RTL change needs a reason from a report, a review
 or a failing test, and is recorded in the run table with that reason.
 
+The one change since, for release 1.1, is the SRAM clock gate of Section 2.3.
+Its reason is the power report of release 1.0 at idle: 24.2 mW for one
+instance, of which 21.5 mW was the SRAMs' clock energy, drawn whether or not
+a macro was accessed.
+
 At freeze the 54% starting utilization gives a core of 207.198 x 138.24 um and
-a die of 211.518 x 142.56 um, 30,154 um2 (run 005).
+a die of 211.518 x 142.56 um, 30,154 um2 (run 005). The core is fixed at that
+size in the flow's settings, so the smaller netlist of release 1.1 keeps the
+outline, the pins and the floorplan, at 53.9% starting utilization.
