@@ -155,6 +155,42 @@ core. A figure that a stage does not give is marked n/a.
      - 0 (7 before the extra iterations)
      - 0
      - 16,384 (57%)
+   * - 016
+     - dc563b3, clean checkout, THREADS=8
+     - make signoff, release 1.0, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +9.2
+     - 0 (7 before the extra iterations)
+     - 0
+     - 16,384 (57%)
+   * - 017
+     - dc563b3, build of run 016
+     - sign-off with record, SIGNOFF PASS (record written)
+     - +25.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,384 (57%)
+   * - 018
+     - dc563b3, build of run 016
+     - sign-off with the release bars, release 1.0, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 16,384 (57%)
+   * - 019
+     - ef06641 (RTL, SRAM clock gates), 59bba3d (flow), build r019
+     - full sign-off, SIGNOFF FAIL (record: power fell from 74.3 to 68.2 mW)
+     - +20.1
+     - 0
+     - +4.6
+     - 0 (4 before the extra iterations)
+     - 0
+     - 16,208 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
