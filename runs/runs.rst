@@ -191,6 +191,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0 (4 before the extra iterations)
      - 0
      - 16,208 (57%)
+   * - 020
+     - 83b7839, build of run 019
+     - sign-off with record, SIGNOFF PASS (record written)
+     - +20.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 16,208 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved

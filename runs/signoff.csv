@@ -8,15 +8,15 @@ rideau_tnr,bench_preview_start_ns,4419
 rideau_tnr,bench_quads_per_kcycle,1000
 rideau_tnr,bench_tall_end_ns,525664
 rideau_tnr,bench_tall_start_ns,1377
-rideau_tnr,cell_area_um2,10664
+rideau_tnr,cell_area_um2,10590.6
 rideau_tnr,core_area_um2,28643.1
 rideau_tnr,die_area_um2,30154
 rideau_tnr,excepted_endpoints,0
 rideau_tnr,exceptions,2
-rideau_tnr,hold_slack_ns,0.009162
+rideau_tnr,hold_slack_ns,0.00464
 rideau_tnr,period_ns,1
-rideau_tnr,power_mw,74.3183
-rideau_tnr,setup_slack_ns,0.025398
-rideau_tnr,synth_cells,55890
-rideau_tnr,timed_endpoints,66832
-rideau_tnr,wire_length_um,316081
+rideau_tnr,power_mw,68.2009
+rideau_tnr,setup_slack_ns,0.020134
+rideau_tnr,synth_cells,55674
+rideau_tnr,timed_endpoints,65533
+rideau_tnr,wire_length_um,314192
