@@ -6,8 +6,8 @@ Rideau-TNR is a flat ASAP7 hard macro of 211.518 x 142.56 um that runs at
 1.0 GHz. The processor holds two instances of ``rideau_tnr``, one for each
 concurrent sensor stream, and the instances share nothing.
 
-Every figure in this document comes from run 014, the release build from a
-clean checkout of commit 1e0ead8, unless a section names another source.
+Every figure in this document is of release 1.1 and comes from run 021, the
+release build from a clean checkout, unless a section names another source.
 ``python3 scripts/view_summary.py`` prints the figures of Sections 2, 3, 7
 and 8 that come from the views and the routed DEF, so that the tables can be
 refreshed from a later run.
@@ -69,9 +69,13 @@ The hand-off views include three power reports at TT (0.70 V, 25 C), one for
 each testbench run that the power ratios are taken from:
 ``rideau_tnr_power_workload.rpt`` (one quad every cycle),
 ``rideau_tnr_power_preview.rpt`` (one quad every fourth cycle) and
-``rideau_tnr_power_idle.rpt`` (input idle). Each report begins with its
-activity source, that is the bench test and its time window in ns, together
-with the share of the block's pins that took their activity from the dump and
+``rideau_tnr_power_idle.rpt`` (input idle). For one instance of release 1.1
+they give 56.70 mW, 17.33 mW and 2.62 mW, of which the SRAMs draw 19.20 mW,
+5.50 mW and 1.03 mW. Each SRAM is clocked only in a cycle in which it is read
+or written, so at idle the SRAMs draw only their leakage, where the idle
+block of release 1.0 drew 24.16 mW. Each report begins with its activity
+source, that is the bench test and its time window in ns, together with the
+share of the block's pins that took their activity from the dump and
 the SHA-256 digests of the netlist and SPEF, which equal those of
 ``rideau_tnr.v`` and ``rideau_tnr.spef`` among the views. The power follows by
 group (internal, switching, leakage and total) as the timing analysis reports
@@ -138,7 +142,7 @@ Section 8.
 block's tree as a minimum and a maximum clock tree path from the ``clk`` pin.
 The figures in the following table are the rising-edge values of those tables
 at a clock slew of 20 ps at the pin. The mean arrival at the registers and the
-port skew are the sign-off figures of run 014.
+port skew are the sign-off figures of release 1.1 (run 021).
 
 .. list-table::
    :header-rows: 1
@@ -150,27 +154,27 @@ port skew are the sign-off figures of run 014.
      - Mean arrival at the registers (ps)
      - Port skew (ps)
    * - SS
-     - 211.3
-     - 312.4
-     - 271.3
-     - 32.8
+     - 207.6
+     - 295.4
+     - 274.6
+     - 17.1
    * - TT
-     - 158.5
-     - 230.9
-     - 200.1
-     - 23.6
+     - 153.7
+     - 221.6
+     - 203.3
+     - 14.3
    * - FF
-     - 126.8
-     - 184.9
-     - 160.1
-     - 19.0
+     - 121.5
+     - 180.2
+     - 162.6
+     - 12.8
 
 The minimum comes from the SRAM clock pins, which the tree clocks ahead of
-the registers, and the maximum from the latest register. The top's tree must
+the registers through each SRAM's own clock gate, and the maximum from the latest register. The top's tree must
 treat each instance's ``clk`` pin as a sink with the mean arrival as its
 insertion delay, because the port budgets of Section 4 count from that mean.
 The pin is then reached earlier than the top's registers that exchange data
-with the block, by 271.3 ps at SS, and both see the edge together.
+with the block, by 274.6 ps at SS, and both see the edge together.
 
 4. Port budgets
 ===============
@@ -376,9 +380,8 @@ the following table, read from the routed DEF.
      - x 198.56
 
 The straps are joined over the keep-out by 12 vias between M6 and M7, 4
-between M7 and M8 and 2 between M8 and M9, all above M5. One signal net
-(``_002643_``, which leaves a register of ``u_blender``) crosses the keep-out's
-south-west corner on M6 and M7, up to 2.3 um inside it.
+between M7 and M8 and 2 between M8 and M9, all above M5. No signal wire of
+the block crosses the keep-out on any layer.
 
 The monitor is supplied from the SoC's own grid, not from the block. The
 top-level owner routes the monitor's signals and supply on M1 to M5 through
@@ -438,12 +441,12 @@ table. Signals use M1 to M7.
      - x 2.16 to 209.358
 
 The top feeds the block on the M9 pins and keeps its own M8 outside the
-outline. The static drop inside the block was 0.83% (5.83 mV) on VDD and 0.73%
-(5.12 mV) on VSS, with ideal supplies at the 10 M9 pin shapes of each net. The
-analysis ran at TT, 0.70 V, with the 74.3 mW of the workload bench run, and
-each SRAM carried 5.3 mW, which includes the 2.5 mW that the specification
-sets for each SRAM. Of the 3% limit per rail, the top's grid therefore has 2.17%
-on VDD and 2.27% on VSS, measured to the M9 pin shapes. The SRAM power is an
+outline. The static drop inside the block was 0.87% (6.10 mV) on VDD and 0.80%
+(5.63 mV) on VSS, with ideal supplies at the 10 M9 pin shapes of each net. The
+analysis ran at TT, 0.70 V, with the 68.2 mW of the workload bench run, and
+each SRAM carried 4.6 mW, which includes the 2.5 mW that the specification
+sets for each SRAM. Of the 3% limit per rail, the top's grid therefore has 2.13%
+on VDD and 2.20% on VSS, measured to the M9 pin shapes. The SRAM power is an
 estimate, since its view is typical only.
 
 9. Reset and test
