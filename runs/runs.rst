@@ -200,7 +200,29 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 16,208 (57%)
+   * - 021
+     - 641e0ea, clean checkout, THREADS=8
+     - make signoff, release 1.1, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +4.6
+     - 0 (4 before the extra iterations)
+     - 0
+     - 16,208 (57%)
+   * - 022
+     - 641e0ea, build of run 021
+     - sign-off with the release bars, release 1.1, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 16,208 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
 the timing by a few picoseconds only.
+
+Runs 016 to 018 are release 1.0 (commit dc563b3). Runs 019 to 022 are of the
+RTL of release 1.1, in which each SRAM has a clock gate of its own, and runs
+021 and 022 are release 1.1 (commit 641e0ea).
