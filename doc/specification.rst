@@ -479,12 +479,15 @@ pin, and hung back on the tree through a buffer of its own at a point that
 clocks the macro 40 to 60 ps before the registers that drive its inputs. The
 gate lies ahead of that lead, so its enable is timed against a clock that
 arrives earlier still. The macros' 50 ps hold requirement is then met with
-few buffers at the fast corner, and setup into the macro keeps over 600 ps. The tap is chosen on estimated wires,
-before timing repair and routing, which moved the lead by up to 20 ps (37.8 to
-57.4 ps at the tree, 46.7 to 65.0 ps routed, in run 011). The ECO stage
-therefore sizes the buffer ahead of each SRAM's gate again on the extracted
-block, towards a lead of 50 ps, and the clock report of the ECO stage lists the lead of each
-SRAM.
+few buffers at the fast corner, and setup into the macro keeps over 600 ps.
+The tap is chosen on estimated wires, before timing repair and routing, which
+moved the lead by up to 20 ps in release 1.0 (37.8 to 57.4 ps at the tree,
+46.7 to 65.0 ps routed, in run 011) and by up to 80 ps for one SRAM in the
+first build of release 1.1. The ECO stage therefore sizes each SRAM's gate
+(ICGx4 to ICGx8DC) and the buffer ahead of it again on the extracted block,
+towards a lead of 50 ps and within 75 ps of slew at the macro's clock pin at
+the slow corner, and the clock report of the ECO stage lists the lead of each
+SRAM (48.7 to 50.9 ps in run 019).
 
 8. Floorplan
 ============

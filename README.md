@@ -10,29 +10,30 @@ processor carries two instances.
 
 ![Placed and routed block: flops coloured by unit, SRAMs in tan, the monitor keep-out in red](doc/images/layout.png)
 
-The picture is the routed layout of release 1.0 after the ECO stage of run
-016 (commit dc563b3, the same picture as run 014), 211.5 x 142.6 um, drawn
-by `flow/picture.py`. Flops are coloured by unit: search green, aligner
-blue, noise models purple, blender red, statistics brown, decoder pink, line
-control orange, output cyan. Combinational cells are grey.
+The picture is the routed layout of release 1.1 after the ECO stage of run
+021 (commit 641e0ea), 211.5 x 142.6 um, drawn by `flow/picture.py`. Flops
+are coloured by unit: search green, aligner blue, noise models purple,
+blender red, statistics brown, decoder pink, line control orange, output
+cyan. Combinational cells are grey.
 
-**RTL freeze:** the RTL was frozen at commit 183b18a for release 1.0. The die
-at freeze is 211.518 x 142.56 um (30,154.006 um2), which the locked limits
-hold as a goal of at most 30,155 um2.
+**RTL freeze:** the RTL was frozen at commit 183b18a for release 1.0, and
+release 1.1 changes the SRAM wrapper alone, for power (specification,
+Sections 2.3 and 10). The die at freeze is 211.518 x 142.56 um (30,154.006
+um2), which the locked limits hold as a goal of at most 30,155 um2, and the
+core is kept at that size.
 
-**Status: release 1.0 signed off.** Release 1.0 is commit dc563b3, built at
+**Status: release 1.1 signed off.** Release 1.1 is commit 641e0ea, built at
 `THREADS=8`. `make signoff THREADS=8` from a clean checkout of that commit,
 with an empty build folder, ended in SIGNOFF PASS, with the project's own
-checks, their failing cases and the top-level trial passing (run 016). The
-record of main figures was then written from that build (run 017), and the
-run with the release bars ended in SIGNOFF PASS (run 018). Every figure below
-comes from runs 016 to 018 unless the row names another. The SRAM has a
-typical view only, so its paths and its power are estimates.
+checks, their failing cases and the top-level trial passing (run 021), and
+the run with the release bars in the same checkout ended in SIGNOFF PASS
+(run 022). The record that both runs were held to was written from the same
+sources in run 020. Every figure below is of release 1.1 and comes from runs
+021 and 022 unless the row names another. The SRAM has a typical view only,
+so its paths and its power are estimates.
 
-Release 1.1 is in progress on main after that commit: each SRAM gets a clock
-gate of its own, for idle and preview power (Section 2.3 of the
-specification). It is not signed off yet, and the figures of this page are
-release 1.0's until the release 1.1 section says otherwise.
+Release 1.0 (commit dc563b3, runs 016 to 018) stays signed off and
+buildable, as the section on rebuilding says.
 
 The block is implemented flat, as one level, so flat timing across a
 hierarchy does not apply to it.
@@ -43,32 +44,80 @@ Records of the runs are in `runs/`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +25.4 ps | sign-off slack |
-| Hold | FF, 8 ps uncertainty | +9.2 ps | sign-off slack |
-| Scan shift mode | 100 MHz | setup +6,578 ps, hold met | sign-off slack |
-| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 32.8 ps | sign-off slack, clocks |
-| SRAM clock lead | 40 to 60 ps ahead of the registers that drive the SRAM | 45.4 to 53.8 ps, routed | ECO clock report |
+| Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +20.1 ps | sign-off slack |
+| Hold | FF, 8 ps uncertainty | +4.6 ps | sign-off slack |
+| Scan shift mode | 100 MHz | setup +6,581 ps, hold met | sign-off slack |
+| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 17.1 ps | sign-off slack, clocks |
+| SRAM clock lead | 40 to 60 ps ahead of the registers that drive the SRAM | 48.7 to 50.9 ps, routed | ECO clock report |
 | Throughput | 1000 quads per kcycle | 1000 | bench run `workload` |
-| Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,890 synthesized, 64,774 placed | runs 001, 016 |
-| Starting utilization | 54% | 54.0% after the scan swap, 57.2% routed | floorplan check, sign-off |
+| Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,674 synthesized, 63,952 placed | runs 001, 021 |
+| Starting utilization | 54% | 53.9% after the scan swap in the core of release 1.0, 56.9% routed | floorplan check, sign-off |
 | Die area, locked goal | at most 30,155 um2 | 30,154.006 um2 (211.518 x 142.56 um, the outline at freeze) | sign-off goals |
 | Monitor keep-out | 20 x 20 um at the north-east corner, nothing on M1 to M5 | clear in the routed DEF and the abstract; a monitor placed and routed at the top | `make check-keepout`, `make top-trial` |
-| SLVT share | at most 32% of cells | 4.8% | `make check-gating` |
-| Flops behind clock gates | at least 90% | 99.6% of 16,256 | `make check-gating` |
-| Scan chains | at most 700 flops | 26 chains, 626 at most, all shifted as the scan view describes | `make check-scan` |
-| Idle power ratio | at most 15% of full load | 4.3% (1.6 of 37.6 mW) | `make check-power` |
-| Quarter-load power ratio | at most 40% of full load | 31.6% (11.9 of 37.6 mW) | `make check-power` |
-| Static IR drop | at most 3% per rail | 0.83% on VDD, 0.73% on VSS | sign-off ir |
+| SLVT share | at most 32% of cells | 6.0% | `make check-gating` |
+| Flops behind clock gates | at least 90% | 99.6% of 16,200 | `make check-gating` |
+| Scan chains | at most 700 flops | 26 chains, 624 at most, all shifted as the scan view describes | `make check-scan` |
+| Idle power, one instance at TT | at most 3.0 mW | 2.62 mW | power report, idle run |
+| Preview power, one instance at TT | at most 20.0 mW | 17.33 mW | power report, preview run |
+| Workload power, one instance at TT | at most 61.4 mW (release 1.0 plus 2%) | 56.70 mW | power report, workload run |
+| Sign-off power | at most 75.8 mW (release 1.0 plus 2%) | 68.2 mW | sign-off power |
+| Idle power ratio | at most 15% of full load | 4.2% (1.6 of 37.5 mW) | `make check-power` |
+| Quarter-load power ratio | at most 40% of full load | 31.5% (11.8 of 37.5 mW) | `make check-power` |
+| Static IR drop | at most 3% per rail | 0.87% on VDD, 0.80% on VSS | sign-off ir |
 | Slew, capacitance | Liberty and SDC limits | met | sign-off electrical |
 | Routing, DRC, LVS | no violation | 0 router and 0 DRC violations, LVS pass | sign-off |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30, 20 of 20; 99.75% lines, 99.62% branches | sign-off |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% | 29 of 30 (the survivor is an equivalent mutant), 20 of 20; 99.75% lines, 99.62% branches | sign-off |
 
 The power ratios are of standard-cell power, as the targets define them. The
 SRAM power in the reports is an estimate on the SRAM's typical-only view.
 
+The power of one instance at TT, from the power reports of the views over
+the same bench windows, is compared in the following table.
+
+| Run (window) | Release 1.0, run 016 | Release 1.1, run 021 | Target | SRAMs, 1.0 | SRAMs, 1.1 |
+|---|---|---|---|---|---|
+| idle (606 to 4,606 ns) | 24.16 mW | 2.62 mW | 3.0 mW | 22.55 mW | 1.03 mW |
+| preview (4,419 to 11,719 ns) | 34.49 mW | 17.33 mW | 20.0 mW | 22.60 mW | 5.50 mW |
+| workload (1,377 to 9,568 ns) | 60.22 mW | 56.70 mW | 61.4 mW | 22.64 mW | 19.20 mW |
+| sign-off power figure | 74.3 mW | 68.2 mW | 75.8 mW | 42.6 mW | 36.6 mW |
+
+At idle the SRAMs now draw only their leakage, 1.03 mW. The standard cells
+draw about what they drew in release 1.0 (1.59 against 1.61 mW at idle).
+
+## Release 1.1
+
+Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
+(`make views`, integration notes, Section 1). It changes the following:
+
+- Each SRAM is clocked through a clock gate of its own, enabled in a step
+  that reads or writes it. Without an edge the SRAM holds its read data, so
+  the stalled-read replay and its address registers were removed
+  (specification, Section 2.3). The gate's test input is tied low and
+  `scan_en` closes it, so no SRAM is clocked or written in scan shift.
+- A unit test of the SRAM wrapper (`make check-sram-clock`) counts the
+  macro's clock edges in idle, stalled, shift and access cycles and checks
+  read data through stalls. It fails on a gate held open and on an access
+  dropped (`make test-check-sram-clock`). Both run in the own checks and in
+  CI. The testbench is the locked one, unchanged.
+- The tree step places each SRAM's gate beside the macro's clock pin and
+  taps it back on the tree through its buffer. The synthesized ICGx2 drove
+  the macro's 25 fF with 119 ps of slew at slow, so the gate is sized with
+  its buffer (ICGx4 to ICGx8DC) within 75 ps at slow. The ECO stage sizes
+  both on the extracted block towards the 50 ps lead (run 019).
+- The core is fixed at release 1.0's 207.198 x 138.24 um, because the smaller
+  netlist would have shrunk the outline. Utilization is 53.9%.
+- The closure report lists the slack from the registered ready to each
+  SRAM's gate: 296.9 to 408.6 ps (run 019); `tile_mem` runs free of the step
+  and has no such path.
+- The record of main figures was renewed from the release 1.1 sources (run
+  020), because the power moved by more than 2%.
+- Hold slack fell from +9.2 to +4.6 ps. The worst hold endpoints are now
+  scan inputs into the first flop of their chain, no longer the SRAM write
+  data.
+
 ## Release 1.0
 
-The release hands over the following views, built by `make views` into
+Release 1.0 handed over the following views, built by `make views` into
 `build/flow/views/` and described in the integration notes, Section 1:
 
 - `rideau_tnr.gds`, the layout after the ECO stage
@@ -107,8 +156,8 @@ Estimates and samplings that stand, each as the sign-off command reports it:
 - The DRC deck ran on 66 of 330 windows of the layout, not on all of it.
 - LVS traced the GDS's metal to the cells' pins, because the kit has no LVS
   deck.
-- 1,148 of 49,421 compare points of the final netlist against the RTL (blender
-  products) rest on random cycles. The project's own two-step proof covers
+- 1,119 of 49,261 compare points of the final netlist against the RTL (blender
+  products) rest on random cycles (1,148 of 49,421 in release 1.0). The project's own two-step proof covers
   the placed netlist in full, and sign-off's equiv check proves the final
   netlist against the synthesized one.
 - The static IR drop feeds each rail at its M9 pin shapes, since a block has
@@ -120,34 +169,42 @@ Closed: the specification, interface and review documents, the reference
 model and the self-checking testbench, synthesis, the floorplan with its
 keep-out and pin edges, scan insertion and stitching, clock tree, routing,
 the ECO stage, GDS and the hand-off views, equivalence of the placed netlist
-to the RTL, the project's own scan, reset, gating, keep-out and power checks,
-the top-level trial and the release 1.0 views.
+to the RTL, the project's own scan, reset, gating, keep-out, SRAM clock and
+power checks, the top-level trial, and releases 1.0 and 1.1 with their
+power targets.
 
-Open, and not part of release 1.0:
+Open, and not part of either release:
 
 - The top-level trial has no timing, power grid or DRC at the top, and its
   monitor is a stand-in with the monitor's pins (run 013).
 - An MY or R180 instance needs a top-level mesh of its own phase, because the
   block's M9 straps come in VSS then VDD pairs (integration notes, Section
   6.1).
-- Setup slack from the ECO stage's own extraction reads about 7 ps below
-  sign-off's, so the ECO stage's report is not a sign-off figure.
+- Setup slack from the ECO stage's own extraction reads 6 to 7 ps below
+  sign-off's (+14.0 against +20.1 ps in run 019), so the ECO stage's report
+  is not a sign-off figure.
+- The SRAM wrapper test runs without delays, checks held data across stalled
+  cycles only, sees a write in shift only through words written before the
+  shift, and does not simulate a capture cycle that clocks an SRAM (run 019,
+  Section 5).
 - The locked cell count is a ceiling, and the planned size of 55,000 cells at
   H = 3 is the specification's (Section 6).
 
 The pending list is empty.
 
-## Rebuilding release 1.0
+## Rebuilding a release
 
-Release 1.0 is rebuilt exactly from its commit at the thread count of its
+Each release is rebuilt exactly from its commit at the thread count of its
 runs:
 
-    git checkout dc563b3
-    mkdir -p /var/cache/rideau_build_1_0 && ln -s /var/cache/rideau_build_1_0 build
+    git checkout 641e0ea        # release 1.1; dc563b3 for release 1.0
+    mkdir -p /var/cache/rideau_build_1_1 && ln -s /var/cache/rideau_build_1_1 build
     make signoff THREADS=8
 
-The stages repeat exactly only at the same thread count. The commit stays
-buildable as it is through the work that follows it on main.
+The stages repeat exactly only at the same thread count. Both commits stay
+buildable as they are through the work that follows them on main. A release
+1.0 checkout holds its own record of main figures, so its sign-off compares
+with release 1.0.
 
 ## Building
 
@@ -158,15 +215,15 @@ The test command, which CI runs, is
 It runs the sign-off command on the lock, the design description, the
 testbench, its mutants and coverage, and beside it the flow through global
 placement and legalization with the floorplan and scan check, the early
-sign-off on the placed DEF, and the equivalence of the placed netlist to the
-RTL, and the keep-out check's failing cases. It took 7 minutes on 15 cores
-for commit 1e0ead8.
+sign-off on the placed DEF, the equivalence of the placed netlist to the
+RTL, the keep-out check's failing cases, and the SRAM wrapper's clock test
+with its failing cases. It took 6 minutes on 15 cores for commit 1b83700.
 
 Other targets: `make final eco views` (routed GDS, the ECO stage and the
 hand-off views), `make signoff` (everything, the project's own checks and
 their failing cases, the top-level trial, the whole sign-off command, then
-the closure report), `make own-checks` (scan shift, reset-X, gating and
-SLVT), `make check-keepout`, `make check-power`, `make top-trial` and
+the closure report), `make own-checks` (scan shift, reset-X, gating, SLVT
+and the SRAM wrapper's clock), `make check-keepout`, `make check-power`, `make top-trial` and
 `make closure`. `BUILD_DIR` moves a whole build, which the sign-off
 configuration follows (`-D flow=...`).
 
