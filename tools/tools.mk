@@ -16,6 +16,11 @@ EQUIV_TOOL   := eqcheck
 # $(call run_synth,design.json,sdc,out_dir)
 run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS)
 
+# $(call run_synth_like,design.json,sdc,out_dir,choices_in,choices_out) builds
+# the operators as the run that wrote choices_in did, and records its own.
+# With choices_in empty it only records them.
+run_synth_like = $(SYNTH_TOOL) tools/synth_like.tcl $(1) $(2) $(3) $(THREADS) "$(4)" $(5)
+
 # =============================================================================
 # Layout
 # =============================================================================
