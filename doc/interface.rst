@@ -177,7 +177,8 @@ The header word is laid out as in the following table.
    * - [43:32]
      - length, the number of words after the header
    * - [31:16]
-     - zero on input; zero on output
+     - zero on input; stripe number on a STATS header (release 1.2; zero up
+       to release 1.1)
    * - [15:0]
      - zero on input; error count on a STATS header
 
@@ -296,6 +297,17 @@ word. The tile word is laid out as in the following table.
 Tile t covers quad rows 64 (t div 8) to 64 (t div 8) + 63 and quad columns 32
 (t mod 8) to 32 (t mod 8) + 31. In a stripe with the reference disabled both
 fields are zero.
+
+From release 1.2, bits [31:16] of the STATS header carry the stripe number: the
+number of STATS packets that the block has sent since the end of the last
+reset, modulo 65,536. The first STATS packet after a reset carries 0, the next
+1, and the packet after one that carried 65,535 carries 0 again. Every STATS
+packet counts, including that of a stripe closed by an early STRIPE packet and
+that of a stripe with the reference disabled. A reset clears the number: a
+STATS packet that a reset cuts off, or whose header had not yet left, is not
+counted, and the first packet after the reset carries 0. Software matches a
+packet to its stripe by the number, and sees a lost packet as a gap. Releases
+up to 1.1 send zero in these bits. Nothing else changes at the ports.
 
 4.6 Errors
 ----------

@@ -313,6 +313,18 @@ the pending bank's field. ``tile_mem`` has one port, and every
 read-modify-write is granted as one unit. Statistics writes and gain prefetch
 come first, and the decoder's writes take the free cycles.
 
+From release 1.2 the STATS header carries the stripe number (interface,
+Section 4.5). ``tnr_tile_stats`` holds it in a 16-bit register behind a clock
+gate of its own. The gate opens in a cycle where the header enters the STATS
+buffer (``readout_start``) or the registered reset is high. On a reset the
+register loads 0; otherwise it loads its value plus one, modulo 65,536. The
+header takes the register's value in the same cycle, so the header of the
+first packet after reset carries 0. A gate that opened only with the header
+would miss a reset held while a STATS packet waits, and the next header would
+carry the old count. The wrap from 65,535 to 0 lies about 50 million cycles
+into any run, beyond the bench, so the register's next state is proved modulo
+2^16 instead (Section 11).
+
 5.7 Reset
 ---------
 
@@ -625,3 +637,36 @@ At freeze the 54% starting utilization gives a core of 207.198 x 138.24 um and
 a die of 211.518 x 142.56 um, 30,154 um2 (run 005). The core is fixed at that
 size in the flow's settings, so the smaller netlist of release 1.1 keeps the
 outline, the pins and the floorplan, at 53.9% starting utilization.
+
+11. Release 1.2
+===============
+
+Release 1.2 adds the stripe number of Section 5.6 to the STATS header. It is
+made as a functional ECO on release 1.1's routed block (commit 641e0ea), whose
+RTL, bench and scripts stay as released: the RTL and the bench change through
+patches that the build applies to a copy, and the layout change is a scripted
+stage on release 1.1's final database.
+
+- The ECO keeps every cell of release 1.1 in place: new cells go in free sites
+  beside the STATS buffer, and a start cell may only change to a cell of the
+  same footprint (another threshold voltage). Drive is added with new buffers.
+- The header bits [31:16] reach the STATS buffer as the tile word's bits gated
+  off by ``readout_start``. The stripe number is added by new logic in front
+  of the buffer's data inputs, so no start cell is removed.
+- The new clock gate takes its clock where the STATS buffer's gates take
+  theirs. The ECO ends with hold repair and timing of both modes at the slow
+  and fast corners, with the repair buffers counted among the new cells.
+- The 16 new flops go into the nearest scan chain ahead of its last flop, so
+  every ``scan_out`` keeps its register; no chain exceeds 700 flops.
+- Routing is incremental: nets of release 1.1 stay as routed unless a new cell
+  connects to them.
+
+Before the layout change, the synthesis of the patched RTL is compared with
+release 1.1's synthesized netlist outside ``tnr_tile_stats``; the equivalence
+proof of the ECO's netlist against that synthesis can then be decided in full.
+
+
+The wrap of the stripe number is proved, not simulated: a proof on the patched
+``tnr_tile_stats`` shows that the register's next state is 0 after a reset,
+its value plus one modulo 2^16 when the header enters the buffer, and its value
+otherwise. The proof is seen to fail on a copy whose counter stops at 65,535.
