@@ -47,7 +47,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-flow equiv check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-eco1 ci-flow equiv check-floorplan test-check-floorplan \
         test-check-supply check-keepout test-check-keepout early clean FORCE
 
 # =============================================================================
@@ -198,6 +198,55 @@ $(LAYOUT_PICTURE): $(FINAL_DEF)
 	test -s $@
 
 # =============================================================================
+# Release 1.2 sources
+# =============================================================================
+# The RTL and the bench stay as released. The stripe number comes in as
+# patches, applied to a copy whose design description names the copy.
+ECO1_DIR       := $(BUILD_DIR)/eco1
+ECO1_SRC       := $(ECO1_DIR)/src
+ECO1_PATCHES   := $(wildcard eco/*.patch)
+ECO1_JSON      := $(ECO1_SRC)/design.json
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_NETLIST   := $(ECO1_SYNTH_DIR)/rideau_tnr.v
+TB_FILES       := $(sort $(wildcard tb/*.sv tb/models/*.v))
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources: $(ECO1_JSON)
+
+$(ECO1_JSON): $(DESIGN_JSON) $(RTL_FILES) $(TB_FILES) $(ECO1_PATCHES)
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
+	  text = json.dumps(d, indent=2); \
+	  print(re.sub(r"\"((rtl|tb)/[^\"]*)\"", lambda m: "\"" + sys.argv[2] + "/" + m.group(1) + "\"", text))' \
+	  $(DESIGN_JSON) $(ECO1_SRC) > $@.new
+	mv $@.new $@
+
+eco1-synth: $(ECO1_NETLIST)
+
+# A small edit lets synthesis map the whole design anew, and the released
+# netlist could then no longer be proved against the new one in full. The
+# released build is therefore run again to record how its operators were
+# built, must give the released netlist, and the patched RTL is built the same
+# way.
+$(ECO1_DIR)/released/choices.txt: $(NETLIST) tools/synth_like.tcl tools/tools.mk
+	mkdir -p $(@D)
+	$(call run_synth_like,$(DESIGN_JSON),constraints/func.sdc,$(@D),,$@.new) > $(@D)/synth.log 2>&1 || \
+	  { tail -20 $(@D)/synth.log; exit 1; }
+	cmp -s $(@D)/rideau_tnr.v $(NETLIST) || { echo "the released synthesis is not reproduced"; exit 1; }
+	mv $@.new $@
+
+$(ECO1_NETLIST): $(ECO1_JSON) $(ECO1_DIR)/released/choices.txt tools/synth_like.tcl tools/tools.mk constraints/func.sdc
+	mkdir -p $(ECO1_SYNTH_DIR)
+	$(call run_synth_like,$(ECO1_JSON),constraints/func.sdc,$(ECO1_SYNTH_DIR),$(ECO1_DIR)/released/choices.txt,$(ECO1_SYNTH_DIR)/choices.txt) \
+	  > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	grep "FLOW-063" $(ECO1_SYNTH_DIR)/synth.log
+
+# =============================================================================
 # Engineering change on the routed block
 # =============================================================================
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -206,6 +255,17 @@ ECO_DEF     := $(ECO_DIR)/6_final.def
 ECO_SPEF    := $(ECO_DIR)/6_final.spef
 ECO_NETLIST := $(ECO_DIR)/6_final.v
 ECO_GDS     := $(ECO_DIR)/6_final.gds
+
+# Block that the views and the own checks read: release 1.1's after its ECO
+# stage, or release 1.2's when the sign-off of the stripe number ECO sets
+# BLOCK_DIR, CHECK_JSON and the output folders.
+BLOCK_DIR     ?= $(ECO_DIR)
+BLOCK_ODB     := $(BLOCK_DIR)/6_final.odb
+BLOCK_DEF     := $(BLOCK_DIR)/6_final.def
+BLOCK_SPEF    := $(BLOCK_DIR)/6_final.spef
+BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
+BLOCK_GDS     := $(BLOCK_DIR)/6_final.gds
+CHECK_JSON    ?= $(DESIGN_JSON)
 
 # $(call flow_setting,NAME) reads one exported setting from the flow's config.mk.
 flow_setting = $(shell sed -n 's/^\(override \)\?export $(1) *= *//p' flow/config.mk)
@@ -219,8 +279,8 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
 
 eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png $(ECO_DIR)/clock.txt
 
-$(ECO_DIR)/clock.txt: $(ECO_ODB) $(ECO_SPEF) scripts/clock_report.tcl
-	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
+$(ECO_DIR)/clock.txt $(ECO1_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl
+	STAGE_ODB=$*/6_final.odb STAGE_SPEF=$*/6_final.spef CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 $(ECO_DIR)/layout.png: $(ECO_DEF)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) -rd png_file=$(abspath $@) \
@@ -249,6 +309,49 @@ $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
 
 # =============================================================================
+# Release 1.2 layout: stripe number on release 1.1's routed block
+# =============================================================================
+ECO1_ODB        := $(ECO1_DIR)/6_final.odb
+ECO1_DEF        := $(ECO1_DIR)/6_final.def
+ECO1_SPEF       := $(ECO1_DIR)/6_final.spef
+ECO1_FINAL_V    := $(ECO1_DIR)/6_final.v
+ECO1_GDS        := $(ECO1_DIR)/6_final.gds
+
+.PHONY: eco1-layout
+
+eco1-layout: $(ECO1_GDS) $(ECO1_FINAL_V) $(ECO1_DIR)/layout.png $(ECO1_DIR)/layout_eco.png $(ECO1_DIR)/clock.txt
+
+# The stage starts from the database after release 1.1's own ECO stage.
+$(ECO1_ODB) $(ECO1_DEF) $(ECO1_SPEF) $(ECO1_FINAL_V) &: $(ECO_ODB) $(ECO_SPEF) flow/stripe_number_eco.tcl \
+    flow/read_corners.tcl flow/check_supply.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
+	mkdir -p $(ECO1_DIR)
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  ECO_DIR=$(ECO1_DIR) THREADS=$(THREADS) HOLD_MARGIN_PS=$(call flow_setting,HOLD_SLACK_MARGIN) $(ECO_SETTINGS) \
+	  $(call run_pnr,flow/stripe_number_eco.tcl) > $(ECO1_DIR)/eco.log 2>&1 || \
+	  { grep -E "^(stripe_eco|Error)" $(ECO1_DIR)/eco.log | tail -20; exit 1; }
+	grep -E "^stripe_eco: .*(cells added|nets rerouted|hold buffers)" $(ECO1_DIR)/eco.log
+
+$(ECO1_GDS): $(ECO1_DEF)
+	rm -f $(ECO1_DIR)/6_1_merged.gds
+	$(ORFS) FLOW_VARIANT=eco1 RESULTS_DIR=$(abspath $(ECO1_DIR)) OBJECTS_DIR=$(abspath $(ECO1_DIR))/objects \
+	  LOG_DIR=$(abspath $(ECO1_DIR)) do-klayout_tech do-klayout do-gds-merged > $(ECO1_DIR)/merge.log 2>&1 || \
+	  { tail -20 $(ECO1_DIR)/merge.log; exit 1; }
+	mv $(ECO1_DIR)/6_1_merged.gds $@
+
+# The whole block and the STATS buffer's neighbourhood, with the ECO's
+# cells marked
+ECO1_WINDOW_UM := 140,10,175,40
+
+$(ECO1_DIR)/layout.png $(ECO1_DIR)/layout_eco.png &: $(ECO1_DEF) flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) \
+	  -rd png_file=$(abspath $(ECO1_DIR))/layout.png -rd marked_file=$(abspath $(ECO1_DIR))/added_cells.txt \
+	  -rd width=800 > $(ECO1_DIR)/layout.png.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) \
+	  -rd png_file=$(abspath $(ECO1_DIR))/layout_eco.png -rd marked_file=$(abspath $(ECO1_DIR))/added_cells.txt \
+	  -rd window=$(ECO1_WINDOW_UM) -rd marker_um=0 -rd width=800 > $(ECO1_DIR)/layout_eco.png.log 2>&1
+	test -s $(ECO1_DIR)/layout.png && test -s $(ECO1_DIR)/layout_eco.png
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \
@@ -260,7 +363,7 @@ VIEW_FILES += $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_
 views: $(VIEW_FILES)
 
 # The views are written from the block after the ECO.
-$(VIEWS_DIR)/rideau_tnr.lef: $(ECO_ODB)
+$(VIEWS_DIR)/rideau_tnr.lef: $(BLOCK_ODB)
 	mkdir -p $(@D)
 	STAGE_ODB=$< VIEW_LEF=$@ $(call run_pnr,flow/write_abstract.tcl) > $@.log 2>&1
 
@@ -270,29 +373,29 @@ $(VIEWS_DIR)/func_undriven.sdc: constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/rideau_tnr_%.lib: $(ECO_ODB) $(ECO_SPEF) $(VIEWS_DIR)/func_undriven.sdc
-	STAGE_ODB=$< STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=$(VIEWS_DIR)/func_undriven.sdc VIEW_CORNER=$* \
+$(VIEWS_DIR)/rideau_tnr_%.lib: $(BLOCK_ODB) $(BLOCK_SPEF) $(VIEWS_DIR)/func_undriven.sdc
+	STAGE_ODB=$< STAGE_SPEF=$(BLOCK_SPEF) STAGE_SDC=$(VIEWS_DIR)/func_undriven.sdc VIEW_CORNER=$* \
 	  VIEW_LIB=$@ $(call run_pnr,flow/write_timing_view.tcl) > $@.log 2>&1
 
-$(VIEWS_DIR)/rideau_tnr_%.sdc: $(ECO_ODB) $(ECO_SPEF) constraints/%.sdc
+$(VIEWS_DIR)/rideau_tnr_%.sdc: $(BLOCK_ODB) $(BLOCK_SPEF) constraints/%.sdc
 	mkdir -p $(@D)
-	STAGE_ODB=$< STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	STAGE_ODB=$< STAGE_SPEF=$(BLOCK_SPEF) STAGE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
 	  $(call run_pnr,flow/write_mode_sdc.tcl) > $@.log 2>&1
 
-$(VIEWS_DIR)/rideau_tnr.spef: $(ECO_SPEF)
+$(VIEWS_DIR)/rideau_tnr.spef: $(BLOCK_SPEF)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/rideau_tnr.v: $(ECO_NETLIST)
+$(VIEWS_DIR)/rideau_tnr.v: $(BLOCK_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
 
 # Scan chains of the netlist view, for the test pattern tool
-$(VIEWS_DIR)/rideau_tnr_scan.txt: $(ECO_NETLIST) scripts/check_scan.py
+$(VIEWS_DIR)/rideau_tnr_scan.txt: $(BLOCK_NETLIST) scripts/check_scan.py
 	mkdir -p $(@D)
 	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT)
 
-$(VIEWS_DIR)/rideau_tnr.gds: $(ECO_GDS)
+$(VIEWS_DIR)/rideau_tnr.gds: $(BLOCK_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -305,8 +408,8 @@ CLOSURE_REPORTS  = $(addprefix $(CLOSURE_DIR)/,setup_slow_func.txt hold_fast_fun
 # Parasitics: the ECO stage's own extraction, or, with CLOSURE_SPEF_DIR set
 # to a sign-off run's parasitics folder, sign-off's extraction of each corner.
 CLOSURE_SPEF_DIR    ?=
-CLOSURE_SPEF.slow    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/SS.spef,$(ECO_SPEF))
-CLOSURE_SPEF.fast    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/FF.spef,$(ECO_SPEF))
+CLOSURE_SPEF.slow    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/SS.spef,$(BLOCK_SPEF))
+CLOSURE_SPEF.fast    = $(if $(CLOSURE_SPEF_DIR),$(CLOSURE_SPEF_DIR)/FF.spef,$(BLOCK_SPEF))
 
 # Registered downstream ready, and the endpoints listed for each check
 CLOSURE_STALL       := u_output_mux.stall
@@ -318,10 +421,10 @@ CLOSURE_COUNT.hold  := 5
 closure: $(CLOSURE_REPORTS)
 
 # A report is named CHECK_CORNER_MODE.txt and gets a session of its own.
-$(CLOSURE_DIR)/%.txt: $(ECO_ODB) $(ECO_SPEF) scripts/closure_report.tcl flow/read_corners.tcl \
+$(CLOSURE_DIR)/%.txt: $(BLOCK_ODB) $(BLOCK_SPEF) scripts/closure_report.tcl flow/read_corners.tcl \
     constraints/func.sdc constraints/shift.sdc
 	mkdir -p $(@D)
-	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(CLOSURE_SPEF.$(word 2,$(subst _, ,$*))) \
+	STAGE_ODB=$(BLOCK_ODB) STAGE_SPEF=$(CLOSURE_SPEF.$(word 2,$(subst _, ,$*))) \
 	  STAGE_SDC=constraints/$(word 3,$(subst _, ,$*)).sdc \
 	  CLOSURE_CHECK=$(word 1,$(subst _, ,$*)) CLOSURE_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CLOSURE_COUNT=$(CLOSURE_COUNT.$(word 1,$(subst _, ,$*))) CLOSURE_STALL=$(CLOSURE_STALL) \
@@ -332,7 +435,7 @@ $(CLOSURE_DIR)/%.txt: $(ECO_ODB) $(ECO_SPEF) scripts/closure_report.tcl flow/rea
 # Constraints that time nothing must stop the report, not give an empty one.
 test-closure:
 	mkdir -p $(CLOSURE_DIR)/bad
-	! STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=tests/cases/closure_no_clock.sdc \
+	! STAGE_ODB=$(BLOCK_ODB) STAGE_SPEF=$(BLOCK_SPEF) STAGE_SDC=tests/cases/closure_no_clock.sdc \
 	  CLOSURE_CHECK=setup CLOSURE_CORNER=slow CLOSURE_COUNT=10 CLOSURE_STALL=$(CLOSURE_STALL) \
 	  CLOSURE_REPORT=$(CLOSURE_DIR)/bad/setup.txt THREADS=$(THREADS) $(call run_pnr,scripts/closure_report.tcl) \
 	  > $(CLOSURE_DIR)/bad/setup.log 2>&1
@@ -342,13 +445,64 @@ test-closure:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# The layout is signed off after the ECO stage, with the project's own checks
-# of what the sign-off command does not measure.
-# The closure report then reads sign-off's own extraction.
-signoff: final eco views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
-         test-power-reports test-closure test-top-trial
+# Release 1.1's layout is signed off after its ECO stage, with the project's
+# own checks of what the sign-off command does not measure. Release 1.2, the
+# stripe number ECO on that layout, is then signed off in its own
+# configuration, with the same checks on its own layout and views. Each
+# closure report reads the extraction of its own sign-off run.
+ECO1_SIGNOFF_OUT ?= build/signoff/rideau_tnr_eco1
+ECO1_VARS = BLOCK_DIR=$(ECO1_DIR) CHECK_JSON=$(ECO1_JSON) RESET_NETLIST=$(ECO1_NETLIST) \
+            VIEWS_DIR=$(ECO1_DIR)/views CHECK_DIR=$(ECO1_DIR)/checks POWER_DIR=$(ECO1_DIR)/power \
+            CLOSURE_DIR=$(ECO1_DIR)/closure TOP_DIR=$(ECO1_DIR)/top_trial TOP_BAD_DIR=$(ECO1_DIR)/top_trial_bad \
+            SIGNOFF_CONFIG=signoff/rideau_tnr_eco1.toml SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+
+.PHONY: signoff-base signoff-eco1 signoff-block block-checks check-limits test-check-limits
+
+signoff:
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco1
+
+signoff-base: final eco prove-equivalent-mutant
+	$(MAKE) --no-print-directory signoff-block
+
+# The patched sources must exist before the second make reads their list.
+signoff-eco1: $(ECO1_JSON)
+	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-layout eco1-compare test-eco1-compare prove-stripe-number \
+	  test-prove-stripe-number
+	$(MAKE) --no-print-directory $(ECO1_VARS) signoff-block
+
+signoff-block: block-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
 	$(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
+              test-power-reports check-limits test-check-limits test-closure test-top-trial
+
+# Power of each run against its target, one instance at TT, and the lead of
+# every SRAM clock over its registers at the slow corner
+POWER_TARGET_MW.workload := 61.4
+POWER_TARGET_MW.preview  := 20.0
+POWER_TARGET_MW.idle     := 3.0
+SRAM_LEAD_PS             := 40 60
+
+CHECK_LIMITS = python3 scripts/check_limits.py --lead $(SRAM_LEAD_PS)
+
+check-limits: $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_$(run).rpt) $(BLOCK_DIR)/clock.txt
+	$(CHECK_LIMITS) $(foreach run,workload preview idle,--power $(run) $(VIEWS_DIR)/rideau_tnr_power_$(run).rpt \
+	  $(POWER_TARGET_MW.$(run))) --clock $(BLOCK_DIR)/clock.txt
+
+# An idle report over its target and a clock table with one lead out of range
+test-check-limits: $(VIEWS_DIR)/rideau_tnr_power_idle.rpt $(BLOCK_DIR)/clock.txt
+	mkdir -p $(CHECK_DIR)/limits_bad
+	sed -E 's/^(Total +[^ ]+ +[^ ]+ +[^ ]+ +)[^ ]+/\13.1000e-03/' $(VIEWS_DIR)/rideau_tnr_power_idle.rpt \
+	  > $(CHECK_DIR)/limits_bad/idle.rpt
+	awk '/^SRAM +registers/ { table = 1; print; next } table && NF == 5 && !done { $$4 = "61.0"; done = 1 } { print }' \
+	  $(BLOCK_DIR)/clock.txt > $(CHECK_DIR)/limits_bad/clock.txt
+	! $(CHECK_LIMITS) --power idle $(CHECK_DIR)/limits_bad/idle.rpt $(POWER_TARGET_MW.idle) \
+	  --clock $(CHECK_DIR)/limits_bad/clock.txt > $(CHECK_DIR)/limits_bad/check.log
+	grep -q "^FAIL power idle: 3.10 mW, at most 3.0 mW" $(CHECK_DIR)/limits_bad/check.log
+	grep -q "^FAIL lead: .* 61.0 ps, outside 40 to 60 ps" $(CHECK_DIR)/limits_bad/check.log
+	grep "^FAIL" $(CHECK_DIR)/limits_bad/check.log
 
 # =============================================================================
 # Checks
@@ -380,8 +534,8 @@ test-check-supply: $(FLOORPLAN_ODB)
 # keep-out clear on M1 to M5.
 CHECK_KEEPOUT = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/check_keepout.py
 
-check-keepout: $(ECO_DEF) $(VIEWS_DIR)/rideau_tnr.lef
-	$(CHECK_KEEPOUT) -rd def_file=$(abspath $(ECO_DEF)) -rd lef_file=$(abspath $(VIEWS_DIR)/rideau_tnr.lef) \
+check-keepout: $(BLOCK_DEF) $(VIEWS_DIR)/rideau_tnr.lef
+	$(CHECK_KEEPOUT) -rd def_file=$(abspath $(BLOCK_DEF)) -rd lef_file=$(abspath $(VIEWS_DIR)/rideau_tnr.lef) \
 	  > $(BUILD_DIR)/check_keepout.log 2>&1 || { grep "^FAIL" $(BUILD_DIR)/check_keepout.log; exit 1; }
 	grep "^PASS" $(BUILD_DIR)/check_keepout.log
 
@@ -413,22 +567,29 @@ CI_CHECKS      ?= lock,design,bench,mutants,coverage
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT) -j $(THREADS)
 
+# Release 1.2's patches must apply, and its RTL and bench pass the same
+# checks, so that neither first fails in a whole sign-off run.
+ci-eco1: $(ECO1_JSON)
+	signoff run signoff/rideau_tnr_eco1.toml --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT)_eco1 -j $(THREADS)
+	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant
+
 # The sign-off checks and the flow share nothing, so they run side by side.
 ci:
-	$(MAKE) --no-print-directory -j3 ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j3 ci-signoff ci-eco1 ci-flow
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/eco1 $(BUILD_DIR)/closure
 
 # =============================================================================
 # Own checks
 # =============================================================================
 CHECK_DIR     ?= build/checks
-SCAN_NETLIST  ?= $(ECO_NETLIST)
+SCAN_NETLIST  ?= $(BLOCK_NETLIST)
 RESET_NETLIST ?= $(NETLIST)
-GATING_DEF    ?= $(ECO_DEF)
+CHECK_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_JSON))
+GATING_DEF    ?= $(BLOCK_DEF)
 SCAN_CYCLES   ?= 1024
 RESET_SEED    ?= 1
 
@@ -517,7 +678,7 @@ RESET_BENCH = tests/reset/reset_x_tb.sv +seed=$(RESET_SEED)
 
 check-reset-x: $(RESET_NETLIST) $(CHECK_DIR)/models/cells.v
 	mkdir -p $(CHECK_DIR)/reset
-	$(call run_sim,reset_x_tb,$(RTL_FILES) $(MACRO_MODELS) $(RESET_BENCH)) > $(CHECK_DIR)/reset/rtl.log 2>&1 || \
+	$(call run_sim,reset_x_tb,$(CHECK_RTL_FILES) $(MACRO_MODELS) $(RESET_BENCH)) > $(CHECK_DIR)/reset/rtl.log 2>&1 || \
 	  { tail -20 $(CHECK_DIR)/reset/rtl.log; exit 1; }
 	$(call run_sim,reset_x_tb,rtl/tnr_pkg.sv $(CELL_MODELS) $(RESET_NETLIST) $(RESET_BENCH)) \
 	  > $(CHECK_DIR)/reset/netlist.log 2>&1 || { tail -20 $(CHECK_DIR)/reset/netlist.log; exit 1; }
@@ -593,8 +754,8 @@ test-check-gating:
 # Power ratios
 # =============================================================================
 POWER_DIR     ?= build/power
-POWER_NETLIST ?= $(ECO_NETLIST)
-POWER_SPEF    ?= $(ECO_SPEF)
+POWER_NETLIST ?= $(BLOCK_NETLIST)
+POWER_SPEF    ?= $(BLOCK_SPEF)
 POWER_SIM_DIR := $(POWER_DIR)/sim
 POWER_SCOPE   := power_bench/tb/dut
 POWER_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -614,7 +775,7 @@ POWER_STIMULUS.workload := one quad every cycle on both inputs
 POWER_STIMULUS.preview  := one quad every fourth cycle on both inputs
 POWER_STIMULUS.idle     := input idle after configuration and gains
 
-POWER_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+POWER_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_JSON))
 POWER_SOURCES = rtl/tnr_pkg.sv $(POWER_DIR)/models/cells.v tb/models/fakeram_256x64.v $(POWER_NETLIST) \
                 $(POWER_BENCH_FILES) tests/power/power_bench.sv
 
@@ -777,3 +938,100 @@ test-top-trial: top-trial
 	grep -q "^check_top: open nets 1$$" $(TOP_BAD_DIR)/check_cut.log
 	grep -h "^top_trial: global" $(TOP_BAD_DIR)/top_trial.log
 	grep -h "^FAIL" $(TOP_BAD_DIR)/check_bloated.log $(TOP_BAD_DIR)/check_moved.log $(TOP_BAD_DIR)/check_cut.log
+
+# =============================================================================
+# Proofs
+# =============================================================================
+PROOF_DIR ?= $(BUILD_DIR)/proofs
+
+.PHONY: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant
+
+# Stripe number wrap
+# $(call prove_stripe_number,sources,work_dir) runs the proof on one copy of
+# the RTL, with the solver's output in work_dir.log.
+prove_stripe_number = STRIPE_NUMBER_SOURCES=$(abspath $(1)) sby -f -d $(2) scripts/prove_stripe_number.sby > $(2).log 2>&1
+
+prove-stripe-number: $(ECO1_JSON)
+	mkdir -p $(PROOF_DIR)
+	$(call prove_stripe_number,$(ECO1_SRC),$(PROOF_DIR)/stripe_number) || \
+	  { grep -E "Assert failed|ERROR|DONE" $(PROOF_DIR)/stripe_number.log; exit 1; }
+	grep -q "successful proof by k-induction" $(PROOF_DIR)/stripe_number.log
+	grep -E "returned pass for|successful proof|DONE" $(PROOF_DIR)/stripe_number.log
+
+# A bad copy must fail its own assertion in the base case, which starts from
+# any state, so that a failure of the induction step alone is not taken for a catch.
+define stripe_number_bad
+	rm -rf $(PROOF_DIR)/$(1)_src && mkdir -p $(PROOF_DIR)/$(1)_src
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(PROOF_DIR)/$(1)_src/
+	patch -s -d $(PROOF_DIR)/$(1)_src -p1 < tests/cases/$(1).patch
+	! $(call prove_stripe_number,$(PROOF_DIR)/$(1)_src,$(PROOF_DIR)/$(1))
+	grep -q "returned FAIL for basecase" $(PROOF_DIR)/$(1).log
+	grep -E "failed assertion .*\.$(2) at [^ ]+( step [0-9]+)?$$" $(PROOF_DIR)/$(1).log
+endef
+
+test-prove-stripe-number: $(ECO1_JSON)
+	mkdir -p $(PROOF_DIR)
+
+# Counter held at 65,535
+	$(call stripe_number_bad,stripe_number_saturate,stripe_number_wrap)
+
+# Gate opened by the header alone, which misses a reset held without one
+	$(call stripe_number_bad,stripe_number_gate_no_reset,stripe_number_reset)
+
+# Header that carries the low three bits alone, which no bench run can see
+	$(call stripe_number_bad,stripe_number_header_low_bits,stripe_number_header)
+
+# Equivalent mutant
+# $(call mutant_copy,case) patches a copy of the line control with
+# tests/cases/case.patch, and $(call prove_mutant,case) proves it against the RTL.
+define mutant_copy
+	rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/rtl
+	cp rtl/tnr_line_control.sv $(PROOF_DIR)/$(1)/rtl/
+	patch -s -d $(PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
+endef
+
+prove_mutant = MUTANT_ORIGINAL=rtl/tnr_line_control.sv MUTANT_COPY=$(PROOF_DIR)/$(1)/rtl/tnr_line_control.sv \
+                 yosys -c scripts/prove_equivalent_mutant.tcl > $(PROOF_DIR)/$(1)/proof.log 2>&1
+
+# Bit 5 of row_next stuck at 0 in the first comparison of row_in_stripe, as
+# the sign-off command drew it, must be equal. The sign bit stuck at 0 in the
+# same place must leave that one register unproven.
+prove-equivalent-mutant:
+	$(call mutant_copy,line_control_row_next5)
+	$(call prove_mutant,line_control_row_next5) || \
+	  { grep -E "ERROR|Unproven" $(PROOF_DIR)/line_control_row_next5/proof.log; exit 1; }
+	grep -q "Equivalence successfully proven" $(PROOF_DIR)/line_control_row_next5/proof.log
+	grep -A1 "^Found [0-9]* .equiv cells in equiv" $(PROOF_DIR)/line_control_row_next5/proof.log
+
+	$(call mutant_copy,line_control_sign_bit)
+	! $(call prove_mutant,line_control_sign_bit)
+	grep -q "^Found a total of 1 unproven" $(PROOF_DIR)/line_control_sign_bit/proof.log
+	grep -F 'Unproven $$equiv' $(PROOF_DIR)/line_control_sign_bit/proof.log | \
+	  grep -F '\row_in_stripe_gold \row_in_stripe_gate'
+
+# =============================================================================
+# Release 1.2 synthesis against release 1.1
+# =============================================================================
+# Outside the statistics unit the patched synthesis must equal release 1.1's
+# netlist point by point. The four entries' header bits [31:16] take the
+# stripe number, and the stripe number and its clock gate are new.
+ECO1_COMPARE_DIR       := $(ECO1_DIR)/compare
+ECO1_NEW_REGISTERS     := u_tile_stats\.stripe_number\[([0-9]|1[0-5])\] u_tile_stats\.u_cg_stripe_number\.u_icg
+ECO1_CHANGED_REGISTERS := u_tile_stats\.g_entry\[[0-3]\]\.entry\[(1[6-9]|2[0-9]|3[01])\]
+
+.PHONY: eco1-compare test-eco1-compare
+
+eco1-compare: $(ECO1_NETLIST) $(NETLIST)
+	$(call run_compare,$(realpath $(ECO1_DIR))/compare/release,$(ECO1_NETLIST),$(NETLIST),$(ECO1_NEW_REGISTERS),$(ECO1_CHANGED_REGISTERS))
+	$(call compare_verdict,$(realpath $(ECO1_DIR))/compare/release,$(ECO1_NEW_REGISTERS) $(ECO1_CHANGED_REGISTERS))
+
+# Release 1.1's netlist with one blender AND2 made an OR2 must fail, with
+# the register behind that gate named.
+test-eco1-compare: $(ECO1_NETLIST) $(NETLIST)
+	mkdir -p $(ECO1_COMPARE_DIR)
+	awk -f tests/cases/blender_and_to_or.awk $(NETLIST) $(NETLIST) > $(ECO1_COMPARE_DIR)/blender_and_to_or.v \
+	  2> $(ECO1_COMPARE_DIR)/blender_and_to_or.txt
+	$(call run_compare,$(realpath $(ECO1_DIR))/compare/bad,$(ECO1_NETLIST),$(ECO1_COMPARE_DIR)/blender_and_to_or.v,$(ECO1_NEW_REGISTERS),$(ECO1_CHANGED_REGISTERS))
+	! $(call compare_verdict,$(realpath $(ECO1_DIR))/compare/bad,$(ECO1_NEW_REGISTERS) $(ECO1_CHANGED_REGISTERS))
+	register=$$(sed -n 's/.* drives //p' $(ECO1_COMPARE_DIR)/blender_and_to_or.txt) && test -n "$$register" && \
+	  grep "^FAIL compare: .* differ outside the expected set" $(ECO1_COMPARE_DIR)/bad/verdict.txt | grep -F "$$register"

@@ -130,3 +130,67 @@ following table, with the test or run that covers each.
      - The raw ``out_ready`` drives the output buffer, within the port budget.
        The registered stall is used only for the pipeline.
      - bench runs ``workload`` and ``stall``; port timing at sign-off
+
+2. Release 1.2 ECO
+==================
+
+The plan of the stripe number ECO (specification, Section 11) was read against
+the released project, and five faults were shown with a failing case. Each is
+fixed in the plan and covered as the following table gives. The same reading
+found that equivalence against the resynthesized RTL can be decided in full
+only if that synthesis matches release 1.1's netlist outside
+``tnr_tile_stats``, since the blender's products are not proved by structure
+alone. Synthesis of the patched RTL therefore builds its operators as the
+released run recorded them, and the two netlists are compared before the
+layout ECO (``make eco1-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - The header gating adds 16 loads to ``readout_start``. Repair upsizes
+       its BUFx2 driver to BUFx4, two sites wider, legalization moves a
+       neighbour, and the frozen placement fails.
+     - Start cells are locked in legalization, and repair may not touch them.
+       The new loads hang on a new buffer.
+     - frozen check of the ECO's sign-off (no start cell moved or removed);
+       the ECO stage stops if a start cell moves or changes its footprint
+   * - E2
+     - medium
+     - The new gate's tap loads and reroutes a clock net that feeds other
+       sinks, with hold at +4.6 ps. A new flop placed last in a chain would
+       become a ``scan_out`` register with an unsigned clock.
+     - The ECO ends with hold repair in both modes and timing at the slow and
+       fast corners, the repair buffers counted. The new flops go between two
+       flops of a chain.
+     - sign-off timing of both modes at SS and FF on the ECO's layout; scan
+       shift simulation through every chain of the ECO's netlist
+   * - E3
+     - low
+     - A gate that opens once a stripe misses a reset held inside a STATS
+       packet whose header carried 1, so the next header carries 1, not 0.
+     - The gate opens on the header or on the reset.
+     - bench runs ``reset`` (seeds 4 and 5) with the patched model; the wrap
+       proof's failing case with the reset left out of the gate
+   * - E4
+     - low
+     - The wrap at 65,536 needs about 50 million cycles, so a counter that
+       saturates at 65,535 passes every run and every mutant.
+     - The counter's next state is proved modulo 2^16.
+     - ``make prove-stripe-number`` in ``make signoff`` and CI, with its
+       failing case ``stripe_number_saturate``
+   * - E5
+     - medium
+     - CI runs only the released configuration, so a patch that no longer
+       applies, or a patched model that disagrees with the patched RTL, lands
+       and first fails in a 40-minute sign-off run.
+     - A make target applies the patches, and CI runs the ECO
+       configuration's lock, design, bench, mutants and coverage.
+     - CI (``make ci-eco1``)

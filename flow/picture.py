@@ -115,6 +115,26 @@ for name, master, x, y, orient in cells:
             break
     top.shapes(layer(group)).insert(box(x, y, cell_width, cell_height))
 
+# Cells of a later ECO, named one a line in the optional marked file, are
+# drawn over everything as squares large enough to see at this scale.
+marked_names = set()
+if globals().get("marked_file"):
+    with open(marked_file) as handle:
+        marked_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+marked_found = 0
+for name, master, x, y, orient in cells:
+    if name in marked_names and master in sizes:
+        cell_width, cell_height = sizes[master]
+        marker = float(globals().get("marker_um", 1.8))
+        if marker > 0:
+            top.shapes(layer("marked")).insert(box(x + cell_width / 2 - marker / 2, y + cell_height / 2 - marker / 2,
+                                                   marker, marker))
+        else:
+            top.shapes(layer("marked")).insert(box(x, y, cell_width, cell_height))
+        marked_found += 1
+if marked_names and marked_found != len(marked_names):
+    raise RuntimeError(f"picture: {marked_found} of {len(marked_names)} marked cells found in the DEF")
+
 keepout = float(os.environ.get("KEEPOUT_UM", "20"))
 top.shapes(layer("keepout")).insert(box(die[2] - keepout, die[3] - keepout, keepout, keepout))
 for x, y in pins:
@@ -130,9 +150,9 @@ view.cellview(index).cell_name = "picture"
 styles = dict([("die", ("#000000", "#ffffff", 1)), ("fill", ("#f0f0f0", "#f0f0f0", 0)),
                ("logic", ("#b8b8b8", "#c8c8c8", 0)), ("sram", ("#6b3a0a", "#f0c080", 0)),
                ("keepout", ("#c00000", "#ff8080", 5)), ("pins", ("#006000", "#00a000", 0)),
-               ("labels", ("#000000", "#000000", 0))] +
+               ("labels", ("#000000", "#000000", 0)), ("marked", ("#ff00ff", "#ff00ff", 0))] +
               [(prefix, (colour, colour, 0)) for prefix, colour in colours])
-for name in ["die", "fill", "logic"] + [prefix for prefix, _ in colours] + ["sram", "keepout", "pins", "labels"]:
+for name in ["die", "fill", "logic"] + [prefix for prefix, _ in colours] + ["sram", "keepout", "pins", "labels", "marked"]:
     if name not in layer_of:
         continue
     frame, fill, pattern = styles[name]
@@ -146,7 +166,13 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("apply-text-trans", "true")
 view.max_hier()
-view.zoom_fit()
-# The caller may set the width in pixels; the height follows the die.
+# The caller may set the width in pixels, and a window in um to draw
+# (x0,y0,x1,y1); the height follows the window's shape.
+frame = die
+if globals().get("window"):
+    frame = [float(value) for value in globals()["window"].split(",")]
+    view.zoom_box(pya.DBox(frame[0], frame[1], frame[2], frame[3]))
+else:
+    view.zoom_fit()
 pixels = int(globals().get("width", 1600))
-view.save_image(png_file, pixels, int(pixels * (die[3] - die[1]) / (die[2] - die[0])) + 1)
+view.save_image(png_file, pixels, int(pixels * (frame[3] - frame[1]) / (frame[2] - frame[0])) + 1)
