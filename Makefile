@@ -416,6 +416,9 @@ CLOSURE_STALL       := u_output_mux.stall
 CLOSURE_COUNT.setup := 10
 CLOSURE_COUNT.hold  := 5
 
+# Cells of the stripe number ECO, whose worst paths are listed too
+CLOSURE_MARKED ?=
+
 .PHONY: closure test-closure
 
 closure: $(CLOSURE_REPORTS)
@@ -428,7 +431,8 @@ $(CLOSURE_DIR)/%.txt: $(BLOCK_ODB) $(BLOCK_SPEF) scripts/closure_report.tcl flow
 	  STAGE_SDC=constraints/$(word 3,$(subst _, ,$*)).sdc \
 	  CLOSURE_CHECK=$(word 1,$(subst _, ,$*)) CLOSURE_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CLOSURE_COUNT=$(CLOSURE_COUNT.$(word 1,$(subst _, ,$*))) CLOSURE_STALL=$(CLOSURE_STALL) \
-	  CLOSURE_REPORT=$@ THREADS=$(THREADS) $(call run_pnr,scripts/closure_report.tcl) > $(@:.txt=.log) 2>&1 || \
+	  CLOSURE_MARKED=$(CLOSURE_MARKED) CLOSURE_REPORT=$@ THREADS=$(THREADS) $(call run_pnr,scripts/closure_report.tcl) \
+	  > $(@:.txt=.log) 2>&1 || \
 	  { grep -m1 "^Error" $(@:.txt=.log); exit 1; }
 	cat $@
 
@@ -453,7 +457,8 @@ test-closure:
 ECO1_SIGNOFF_OUT ?= build/signoff/rideau_tnr_eco1
 ECO1_VARS = BLOCK_DIR=$(ECO1_DIR) CHECK_JSON=$(ECO1_JSON) RESET_NETLIST=$(ECO1_NETLIST) \
             VIEWS_DIR=$(ECO1_DIR)/views CHECK_DIR=$(ECO1_DIR)/checks POWER_DIR=$(ECO1_DIR)/power \
-            CLOSURE_DIR=$(ECO1_DIR)/closure TOP_DIR=$(ECO1_DIR)/top_trial TOP_BAD_DIR=$(ECO1_DIR)/top_trial_bad \
+            CLOSURE_DIR=$(ECO1_DIR)/closure CLOSURE_MARKED=$(ECO1_DIR)/added_cells.txt \
+            TOP_DIR=$(ECO1_DIR)/top_trial TOP_BAD_DIR=$(ECO1_DIR)/top_trial_bad \
             SIGNOFF_CONFIG=signoff/rideau_tnr_eco1.toml SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
 .PHONY: signoff-base signoff-eco1 signoff-block block-checks check-limits test-check-limits

@@ -183,6 +183,38 @@ if {$check eq "setup"} {
 }
 
 # =============================================================================
+# Paths through the cells of a later ECO
+# =============================================================================
+# CLOSURE_MARKED names the ECO's cells, one a line. The worst path through
+# any of their pins is reported, so that the new logic is seen even where it
+# is not among the worst endpoints.
+set marked_rows {}
+if {[info exists ::env(CLOSURE_MARKED)] && $::env(CLOSURE_MARKED) ne ""} {
+  set marked_file [open $::env(CLOSURE_MARKED)]
+  set marked_names [lsearch -all -inline -not [split [read $marked_file] "\n"] {}]
+  close $marked_file
+  set marked_pins {}
+  foreach name $marked_names {
+    set cell [get_cells -quiet [string map {\\ {}} $name]]
+    if {[llength $cell] != 1} {
+      error "closure_report: the ECO cell $name is not in the block"
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      lappend marked_pins $pin
+    }
+  }
+  foreach {label option} [list into -to through -through] {
+    set paths [find_timing_paths -path_delay $path_delay {*}$option $marked_pins -sort_by_slack]
+    if {![llength $paths]} {
+      error "closure_report: no $check path $label the ECO's cells at $corner in $mode"
+    }
+    set path [lindex $paths 0]
+    lappend marked_rows [list $label [format %.1f [expr {[get_property $path slack] * $picoseconds}]] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# =============================================================================
 # Report
 # =============================================================================
 set header {rank slack_ps class start_unit end_unit startpoint endpoint}
@@ -220,6 +252,14 @@ if {$check eq "setup"} {
   puts $report [format $sram_format sram gate stall_ps worst_ps clock_ps worst_start]
   foreach row $sram_rows {
     puts $report [format $sram_format {*}$row]
+  }
+}
+if {[llength $marked_rows]} {
+  puts $report ""
+  puts $report "worst $check path into and through the ECO's [llength $marked_names] cells at $corner in $mode"
+  puts $report ""
+  foreach row $marked_rows {
+    puts $report [format "%-8s %8s ps  %s -> %s" {*}$row]
   }
 }
 close $report
