@@ -461,7 +461,11 @@ ECO1_VARS = BLOCK_DIR=$(ECO1_DIR) CHECK_JSON=$(ECO1_JSON) RESET_NETLIST=$(ECO1_N
             TOP_DIR=$(ECO1_DIR)/top_trial TOP_BAD_DIR=$(ECO1_DIR)/top_trial_bad \
             SIGNOFF_CONFIG=signoff/rideau_tnr_eco1.toml SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
-.PHONY: signoff-base signoff-eco1 signoff-block block-checks check-limits test-check-limits
+.PHONY: signoff-base signoff-eco1 signoff-block block-checks check-limits test-check-limits views-eco1
+
+# Hand-off views of release 1.2, in $(ECO1_DIR)/views
+views-eco1: $(ECO1_JSON)
+	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-layout views
 
 signoff:
 	$(MAKE) --no-print-directory signoff-base

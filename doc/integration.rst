@@ -8,6 +8,8 @@ concurrent sensor stream, and the instances share nothing.
 
 Every figure in this document is of release 1.1 and comes from run 021, the
 release build from a clean checkout, unless a section names another source.
+Release 1.2 changes the STATS header and adds 99 cells, and Section 10 gives
+what that changes in the views.
 ``python3 scripts/view_summary.py`` prints the figures of Sections 2, 3, 7
 and 8 that come from the views and the routed DEF, so that the tables can be
 refreshed from a later run.
@@ -520,3 +522,49 @@ in the netlist and requires the same flops, pins and inversions in the same
 order. It then shifts 1,024 random cycles through all chains at once in the
 simulator and requires each ``scan_out`` to repeat its ``scan_in``, delayed by
 the stated length and inverted when the stated parity is 1.
+
+10. Release 1.2
+===============
+
+Release 1.2 sends the stripe number in bits [31:16] of every STATS header:
+the number of STATS packets that the block has sent since the end of the
+last reset, modulo 65,536, so the first packet after a reset carries 0
+(interface, Section 4.5). Releases up to 1.1 send zero in these bits.
+Software can match each statistics packet to its stripe by the number and
+see a lost packet as a gap. A reset of the block restarts the count, so the
+driver must restart its own count with the reset. Nothing else changes at the
+ports, and the streams, flow control and packet lengths are as in release
+1.1.
+
+The change was made as an ECO on release 1.1's routed block. Every cell of
+release 1.1 keeps its place, and 99 cells were added beside the STATS buffer
+(specification, Section 11). The views of release 1.2 are written by
+``make views-eco1`` to ``build/flow/eco1/views/``, with the same names as
+those of Section 1. They differ from release 1.1's as the following table
+gives, from the views of run 023.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Change from release 1.1
+   * - ``rideau_tnr.lef``
+     - none: the outline, the pins and the obstructions are the same
+   * - ``rideau_tnr.gds``, ``rideau_tnr.v``, ``rideau_tnr.spef``
+     - 99 more cells (16 scan flops, one clock gate, the incrementer and the
+       header logic, and one hold buffer), 64,051 placed cells
+   * - ``rideau_tnr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - rewritten from the new layout. The pin tables of Sections 2 to 4, the
+       insertion delays and the port budgets that ``scripts/view_summary.py``
+       prints are the same to the digit
+   * - ``rideau_tnr_scan.txt``
+     - chain 2 holds 639 flops, the 16 new ones among them between two flops
+       of release 1.1, and every chain keeps its ``scan_out`` register. The
+       longest chain was 624 flops
+   * - ``rideau_tnr_power_*.rpt``
+     - 56.70 mW at full load, 17.33 mW at preview and 2.62 mW at idle, as in
+       release 1.1 to within 0.01 mW
+
+The keep-out is clear on M1 to M5 in the new layout and its abstract, and the
+top-level trial of Section 6.2 passed on the views of release 1.2.

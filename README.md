@@ -35,6 +35,12 @@ so its paths and its power are estimates.
 Release 1.0 (commit dc563b3, runs 016 to 018) stays signed off and
 buildable, as the section on rebuilding says.
 
+**Release 1.2 is not signed off yet.** It adds the stripe number to the STATS
+header as an ECO on release 1.1's routed block (specification, Section 11).
+Its development build, run 023, passed 29 checks of its own sign-off
+configuration, `signoff/rideau_tnr_eco1.toml`, and failed only the record,
+which had no row for it yet. The release runs follow.
+
 The block is implemented flat, as one level, so flat timing across a
 hierarchy does not apply to it.
 
