@@ -20,3 +20,24 @@ rideau_tnr,setup_slack_ns,0.020134
 rideau_tnr,synth_cells,55674
 rideau_tnr,timed_endpoints,65533
 rideau_tnr,wire_length_um,314192
+rideau_tnr_eco1,bench_idle_end_ns,4606
+rideau_tnr_eco1,bench_idle_start_ns,606
+rideau_tnr_eco1,bench_load_end_ns,9568
+rideau_tnr_eco1,bench_load_start_ns,1377
+rideau_tnr_eco1,bench_preview_end_ns,11719
+rideau_tnr_eco1,bench_preview_start_ns,4419
+rideau_tnr_eco1,bench_quads_per_kcycle,1000
+rideau_tnr_eco1,bench_tall_end_ns,525664
+rideau_tnr_eco1,bench_tall_start_ns,1377
+rideau_tnr_eco1,cell_area_um2,10604.5
+rideau_tnr_eco1,core_area_um2,28643.1
+rideau_tnr_eco1,die_area_um2,30154
+rideau_tnr_eco1,excepted_endpoints,0
+rideau_tnr_eco1,exceptions,2
+rideau_tnr_eco1,hold_slack_ns,0.005129
+rideau_tnr_eco1,period_ns,1
+rideau_tnr_eco1,power_mw,68.2038
+rideau_tnr_eco1,setup_slack_ns,0.020134
+rideau_tnr_eco1,synth_cells,55705
+rideau_tnr_eco1,timed_endpoints,65599
+rideau_tnr_eco1,wire_length_um,315123
