@@ -160,8 +160,9 @@ layout ECO (``make eco1-compare``).
        neighbour, and the frozen placement fails.
      - Start cells are locked in legalization, and repair may not touch them.
        The new loads hang on a new buffer.
-     - frozen check of the ECO's sign-off (no start cell moved or removed);
-       the ECO stage stops if a start cell moves or changes its footprint
+     - frozen check of the ECO's sign-off (no start cell moved or removed,
+       runs 023 and 025); the ECO stage stops if a start cell moves or
+       changes its footprint
    * - E2
      - medium
      - The new gate's tap loads and reroutes a clock net that feeds other
@@ -170,15 +171,18 @@ layout ECO (``make eco1-compare``).
      - The ECO ends with hold repair in both modes and timing at the slow and
        fast corners, the repair buffers counted. The new flops go between two
        flops of a chain.
-     - sign-off timing of both modes at SS and FF on the ECO's layout; scan
-       shift simulation through every chain of the ECO's netlist
+     - sign-off timing of both modes at SS and FF on the ECO's layout (hold
+       +5.1 ps, runs 023 and 025); scan shift simulation through every chain
+       of the ECO's netlist (``make check-scan``, chain 2 of 639 flops)
    * - E3
      - low
      - A gate that opens once a stripe misses a reset held inside a STATS
        packet whose header carried 1, so the next header carries 1, not 0.
      - The gate opens on the header or on the reset.
-     - bench runs ``reset`` (seeds 4 and 5) with the patched model; the wrap
-       proof's failing case with the reset left out of the gate
+     - bench runs ``reset`` (seeds 4 and 5) with the patched model, which
+       failed, in a trial made once, on a counter that the reset does not
+       clear; the wrap proof's failing case with the reset left out of the
+       gate
    * - E4
      - low
      - The wrap at 65,536 needs about 50 million cycles, so a counter that

@@ -218,6 +218,25 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 16,208 (57%)
+   * - 023
+     - 6bde13f, THREADS=8, ECO on the build of release 1.1
+     - stripe number ECO, whole sign-off of release 1.2 (29 passed, record
+       missing)
+     - +20.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 16,222 (57%)
+   * - 024
+     - 0c1e353, build of run 023
+     - record of release 1.2, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 16,222 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
@@ -225,4 +244,7 @@ the timing by a few picoseconds only.
 
 Runs 016 to 018 are release 1.0 (commit dc563b3). Runs 019 to 022 are of the
 RTL of release 1.1, in which each SRAM has a clock gate of its own, and runs
-021 and 022 are release 1.1 (commit 641e0ea).
+021 and 022 are release 1.1 (commit 641e0ea). Runs 023 to 026 are of release
+1.2, the stripe number ECO on release 1.1's layout. The proofs of the stripe
+number and of the equivalent mutant have records of their own, "Proof:
+stripe number wrap" and "Proof: the surviving mutant of run 021".
