@@ -253,6 +253,11 @@ Open, and not part of any release:
   layout to the patched RTL. The bench does not see a reset while a STATS
   header waits in the output buffer untaken; the reset clears the number
   then, and nothing at the ports tells the two cases apart.
+- The 16 new flops are clocked 8.3 ps before any register of release 1.1 at
+  SS, because their gate, which takes its clock where the STATS buffer's
+  gates take theirs, drives them without the buffer that the buffer's gates
+  have behind them. Sign-off's clock skew rose from 40.8 to 51.5 ps, and its
+  clocks check passed (run 025).
 - The base holds no spare cells. Release 1.2 placed new cells in free sites
   and rerouted their neighbourhood on every layer, so a later change cannot
   be made in the metal alone without a spare-cell pass first.
