@@ -541,7 +541,7 @@ release 1.1 keeps its place, and 99 cells were added beside the STATS buffer
 (specification, Section 11). The views of release 1.2 are written by
 ``make views-eco1`` to ``build/flow/eco1/views/``, with the same names as
 those of Section 1. They differ from release 1.1's as the following table
-gives, from the views of run 023.
+gives, from the views of run 025.
 
 .. list-table::
    :header-rows: 1

@@ -237,6 +237,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 16,222 (57%)
+   * - 025
+     - 203f49b, clean checkout, THREADS=8
+     - make signoff, release 1.1 then release 1.2, both SIGNOFF PASS
+     - +20.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 16,222 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved

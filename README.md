@@ -59,7 +59,7 @@ Records of the runs are in `runs/`.
 | Clock, functional mode | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | setup +20.1 ps | sign-off slack |
 | Hold | FF, 8 ps uncertainty | +5.1 ps (+4.6 ps in release 1.1) | sign-off slack |
 | Scan shift mode | 100 MHz | setup +6,581 ps, hold met | sign-off slack |
-| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 17.1 ps | sign-off slack, clocks |
+| Port budgets | 400 / 500 ps in, 450 ps out, from the mean clock arrival | met, port skew 17.2 ps | sign-off slack, clocks |
 | SRAM clock lead | 40 to 60 ps ahead of the registers that drive the SRAM | 48.7 to 50.9 ps, routed | clock report, `make check-limits` |
 | Throughput | 1000 quads per kcycle | 1000 | bench run `workload` |
 | Cells | about 48,000 asked, corrected to 55,000 at H = 3 | 55,705 synthesized, 64,051 placed | runs 001, 025 |
