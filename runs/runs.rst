@@ -246,6 +246,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 16,222 (57%)
+   * - 026
+     - 203f49b, build of run 025
+     - sign-off with the release bars, release 1.2, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 16,222 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
