@@ -38,8 +38,9 @@ ECO and signed it off in its own configuration (`signoff/rideau_tnr_eco1.toml`):
 both ended in SIGNOFF PASS, with the project's own checks, their failing
 cases, the proofs and the top-level trial passing on each layout (run 025).
 The run with the release bars of the ECO's configuration in the same
-checkout ended in SIGNOFF PASS (run 026). The record that both were held to
-was written from the same sources in run 024. Every figure below is of
+checkout ended in SIGNOFF PASS (run 026). Release 1.2's runs were held to
+its record, written from the same sources in run 024, and release 1.1's to
+its own, written in run 020. Every figure below is of
 release 1.2 and comes from runs 025 and 026 unless the row names another.
 The SRAM has a typical view only, so its paths and its power are estimates.
 
@@ -124,7 +125,9 @@ Section 10). It changes the following:
   recorded them (`make eco1-synth`). `make eco1-compare` proves it equal to
   release 1.1's synthesis at 33,867 points and finds the 80 expected
   differences, all inside the statistics unit, and fails on a netlist with
-  one blender gate changed (`make test-eco1-compare`).
+  one blender gate changed (`make test-eco1-compare`). A plain synthesis
+  of the patched RTL, compared once the same way, was decided in full too
+  (run 023).
 - `flow/stripe_number_eco.tcl` is the layout ECO, a stage on release 1.1's
   final database that finds every object by query. It adds 99 cells in free
   sites beside the STATS buffer with every start cell locked, puts the
