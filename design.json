@@ -53,7 +53,8 @@
       "+test=edges",
       "+test=tall",
       "+test=reset +seed=4",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=control +seed=6"
     ],
     "timescale": "1ns/1ps"
   },

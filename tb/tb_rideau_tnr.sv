@@ -1054,6 +1054,28 @@ module tb_rideau_tnr;
     check_gains_cadence();
   endtask
 
+  // ===========================================================================
+  // Control run
+  // ===========================================================================
+  task automatic control_stripes();
+  endtask
+
+  task automatic control_decoder();
+  endtask
+
+  task automatic control_tiles();
+  endtask
+
+  task automatic control_memories();
+  endtask
+
+  task automatic test_control();
+    control_stripes();
+    control_decoder();
+    control_tiles();
+    control_memories();
+  endtask
+
   initial begin
     decoder_reset(decoder);
     sent_config = reset_config();
@@ -1072,6 +1094,7 @@ module tb_rideau_tnr;
       "edges":    test_edges();
       "tall":     test_tall();
       "reset":    test_reset();
+      "control":  test_control();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
 
