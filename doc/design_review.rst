@@ -181,8 +181,9 @@ layout ECO (``make eco1-compare``).
      - The gate opens on the header or on the reset.
      - bench runs ``reset`` (seeds 4 and 5) with the patched model, which
        failed, in a trial made once, on a counter that the reset does not
-       clear; the wrap proof's failing case with the reset left out of the
-       gate
+       clear; bench run ``control``, a reset while the STATS header waits
+       untaken, which fails on that gate; the wrap proof's failing case with
+       the reset left out of the gate
    * - E4
      - low
      - The wrap at 65,536 needs about 50 million cycles, so a counter that

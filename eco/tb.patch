@@ -1,6 +1,6 @@
 --- a/tb/tb_rideau_tnr.sv
 +++ b/tb/tb_rideau_tnr.sv
-@@ -241,9 +241,9 @@
+@@ -271,9 +271,9 @@
        record.last_quad_edge  = -1;
        if (record.setup.reference_enable) ref_claimed += record.setup.rows * ROW_QUADS;
        stripes.push_back(record);
@@ -13,7 +13,7 @@
      end
    endtask
  
-@@ -278,7 +278,7 @@
+@@ -308,7 +308,7 @@
      for (int i = 0; i < quads; i++) begin
        expected_words[i] = '{out[i], 1'b0, (i % ROW_QUADS) == ROW_QUADS - 1};
      end

@@ -182,12 +182,42 @@ module tb_rideau_tnr;
     return (real'(edge_index) + 0.5) * period_ns;
   endfunction
 
+  // Work that the scoreboard still holds, empty when there is none
+  function automatic string outstanding_work();
+    string text;
+    text = "";
+    if (stage_cur.size() > 0 || stage_ref.size() > 0) begin
+      text = {text, $sformatf(" %0d current and %0d reference words staged;", stage_cur.size(), stage_ref.size())};
+    end
+    if (cur_queue.size() > 0 || ref_queue.size() > 0 || cur_holding || ref_holding) begin
+      text = {text, $sformatf(" %0d current and %0d reference words not taken;",
+                              cur_queue.size() + cur_holding, ref_queue.size() + ref_holding)};
+    end
+    if (decoder.stripe_open) text = {text, " a stripe still expects current quads;"};
+    if (compare_stripe < stripes.size()) begin
+      text = {text, $sformatf(" stripes %0d to %0d not compared (%0d words of stripe %0d);",
+                              compare_stripe, stripes.size() - 1, compare_word, compare_stripe)};
+    end
+    if (received.size() > 0) text = {text, $sformatf(" %0d output words unchecked;", received.size())};
+    return text;
+  endfunction
+
+  // The exit status follows the verdict: $fatal ends the run with a non-zero
+  // status in every simulator that runs this bench, $finish with zero. A run
+  // that ends with no error yet is also failed by work left outstanding.
   task automatic finish_bench();
+    string left;
+    left = outstanding_work();
+    if (failures == 0 && left != "") fail($sformatf("run ended with work outstanding:%s", left));
     $display("test %s seed %0d: %0d stripes and %0d output words checked, %0d resets, %0d edges",
              test_name, seed, stripes_checked, words_checked, resets_seen, edge_number);
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    if (failures == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors in test %s seed %0d", failures, test_name, seed);
+    end
   endtask
 
   task automatic fail(string message);
@@ -1057,7 +1087,76 @@ module tb_rideau_tnr;
   // ===========================================================================
   // Control run
   // ===========================================================================
+  // Holds out_ready low from the cycle after the stripe's last filtered quad
+  // and returns once its STATS header is offered. out_ready is driven at the
+  // falling edge ahead of each transfer, so the header cannot leave first.
+  task automatic hold_stats_header(int index);
+    int quads;
+    do @(posedge clk); while (stripes.size() <= index);
+    quads = stripes[index].setup.rows * ROW_QUADS;
+    do @(posedge clk); while (compare_stripe < index || compare_stripe == index && compare_word + received.size() < quads);
+    if (compare_stripe != index || compare_word + received.size() != quads) begin
+      fail($sformatf("STATS header of stripe %0d taken before out_ready was lowered", index));
+      return;
+    end
+
+    // out_ready held low
+    ready_mode  = READY_RANDOM;
+    ready_value = 0;
+    do @(negedge clk); while (!(out_valid === 1'b1 && out_packet === 1'b1 && out_data[47:44] === 4'(TYPE_STATS)));
+  endtask
+
+  // Shortest stripes back to back until the stripe number reaches 64, then a
+  // reset while a STATS header waits at the output
   task automatic control_stripes();
+    word_t words[$];
+    int    gains[TILE_COUNT];
+    int    count;
+    int    first;
+
+    // Stripes since the last reset, each numbered by its STATS packet
+    realistic_config_words(0, words);
+    push_config(words);
+    realistic_gains(random_state, gains);
+    push_gains(gains);
+    count = 65 - stripes.size();
+    for (int i = 0; i < count; i++) begin
+      if (i == count / 3) begin
+        random_config_words(random_state, words);
+        push_config(words);
+      end
+      if (i == 2 * count / 3) begin
+        realistic_config_words(1, words);
+        push_config(words);
+        random_gains(random_state, gains);
+        push_gains(gains);
+      end
+
+      // Every scene and CFA order, one stripe in eight without reference
+      push_frame(i % 5, 2, i % 8 != 5, i % 4, seed + 100 + i);
+    end
+    send();
+    wait_done();
+    $display("control: %0d stripes of S 2 since the reset", stripes.size());
+    if (stripes.size() < 65) fail($sformatf("%0d stripes since the reset, 65 expected", stripes.size()));
+
+    // Reset while the STATS header waits, then a restart at a packet
+    // boundary and two stripes
+    first = stripes.size();
+    push_frame(SCENE_NATURAL, 2, 1'b1, 1, seed + 200);
+    send();
+    hold_stats_header(first);
+    wait_edges(random_range(random_state, 1, 20));
+    if (!(out_valid === 1'b1 && out_data[47:44] === 4'(TYPE_STATS))) fail("STATS header no longer offered before the reset");
+    $display("reset with the STATS header of stripe %0d waiting", first);
+    realistic_config_words(1, words);
+    push_config(words);
+    push_frame(SCENE_NATURAL, 2, 1'b1, 2, seed + 201);
+    push_frame(SCENE_RANDOM, 2, 1'b1, 3, seed + 202);
+    reset_block(random_range(random_state, 1, 6));
+    ready_mode  = READY_ALWAYS;
+    ready_value = 100;
+    wait_done();
   endtask
 
   task automatic control_decoder();

@@ -250,12 +250,12 @@ Open, and not part of any release:
   Section 5).
 - The locked cell count is a ceiling, and the planned size of 55,000 cells at
   H = 3 is the specification's (Section 6).
-- No bench run sends more than seven STATS packets between resets, so the
-  bench sees stripe numbers up to 6, that is header bits 16 to 18. The other
+- The bench run `control` sends 65 STATS packets between resets, so the
+  bench sees stripe numbers up to 64, that is header bits 16 to 22. The other
   bits rest on the proof of the header field and on the equivalence of the
-  layout to the patched RTL. The bench does not see a reset while a STATS
-  header waits in the output buffer untaken; the reset clears the number
-  then, and nothing at the ports tells the two cases apart.
+  layout to the patched RTL. The same run resets the block while a STATS
+  header waits in the output buffer untaken, and expects 0 in the next
+  header.
 - The 16 new flops are clocked 8.3 ps before any register of release 1.1 at
   SS, because their gate, which takes its clock where the STATS buffer's
   gates take theirs, drives them without the buffer that the buffer's gates
@@ -275,9 +275,6 @@ Open, and not part of any release:
   number. The sign-off draw (29 of 30, 20 of 20) is the one that the
   sign-off command makes, and the survivors of the other draw are not yet
   answered with better tests.
-- The bench reports a failure by its BENCH line, not by its exit status, so
-  a run of the simulator alone must be judged by that line, as the sign-off
-  command and the power runs do.
 
 The pending list is empty.
 
