@@ -565,7 +565,7 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
 ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv \
-         check-sram-clock test-check-sram-clock
+         check-sram-clock test-check-sram-clock test-bench-exit
 
 # =============================================================================
 # Continuous integration
@@ -741,6 +741,33 @@ test-check-sram-clock:
 	  $(CHECK_DIR)/sram_bad_dropped/rtl.log
 
 	grep -h "^FAIL sram-clock" $(CHECK_DIR)/sram_bad_open/rtl.log $(CHECK_DIR)/sram_bad_dropped/rtl.log
+
+# Bench exit status
+BENCH_TOP      := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_JSON))
+BENCH_FILES    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BENCH_EXIT_DIR  = $(CHECK_DIR)/bench_exit
+BENCH_EXIT_RUN := +test=workload
+
+.PHONY: test-bench-exit
+
+# One run on the RTL must exit with status 0 and end in BENCH PASS. The same
+# run on a copy that marks out_last one column early must exit non-zero with
+# BENCH FAIL and the mismatch of that column, so that a crash is not taken
+# for a catch.
+test-bench-exit:
+	rm -rf $(BENCH_EXIT_DIR) && mkdir -p $(BENCH_EXIT_DIR)/bad
+	$(call run_sim,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(BENCH_EXIT_RUN)) \
+	  > $(BENCH_EXIT_DIR)/good.log 2>&1 || { tail -20 $(BENCH_EXIT_DIR)/good.log; exit 1; }
+	tail -1 $(BENCH_EXIT_DIR)/good.log | grep -qx "BENCH PASS"
+
+	cp -r rtl $(BENCH_EXIT_DIR)/bad/
+	patch -s -d $(BENCH_EXIT_DIR)/bad -p1 < tests/cases/output_last_column.patch
+	status=0 && { $(call run_sim,$(BENCH_TOP),$(addprefix $(BENCH_EXIT_DIR)/bad/,$(RTL_FILES)) $(MACRO_MODELS) \
+	  $(BENCH_FILES) $(BENCH_EXIT_RUN)) > $(BENCH_EXIT_DIR)/bad.log 2>&1 || status=$$?; } && \
+	  echo "bench exit: status 0 on the RTL, $$status with out_last on column 254" && test $$status -ne 0
+	grep -qx "BENCH FAIL" $(BENCH_EXIT_DIR)/bad.log
+	grep -m1 -E "row 0 column 254: expected [0-9a-f]+ packet 0 last 0, got [0-9a-f]+ packet 0 last 1" \
+	  $(BENCH_EXIT_DIR)/bad.log
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)
