@@ -1160,6 +1160,66 @@ module tb_rideau_tnr;
   endtask
 
   task automatic control_decoder();
+    word_t words[$];
+    word_t long_words[$];
+    word_t cur[];
+    word_t reference[];
+    int    gains_a[TILE_COUNT];
+    int    gains_b[TILE_COUNT];
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    ready_mode   = READY_ALWAYS;
+    constant_gains(24, gains_a);
+    constant_gains(230, gains_b);
+
+    // vst_scale[1] is the last register written before a reset
+    realistic_config_words(0, words);
+    words.push_back(config_word('h05, 400));
+    push_config(words);
+    send();
+    wait_done();
+    wait_edges(10);
+
+    // After the reset the stripe runs on reset values, with CONFIG directly
+    // behind its STRIPE word so that it is at the head as the stripe starts
+    sent_config = reset_config();
+    push_gains(gains_a);
+    make_scene(SCENE_NATURAL, 2, seed, cur, reference);
+    push_stripe(2, 1'b1, 0);
+    realistic_config_words(0, words);
+    push_config(words);
+    push_quads(cur, 0, 2 * ROW_QUADS);
+    push_reference(reference);
+    reset_block(2);
+    wait_done();
+
+    // CONFIG of 2049 words, whose last index needs bit 11
+    long_words.delete();
+    for (int i = 0; i < 2049; i++) long_words.push_back(words[i % words.size()]);
+    push_config(long_words);
+
+    // GAINS B complete, then a GAINS header of the wrong length: A stays (1)
+    push_gains(gains_b);
+    words.delete();
+    for (int i = 0; i < GAINS_LENGTH - 1; i++) words.push_back(48'd200);
+    push_packet(TYPE_GAINS, words);
+    push_frame(SCENE_NATURAL, 2, 1'b1, 1, seed + 1);
+    send();
+    wait_done();
+
+    // Malformed STRIPE packets inside a stripe close nothing (2)
+    make_scene(SCENE_NATURAL, 2, seed + 2, cur, reference);
+    push_stripe(2, 1'b1, 2);
+    push_quads(cur, 0, 100);
+    push_stripe(3, 1'b1, 2);
+    push_quads(cur, 100, 200);
+    stage_cur.push_back('{header_word(TYPE_STRIPE, 1), 1'b1, 1'b0});
+    stage_cur.push_back('{stripe_word(2, 1'b1, 2), 1'b1, 1'b0});
+    stage_cur.push_back('{48'h0, 1'b1, 1'b1});
+    push_quads(cur, 300, 2 * ROW_QUADS - 300);
+    push_reference(reference);
+    send();
+    wait_done();
   endtask
 
   task automatic control_tiles();
