@@ -471,7 +471,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
 
-signoff-base: final eco prove-equivalent-mutant
+signoff-base: final eco prove-equivalent-mutant prove-row-search
 	$(MAKE) --no-print-directory signoff-block
 
 # The patched sources must exist before the second make reads their list.
@@ -580,7 +580,7 @@ ci-signoff:
 # checks, so that neither first fails in a whole sign-off run.
 ci-eco1: $(ECO1_JSON)
 	signoff run signoff/rideau_tnr_eco1.toml --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT)_eco1 -j $(THREADS)
-	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant
+	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search
 
 # The sign-off checks and the flow share nothing, so they run side by side.
 ci:
@@ -1044,6 +1044,39 @@ prove-equivalent-mutant:
 	grep -q "^Found a total of 1 unproven" $(PROOF_DIR)/line_control_sign_bit/proof.log
 	grep -F 'Unproven $$equiv' $(PROOF_DIR)/line_control_sign_bit/proof.log | \
 	  grep -F '\row_in_stripe_gold \row_in_stripe_gate'
+
+# Row search flag set at reset
+# $(call row_search_copy,case) makes the line control of tests/cases/case.patch
+# under the module name the miter expects, and $(call prove_row_search,case)
+# proves it against the RTL.
+.PHONY: prove-row-search
+
+define row_search_copy
+	rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/rtl
+	cp rtl/tnr_line_control.sv $(PROOF_DIR)/$(1)/rtl/
+	patch -s -d $(PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	sed 's/^module tnr_line_control$$/module tnr_line_control_mutant/' $(PROOF_DIR)/$(1)/rtl/tnr_line_control.sv \
+	  > $(PROOF_DIR)/$(1)/tnr_line_control_mutant.sv
+endef
+
+prove_row_search = ROW_SEARCH_MUTANT=$(abspath $(PROOF_DIR)/$(1)) \
+                     sby -f -d $(PROOF_DIR)/$(1)/proof scripts/prove_row_search.sby > $(PROOF_DIR)/$(1)/proof.log 2>&1
+
+# The flag loaded with 1 at reset and stripe start, as the sign-off command
+# drew it, must be equal. The flag set on odd rows with the reference off
+# changes tag_search and must fail in the base case.
+prove-row-search:
+	$(call row_search_copy,line_control_row_search_reset)
+	$(call prove_row_search,line_control_row_search_reset) || \
+	  { grep -E "Assert failed|ERROR|DONE" $(PROOF_DIR)/line_control_row_search_reset/proof.log; exit 1; }
+	grep -q "successful proof by k-induction" $(PROOF_DIR)/line_control_row_search_reset/proof.log
+	grep -E "returned pass for|DONE" $(PROOF_DIR)/line_control_row_search_reset/proof.log
+
+	$(call row_search_copy,line_control_row_search_no_reference)
+	! $(call prove_row_search,line_control_row_search_no_reference)
+	grep -q "returned FAIL for basecase" $(PROOF_DIR)/line_control_row_search_no_reference/proof.log
+	grep -E "failed assertion row_search_miter\.row_search_unseen at [^ ]+ step [0-9]+$$" \
+	  $(PROOF_DIR)/line_control_row_search_no_reference/proof.log
 
 # =============================================================================
 # Release 1.2 synthesis against release 1.1

@@ -1222,7 +1222,49 @@ module tb_rideau_tnr;
     wait_done();
   endtask
 
+  // GAINS packet in the flush of a stripe of two rows. The statistics of
+  // tile t are written 32 steps after those of tile t - 1, and gain word t is
+  // offered 33 t cycles after the first, so the two read-modify-writes on
+  // tile t move one cycle closer in each tile. A write that breaks into the
+  // other loses either the statistics in the STATS packet or the gain in the
+  // next stripe.
+  task automatic gains_in_flush(int stripe_index, int lead, int value);
+    longint closed_at;
+    do @(posedge clk); while (stripes.size() <= stripe_index || !stripes[stripe_index].closed);
+    closed_at = edge_number;
+
+    cur_queue.push_back('{header_word(TYPE_GAINS, GAINS_LENGTH), 1'b1, 1'b0});
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      if (t < TILE_COLUMNS) begin
+        while (edge_number < closed_at + lead + 33 * t) @(posedge clk);
+      end
+      cur_queue.push_back('{48'(value + t % 16), 1'b1, t == TILE_COUNT - 1});
+    end
+  endtask
+
+  // Gain writes against statistics writes on one tile word
   task automatic control_tiles();
+    word_t words[$];
+    int    first;
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    ready_mode   = READY_ALWAYS;
+    realistic_config_words(0, words);
+    push_config(words);
+    send();
+
+    // The leads step by 4 cycles over 5 stripes, so together with the 8 tiles
+    // they cover 24 phases. Packets two apart fill the same bank, so their
+    // gains differ.
+    for (int trial = 0; trial < 5; trial++) begin
+      first = stripes.size();
+      push_frame(SCENE_NATURAL, 2, 1'b1, trial % 4, seed + 100 + trial);
+      send();
+      gains_in_flush(first, 57 + 4 * trial, (trial / 2) % 2 == 0 ? 20 : 200);
+    end
+    push_frame(SCENE_NATURAL, 2, 1'b1, 0, seed + 110);
+    send();
+    wait_done();
   endtask
 
   task automatic control_memories();
