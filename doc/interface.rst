@@ -358,6 +358,9 @@ is sampled low, and F the first edge after E at which it is sampled high.
 - ``cur_ready``, ``ref_ready`` and ``out_valid`` are low from E until F + 1,
   and may rise after F + 1. The first transfer after a reset can therefore
   complete at F + 2.
+- ``out_packet`` and ``out_last`` are low from E + 1 until the first word
+  after the reset is offered, so that no control output is unknown while
+  ``out_valid`` is low.
 - A word taken at E or earlier is discarded, with every part-filled stripe, its
   statistics, any word in the output buffer and any packet being decoded.
 - The reset clears the pending register set to the values of Section 4.2,
