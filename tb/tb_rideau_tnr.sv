@@ -147,6 +147,7 @@ module tb_rideau_tnr;
   longint            release_edge      = -10;
   bit                armed             = 1'b0;
   int                resets_seen       = 0;
+  bit                flags_held_low    = 1'b1;
 
   // Output protocol
   bit                out_waiting       = 1'b0;
@@ -525,6 +526,22 @@ module tb_rideau_tnr;
     end
   endtask
 
+  // Output flags low from E + 1 until the first word is offered. The ports
+  // seen here hold the values of the previous edge, so the rule starts at
+  // the check of edge E + 2. It is reported once for each reset.
+  task automatic check_reset_flags();
+    if (in_reset && edge_number == reset_edge) flags_held_low = 1'b1;
+    if (!flags_held_low || edge_number < reset_edge + 2) return;
+
+    if (out_valid === 1'b1) begin
+      flags_held_low = 1'b0;
+    end else if (out_packet !== 1'b0 || out_last !== 1'b0) begin
+      fail($sformatf("out_packet %b, out_last %b with no word offered since the reset (E %0d)",
+                     out_packet, out_last, reset_edge));
+      flags_held_low = 1'b0;
+    end
+  endtask
+
   task automatic take_transfers();
     output_word_t word;
     cur_fire = cur_valid && cur_ready === 1'b1;
@@ -566,6 +583,7 @@ module tb_rideau_tnr;
     drive_reference();
     drive_ready();
     check_ports();
+    check_reset_flags();
     take_transfers();
     compare_outputs(1'b0);
     check_watchdog();
