@@ -47,7 +47,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-eco1 ci-flow equiv check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-eco1 ci-flow ci-draw2 equiv check-floorplan test-check-floorplan \
         test-check-supply check-keepout test-check-keepout early clean FORCE
 
 # =============================================================================
@@ -582,9 +582,13 @@ ci-eco1: $(ECO1_JSON)
 	signoff run signoff/rideau_tnr_eco1.toml --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT)_eco1 -j $(THREADS)
 	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search
 
+# A second mutant draw keeps the survivors that the bench answers answered.
+ci-draw2:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --seed 2 --out $(CI_SIGNOFF_OUT)_seed2 -j $(THREADS)
+
 # The sign-off checks and the flow share nothing, so they run side by side.
 ci:
-	$(MAKE) --no-print-directory -j3 ci-signoff ci-eco1 ci-flow
+	$(MAKE) --no-print-directory -j4 ci-signoff ci-eco1 ci-flow ci-draw2
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
