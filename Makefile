@@ -471,7 +471,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
 
-signoff-base: final eco prove-equivalent-mutant prove-row-search
+signoff-base: final eco prove-equivalent-mutant prove-row-search prove-aligner-pair prove-sram-access
 	$(MAKE) --no-print-directory signoff-block
 
 # The patched sources must exist before the second make reads their list.
@@ -580,15 +580,17 @@ ci-signoff:
 # checks, so that neither first fails in a whole sign-off run.
 ci-eco1: $(ECO1_JSON)
 	signoff run signoff/rideau_tnr_eco1.toml --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT)_eco1 -j $(THREADS)
-	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search
+	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search \
+	  prove-aligner-pair
 
 # A second mutant draw keeps the survivors that the bench answers answered.
 ci-draw2:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --seed 2 --out $(CI_SIGNOFF_OUT)_seed2 -j $(THREADS)
 
-# The sign-off checks and the flow share nothing, so they run side by side.
+# The sign-off checks, the flow and the longest proof share nothing, so they
+# run side by side.
 ci:
-	$(MAKE) --no-print-directory -j4 ci-signoff ci-eco1 ci-flow ci-draw2
+	$(MAKE) --no-print-directory -j5 ci-signoff ci-eco1 ci-flow ci-draw2 prove-sram-access
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
@@ -1081,6 +1083,64 @@ prove-row-search:
 	grep -q "returned FAIL for basecase" $(PROOF_DIR)/line_control_row_search_no_reference/proof.log
 	grep -E "failed assertion row_search_miter\.row_search_unseen at [^ ]+ step [0-9]+$$" \
 	  $(PROOF_DIR)/line_control_row_search_no_reference/proof.log
+
+# Equivalent mutants of the aligner and the SRAM wrapper
+# $(call aligner_copy,case) patches a copy of the aligner with
+# tests/cases/case.patch under a module name of its own, and
+# $(call prove_aligner,case) runs the proof from reset on it.
+# $(call sram_copy,case) and $(call prove_sram,case) do the same for the
+# SRAM wrapper, which stands in for cur_mem1.
+.PHONY: prove-aligner-pair prove-sram-access
+
+define aligner_copy
+	rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/rtl
+	cp rtl/tnr_aligner.sv $(PROOF_DIR)/$(1)/rtl/
+	patch -s -d $(PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	sed 's/^module tnr_aligner$$/module tnr_aligner_mutant/' $(PROOF_DIR)/$(1)/rtl/tnr_aligner.sv \
+	  > $(PROOF_DIR)/$(1)/tnr_aligner_mutant.sv
+endef
+
+prove_aligner = ALIGNER_MUTANT_DIR=$(abspath $(PROOF_DIR)/$(1)) sby -f -d $(PROOF_DIR)/$(1)/sby \
+                  scripts/prove_aligner_pair.sby > $(PROOF_DIR)/$(1)/proof.log 2>&1
+
+define sram_copy
+	rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/rtl
+	cp rtl/tnr_sram_256x64.sv $(PROOF_DIR)/$(1)/rtl/
+	patch -s -d $(PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
+	sed 's/^module tnr_sram_256x64 (/module tnr_sram_256x64_mutant (/' $(PROOF_DIR)/$(1)/rtl/tnr_sram_256x64.sv \
+	  > $(PROOF_DIR)/$(1)/tnr_sram_256x64_mutant.sv
+endef
+
+prove_sram = SRAM_MUTANT_DIR=$(abspath $(PROOF_DIR)/$(1)) sby -f -d $(PROOF_DIR)/$(1)/sby \
+               scripts/prove_sram_pair.sby > $(PROOF_DIR)/$(1)/proof.log 2>&1
+
+# Window pair 6 of macro 2 shifting in every step, as the sign-off command
+# drew it, must change no output. The same pair shifting in stalled cycles
+# as well must break the window invariant.
+prove-aligner-pair:
+	$(call aligner_copy,aligner_pair_gap)
+	$(call prove_aligner,aligner_pair_gap) || \
+	  { grep -E "failed assertion|ERROR|DONE" $(PROOF_DIR)/aligner_pair_gap/proof.log; exit 1; }
+	grep -q "successful proof by k-induction" $(PROOF_DIR)/aligner_pair_gap/proof.log
+	grep -E "returned pass for|successful proof" $(PROOF_DIR)/aligner_pair_gap/proof.log
+
+	$(call aligner_copy,aligner_pair_stall)
+	! $(call prove_aligner,aligner_pair_stall)
+	grep -E "failed assertion aligner_pair_check\.window_equal " $(PROOF_DIR)/aligner_pair_stall/proof.log
+
+# The access register of cur_mem1 set by reset, as drawn, must change no
+# output, and a read register clocked with the access, one step early, must
+# fail. Each run takes about 15 minutes.
+prove-sram-access:
+	$(call sram_copy,sram_access_reset)
+	$(call prove_sram,sram_access_reset) || \
+	  { grep -E "failed assertion|ERROR|DONE" $(PROOF_DIR)/sram_access_reset/proof.log; exit 1; }
+	grep -q "successful proof by k-induction" $(PROOF_DIR)/sram_access_reset/proof.log
+	grep -E "returned pass for|successful proof" $(PROOF_DIR)/sram_access_reset/proof.log
+
+	$(call sram_copy,sram_read_early)
+	! $(call prove_sram,sram_read_early)
+	grep -E "failed assertion sram_pair_check\." $(PROOF_DIR)/sram_read_early/proof.log
 
 # =============================================================================
 # Release 1.2 synthesis against release 1.1

@@ -1285,7 +1285,36 @@ module tb_rideau_tnr;
     wait_done();
   endtask
 
+  // Both stripes follow a reset, so their first steps are also the macros'
+  // first accesses after it
   task automatic control_memories();
+    word_t words[$];
+    word_t cur[];
+    word_t reference[];
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    ready_mode   = READY_ALWAYS;
+
+    // Falling table with bit 6 set in entry 8
+    sent_config = reset_config();
+    words.push_back(config_word('h21, 4));
+    for (int i = 0; i < WEIGHT_ENTRIES; i++) words.push_back(config_word('h10 + i, 128 - 6 * i));
+    push_config(words);
+
+    // Entries 7 and 8 in every lane
+    table_sweep_scene(2, cur, reference);
+    push_stripe(2, 1'b1, 0);
+    push_quads(cur, 0, 2 * ROW_QUADS);
+    push_reference(reference);
+
+    // Search offsets past column 255 in the first band
+    right_edge_scene(cur, reference);
+    push_stripe(2, 1'b1, 0);
+    push_quads(cur, 0, 2 * ROW_QUADS);
+    push_reference(reference);
+
+    reset_block(2);
+    wait_done();
   endtask
 
   task automatic test_control();

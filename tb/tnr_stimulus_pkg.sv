@@ -211,6 +211,46 @@ package tnr_stimulus_pkg;
     end
   endfunction
 
+  // Table sweep for CFA 0
+  // The greens are equal in both frames, so every vertical offset ties at
+  // h = 0 and the vector is (0, 0). Positions 0 and 3 step the reference
+  // up one code a column, which walks the stabilized difference across the
+  // middle entries of the weight table with every fraction.
+  function automatic void table_sweep_scene(input int rows, output word_t cur[], output word_t reference[]);
+    int green;
+    int level;
+    cur       = new[rows * ROW_QUADS];
+    reference = new[rows * ROW_QUADS];
+    for (int r = 0; r < rows; r++) begin
+      for (int c = 0; c < ROW_QUADS; c++) begin
+        green = 600 + 4 * c;
+        level = 200 + c;
+        cur[r * ROW_QUADS + c]       = make_quad(100, green, green, 100);
+        reference[r * ROW_QUADS + c] = make_quad(level, green, green, level);
+      end
+    end
+  endfunction
+
+  // Right stripe edge, two rows
+  // Both current rows are reference row 0 moved left by one quad, and
+  // reference row 1 is far from both, so every block of the band matches
+  // exactly at (v, h) = (-1, 2). Block 63 keeps that match only while
+  // column 255 is repeated past the edge.
+  function automatic void right_edge_scene(output word_t cur[], output word_t reference[]);
+    int level;
+    cur       = new[2 * ROW_QUADS];
+    reference = new[2 * ROW_QUADS];
+    for (int c = 0; c < ROW_QUADS; c++) begin
+      level = 100 + 10 * c;
+      reference[c]             = make_quad(level, level, level, level);
+      reference[ROW_QUADS + c] = make_quad(4000, 4000, 4000, 4000);
+    end
+    for (int c = 0; c < ROW_QUADS; c++) begin
+      cur[c]             = reference[column(c + 1)];
+      cur[ROW_QUADS + c] = reference[column(c + 1)];
+    end
+  endfunction
+
 endpackage
 
 `endif
