@@ -1,0 +1,179 @@
+==========================
+Rideau-TNR release notes
+==========================
+
+Rideau-TNR is handed over as a flat ASAP7 hard macro. Each release is one
+commit of this repository, built at ``THREADS=8``, and each was signed off by
+``make signoff`` from a clean checkout with an empty build folder, followed by
+a run of the sign-off command with the release bars. The releases are listed
+in the following table.
+
+=======  =======  ===========  ================================================
+Release  Commit   Runs         Change
+=======  =======  ===========  ================================================
+1.0      dc563b3  016 to 018   First hand-off of the block and its views
+1.1      641e0ea  020 to 022   SRAMs clocked only in a step that reads or
+                               writes them
+1.2      203f49b  023 to 026   Stripe number in the STATS header, as an ECO on
+                               release 1.1's routed block
+=======  =======  ===========  ================================================
+
+Later commits change the testbench and the checks only. The RTL in ``rtl/``
+is that of release 1.1, the patches in ``eco/`` give release 1.2's, and the
+layout scripts are unchanged, so every release's layout rebuilds as released.
+
+1. Release 1.2
+==============
+
+Release 1.2 hands over the views of release 1.1, rebuilt from the ECO's
+layout (``make views-eco1``, into ``build/flow/eco1/views/``, integration
+notes, Section 10). It changes the following.
+
+1. Bits [31:16] of every STATS header carry the stripe number, which counts
+   the STATS packets sent since the end of the last reset, modulo 65,536
+   (interface, Section 4.5). Releases up to 1.1 send zero there.
+2. The RTL change is ``eco/rtl.patch``: a 16-bit register in the statistics
+   unit behind a clock gate of its own, opened by the header or the reset, an
+   incrementer and the header field. ``eco/tb.patch`` makes the model and the
+   testbench expect the number in every STATS header. ``make eco1-sources``
+   applies both to a copy in ``build/flow/eco1/src/``.
+3. The wrap at 65,536 is proved, not simulated. ``make prove-stripe-number``
+   proves the register's next state modulo 2^16 and that the header takes all
+   16 bits, and ``make test-prove-stripe-number`` sees the proof fail on a
+   saturating counter, on a gate without the reset and on a three-bit header.
+4. Synthesis of the patched RTL builds its operators as release 1.1's run
+   recorded them (``make eco1-synth``). ``make eco1-compare`` proves it equal
+   to release 1.1's synthesis at 33,867 points and finds the 80 expected
+   differences, all inside the statistics unit. It fails on a netlist with
+   one blender gate changed (``make test-eco1-compare``).
+5. ``flow/stripe_number_eco.tcl`` is the layout ECO, a stage on release
+   1.1's final database that finds every object by query. It adds 99 cells in
+   free sites beside the STATS buffer with every start cell locked, taps the
+   buffer's clock leaf for the new gate, stitches the new flops into chain 2,
+   routes incrementally (139 nets) and repairs hold on the new nets only (one
+   buffer). Run 023 gives the faults met on the way.
+6. ``make signoff`` rebuilds and signs off release 1.1, then applies the ECO
+   and signs off ``rideau_tnr_eco1`` with the project's own checks on the
+   ECO's layout and views.
+7. The closure report lists the worst paths through the ECO's cells: +87.4
+   ps of setup at SS (the incrementer's carry chain) and +22.2 ps of hold at
+   FF (the new scan path), on sign-off's extraction.
+
+The ECO's figures against the goals of its configuration are given in the
+following table (runs 025 and 026).
+
+=====================================  ==============  =======================
+Goal                                   Limit           Result
+=====================================  ==============  =======================
+Cells added                            at most 300     99 (one hold buffer)
+Start cells moved, removed, resized    none            0, 0, 0
+Ports, pins, pin order, outline        kept            kept
+Sign-off power                         at most 68.9    68.2 mW
+                                       mW
+Setup at SS, hold at FF                met             +20.1 ps, +5.1 ps
+=====================================  ==============  =======================
+
+2. Release 1.1
+==============
+
+Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
+(``make views``, integration notes, Section 1). It changes the following.
+
+1. Each SRAM is clocked through a clock gate of its own, enabled in a step
+   that reads or writes it. Without an edge the SRAM holds its read data, so
+   the stalled-read replay and its address registers were removed
+   (specification, Section 2.3). The gate's test input is tied low and
+   ``scan_en`` closes it, so no SRAM is clocked or written in scan shift.
+2. A unit test of the SRAM wrapper (``make check-sram-clock``) counts the
+   macro's clock edges in idle, stalled, shift and access cycles and checks
+   read data through stalls. It fails on a gate held open and on an access
+   dropped (``make test-check-sram-clock``).
+3. The tree step places each SRAM's gate beside the macro's clock pin and
+   taps it back on the tree through its buffer. The gate is sized with its
+   buffer (ICGx4 to ICGx8DC) within 75 ps of slew at slow, and the ECO stage
+   sizes both on the extracted block towards the 50 ps lead (run 019).
+4. The core is fixed at release 1.0's 207.198 x 138.24 um, because the
+   smaller netlist would have shrunk the outline. Utilization is 53.9%.
+5. The closure report lists the slack from the registered ready to each
+   SRAM's gate: 296.9 to 408.6 ps (run 019).
+6. The record of main figures was renewed from the release 1.1 sources (run
+   020), because the power moved by more than 2%.
+7. Hold slack fell from +9.2 to +4.6 ps. The worst hold endpoints are scan
+   inputs into the first flop of their chain.
+
+3. Release 1.0
+==============
+
+Release 1.0 handed over the views listed in the integration notes, Section
+1, built by ``make views`` into ``build/flow/views/``: the layout after the
+ECO stage, the abstract (open over the monitor keep-out below M6), the final
+netlist and SPEF, the SDC of each mode, Liberty at SS, TT and FF (one corner
+to a session), the power reports of the workload, preview and idle runs at
+TT, and the scan chain description.
+
+It changed the following since the first sign-off (run 011).
+
+1. The abstract was written with every layer obstructed over the whole
+   outline. It now leaves the keep-out open below M6, and a check reads the
+   routed DEF and the abstract for anything on M1 to M5 in the keep-out. A
+   top-level trial places two blocks and a stand-in monitor in each keep-out
+   from the views alone and routes them without violation (run 013).
+2. The SRAM clock leads ended at 46.7 to 65.0 ps once routed. The ECO stage
+   now sizes each SRAM's clock buffer on the extracted block (run 012).
+3. The scan chain description, the power reports and the closure report were
+   added.
+4. The locked limits gained the outline goal, at most 30,155 um2.
+
+4. Power across releases
+========================
+
+The power of one instance at TT, from the power reports of the views over
+the same testbench windows, is compared in the following table.
+
+============================  ========  ========  ========  ======  ========  ==========
+Run (window)                  1.0,      1.1,      1.2,      Target  SRAMs,    SRAMs,
+                              run 016   run 021   run 025           1.0       1.1, 1.2
+============================  ========  ========  ========  ======  ========  ==========
+idle (606 to 4,606 ns)        24.16 mW  2.62 mW   2.62 mW   3.0 mW  22.55 mW  1.03 mW
+preview (4,419 to 11,719 ns)  34.49 mW  17.33 mW  17.33 mW  20.0    22.60 mW  5.50 mW
+workload (1,377 to 9,568 ns)  60.22 mW  56.70 mW  56.70 mW  61.4    22.64 mW  19.20 mW
+sign-off power figure         74.3 mW   68.2 mW   68.2 mW   75.8    42.6 mW   36.6 mW
+============================  ========  ========  ========  ======  ========  ==========
+
+At idle the SRAMs draw only their leakage since release 1.1. The standard
+cells draw about what they drew in release 1.0 (1.59 against 1.61 mW at
+idle). The stripe number adds 0.003 mW to the sign-off figure.
+
+5. Estimates that stand
+=======================
+
+The sign-off command reports each of the following.
+
+1. The SRAM has a typical-only view, so every path through it and its power
+   are estimates. Its arcs carry twice the cell derate.
+2. The DRC deck runs on 66 of 330 windows of the layout, not on all of it.
+3. LVS traces the GDS's metal to the cells' pins, because the kit has no LVS
+   deck.
+4. 1,119 of 49,261 compare points of the final netlist against the RTL
+   (blender products) rest on random cycles. The project's own two-step proof
+   covers the placed netlist in full.
+5. The static IR drop feeds each rail at its M9 pin shapes, since a block has
+   no bump map.
+
+6. Rebuilding a release
+=======================
+
+Each release is rebuilt exactly from its commit at the thread count of its
+runs.
+
+.. code-block:: sh
+
+   git checkout 203f49b        # release 1.2; 641e0ea for 1.1, dc563b3 for 1.0
+   mkdir -p /var/cache/rideau_build_1_2 && ln -s /var/cache/rideau_build_1_2 build
+   make signoff THREADS=8
+
+The stages repeat exactly only at the same thread count. At release 1.2,
+``make signoff`` rebuilds release 1.1's database from the same scripts, signs
+it off, and then builds and signs off release 1.2 on it. At 641e0ea and
+dc563b3 it builds and signs off that release alone. Each commit holds its own
+record of main figures, so its sign-off compares with its own release.
