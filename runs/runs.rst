@@ -255,6 +255,24 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 16,222 (57%)
+   * - 027
+     - 8602145 and 0793ca3, RTL only
+     - mutant draws of seeds 1 to 5 on the block and 1 and 2 on release 1.2, before and after the new tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 028
+     - 2f99b1a, clean checkout, THREADS=8
+     - make signoff with the new bench, release 1.1 then release 1.2, both SIGNOFF PASS
+     - +20.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 16,222 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
@@ -263,6 +281,8 @@ the timing by a few picoseconds only.
 Runs 016 to 018 are release 1.0 (commit dc563b3). Runs 019 to 022 are of the
 RTL of release 1.1, in which each SRAM has a clock gate of its own, and runs
 021 and 022 are release 1.1 (commit 641e0ea). Runs 023 to 026 are of release
-1.2, the stripe number ECO on release 1.1's layout. The proofs of the stripe
-number and of the equivalent mutant have records of their own, "Proof:
-stripe number wrap" and "Proof: the surviving mutant of run 021".
+1.2, the stripe number ECO on release 1.1's layout. Runs 027 and 028 change
+the testbench only, and run 028 rebuilt both releases' layouts as released.
+The proofs of the stripe number and of the equivalent mutants have records
+of their own, "Proof: stripe number wrap", "Proof: the surviving mutant of
+run 021" and "Mutant survivors: memory wrapper, blender, aligner and search".
