@@ -76,7 +76,7 @@ checks on the block, the mutant draw of seed 2 beside them, the same checks
 on release 1.2's patched copy with the stripe number and mutant proofs, and
 the flow to legalized placement with the floorplan, keep-out, equivalence,
 SRAM clock and bench exit-status checks and their failing cases. It took
-about CITIME on 15 cores for commit CICOMMIT.
+17 minutes (1,032 s) on 15 cores for commit 98de9aa.
 
 `make signoff THREADS=8` builds and signs off release 1.1's layout and then
 release 1.2's ECO on it, with the project's own checks, their failing cases,
