@@ -8,9 +8,9 @@ SHELL        := /bin/bash
 
 DESIGN_JSON    ?= design.json
 BUILD_DIR      ?= build/flow
-SIGNOFF_CONFIG ?= signoff/rideau_tnr.toml
+SIGNOFF_CONFIG ?= signoff/rideau_tnr_1200.toml
 THREADS        ?= 4
-SIGNOFF_OUT    ?= build/signoff/rideau_tnr
+SIGNOFF_OUT    ?= build/signoff/rideau_tnr_1200
 
 include tools/tools.mk
 
@@ -39,6 +39,7 @@ FINAL_NETLIST := $(BUILD_DIR)/final.v
 LAYOUT_PICTURE := $(BUILD_DIR)/layout.png
 VIEWS_DIR     := $(BUILD_DIR)/views
 
+CLOCK_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # The flow's own Makefile races under a parallel make, so it always runs serially.
@@ -47,7 +48,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS)
 ORFS_KEEP_SYNTH = -o $(abspath $(RESULTS_DIR))/1_2_yosys.v -o $(abspath $(RESULTS_DIR))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-eco1 ci-flow ci-draw2 equiv check-floorplan test-check-floorplan \
+.PHONY: synth floorplan place cts route final eco views signoff ci ci-signoff ci-proofs ci-flow ci-draw2 equiv check-floorplan test-check-floorplan \
         test-check-supply check-keepout test-check-keepout early clean FORCE
 
 # =============================================================================
@@ -198,55 +199,6 @@ $(LAYOUT_PICTURE): $(FINAL_DEF)
 	test -s $@
 
 # =============================================================================
-# Release 1.2 sources
-# =============================================================================
-# The RTL and the bench stay as released. The stripe number comes in as
-# patches, applied to a copy whose design description names the copy.
-ECO1_DIR       := $(BUILD_DIR)/eco1
-ECO1_SRC       := $(ECO1_DIR)/src
-ECO1_PATCHES   := $(wildcard eco/*.patch)
-ECO1_JSON      := $(ECO1_SRC)/design.json
-ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
-ECO1_NETLIST   := $(ECO1_SYNTH_DIR)/rideau_tnr.v
-TB_FILES       := $(sort $(wildcard tb/*.sv tb/models/*.v))
-
-.PHONY: eco1-sources eco1-synth
-
-eco1-sources: $(ECO1_JSON)
-
-$(ECO1_JSON): $(DESIGN_JSON) $(RTL_FILES) $(TB_FILES) $(ECO1_PATCHES)
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -s -d $(ECO1_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
-	  text = json.dumps(d, indent=2); \
-	  print(re.sub(r"\"((rtl|tb)/[^\"]*)\"", lambda m: "\"" + sys.argv[2] + "/" + m.group(1) + "\"", text))' \
-	  $(DESIGN_JSON) $(ECO1_SRC) > $@.new
-	mv $@.new $@
-
-eco1-synth: $(ECO1_NETLIST)
-
-# A small edit lets synthesis map the whole design anew, and the released
-# netlist could then no longer be proved against the new one in full. The
-# released build is therefore run again to record how its operators were
-# built, must give the released netlist, and the patched RTL is built the same
-# way.
-$(ECO1_DIR)/released/choices.txt: $(NETLIST) tools/synth_like.tcl tools/tools.mk
-	mkdir -p $(@D)
-	$(call run_synth_like,$(DESIGN_JSON),constraints/func.sdc,$(@D),,$@.new) > $(@D)/synth.log 2>&1 || \
-	  { tail -20 $(@D)/synth.log; exit 1; }
-	cmp -s $(@D)/rideau_tnr.v $(NETLIST) || { echo "the released synthesis is not reproduced"; exit 1; }
-	mv $@.new $@
-
-$(ECO1_NETLIST): $(ECO1_JSON) $(ECO1_DIR)/released/choices.txt tools/synth_like.tcl tools/tools.mk constraints/func.sdc
-	mkdir -p $(ECO1_SYNTH_DIR)
-	$(call run_synth_like,$(ECO1_JSON),constraints/func.sdc,$(ECO1_SYNTH_DIR),$(ECO1_DIR)/released/choices.txt,$(ECO1_SYNTH_DIR)/choices.txt) \
-	  > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
-	grep "FLOW-063" $(ECO1_SYNTH_DIR)/synth.log
-
-# =============================================================================
 # Engineering change on the routed block
 # =============================================================================
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -279,7 +231,7 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
 
 eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png $(ECO_DIR)/clock.txt
 
-$(ECO_DIR)/clock.txt $(ECO1_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl
+$(ECO_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl
 	STAGE_ODB=$*/6_final.odb STAGE_SPEF=$*/6_final.spef CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 $(ECO_DIR)/layout.png: $(ECO_DEF)
@@ -307,49 +259,6 @@ $(ECO_GDS): $(ECO_DEF)
 $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_SPEF=$(ECO_SPEF) \
 	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
-
-# =============================================================================
-# Release 1.2 layout: stripe number on release 1.1's routed block
-# =============================================================================
-ECO1_ODB        := $(ECO1_DIR)/6_final.odb
-ECO1_DEF        := $(ECO1_DIR)/6_final.def
-ECO1_SPEF       := $(ECO1_DIR)/6_final.spef
-ECO1_FINAL_V    := $(ECO1_DIR)/6_final.v
-ECO1_GDS        := $(ECO1_DIR)/6_final.gds
-
-.PHONY: eco1-layout
-
-eco1-layout: $(ECO1_GDS) $(ECO1_FINAL_V) $(ECO1_DIR)/layout.png $(ECO1_DIR)/layout_eco.png $(ECO1_DIR)/clock.txt
-
-# The stage starts from the database after release 1.1's own ECO stage.
-$(ECO1_ODB) $(ECO1_DEF) $(ECO1_SPEF) $(ECO1_FINAL_V) &: $(ECO_ODB) $(ECO_SPEF) flow/stripe_number_eco.tcl \
-    flow/read_corners.tcl flow/check_supply.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
-	mkdir -p $(ECO1_DIR)
-	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
-	  ECO_DIR=$(ECO1_DIR) THREADS=$(THREADS) HOLD_MARGIN_PS=$(call flow_setting,HOLD_SLACK_MARGIN) $(ECO_SETTINGS) \
-	  $(call run_pnr,flow/stripe_number_eco.tcl) > $(ECO1_DIR)/eco.log 2>&1 || \
-	  { grep -E "^(stripe_eco|Error)" $(ECO1_DIR)/eco.log | tail -20; exit 1; }
-	grep -E "^stripe_eco: .*(cells added|nets rerouted|hold buffers)" $(ECO1_DIR)/eco.log
-
-$(ECO1_GDS): $(ECO1_DEF)
-	rm -f $(ECO1_DIR)/6_1_merged.gds
-	$(ORFS) FLOW_VARIANT=eco1 RESULTS_DIR=$(abspath $(ECO1_DIR)) OBJECTS_DIR=$(abspath $(ECO1_DIR))/objects \
-	  LOG_DIR=$(abspath $(ECO1_DIR)) do-klayout_tech do-klayout do-gds-merged > $(ECO1_DIR)/merge.log 2>&1 || \
-	  { tail -20 $(ECO1_DIR)/merge.log; exit 1; }
-	mv $(ECO1_DIR)/6_1_merged.gds $@
-
-# The whole block and the STATS buffer's neighbourhood, with the ECO's
-# cells marked
-ECO1_WINDOW_UM := 140,10,175,40
-
-$(ECO1_DIR)/layout.png $(ECO1_DIR)/layout_eco.png &: $(ECO1_DEF) flow/picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) \
-	  -rd png_file=$(abspath $(ECO1_DIR))/layout.png -rd marked_file=$(abspath $(ECO1_DIR))/added_cells.txt \
-	  -rd width=800 > $(ECO1_DIR)/layout.png.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) \
-	  -rd png_file=$(abspath $(ECO1_DIR))/layout_eco.png -rd marked_file=$(abspath $(ECO1_DIR))/added_cells.txt \
-	  -rd window=$(ECO1_WINDOW_UM) -rd marker_um=0 -rd width=800 > $(ECO1_DIR)/layout_eco.png.log 2>&1
-	test -s $(ECO1_DIR)/layout.png && test -s $(ECO1_DIR)/layout_eco.png
 
 # =============================================================================
 # Hand-off views
@@ -449,36 +358,16 @@ test-closure:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.1's layout is signed off after its ECO stage, with the project's
-# own checks of what the sign-off command does not measure. Release 1.2, the
-# stripe number ECO on that layout, is then signed off in its own
-# configuration, with the same checks on its own layout and views. Each
-# closure report reads the extraction of its own sign-off run.
-ECO1_SIGNOFF_OUT ?= build/signoff/rideau_tnr_eco1
-ECO1_VARS = BLOCK_DIR=$(ECO1_DIR) CHECK_JSON=$(ECO1_JSON) RESET_NETLIST=$(ECO1_NETLIST) \
-            VIEWS_DIR=$(ECO1_DIR)/views CHECK_DIR=$(ECO1_DIR)/checks POWER_DIR=$(ECO1_DIR)/power \
-            CLOSURE_DIR=$(ECO1_DIR)/closure CLOSURE_MARKED=$(ECO1_DIR)/added_cells.txt \
-            TOP_DIR=$(ECO1_DIR)/top_trial TOP_BAD_DIR=$(ECO1_DIR)/top_trial_bad \
-            SIGNOFF_CONFIG=signoff/rideau_tnr_eco1.toml SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+# The layout is signed off after its ECO stage, with the project's own checks
+# of what the sign-off command does not measure and the proofs. The closure
+# report reads the extraction of the sign-off run.
+.PHONY: signoff-block block-checks proofs check-limits test-check-limits
 
-.PHONY: signoff-base signoff-eco1 signoff-block block-checks check-limits test-check-limits views-eco1
-
-# Hand-off views of release 1.2, in $(ECO1_DIR)/views
-views-eco1: $(ECO1_JSON)
-	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-layout views
-
-signoff:
-	$(MAKE) --no-print-directory signoff-base
-	$(MAKE) --no-print-directory signoff-eco1
-
-signoff-base: final eco prove-equivalent-mutant prove-row-search prove-aligner-pair prove-sram-access
+signoff: final eco proofs
 	$(MAKE) --no-print-directory signoff-block
 
-# The patched sources must exist before the second make reads their list.
-signoff-eco1: $(ECO1_JSON)
-	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-layout eco1-compare test-eco1-compare prove-stripe-number \
-	  test-prove-stripe-number
-	$(MAKE) --no-print-directory $(ECO1_VARS) signoff-block
+proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search prove-aligner-pair \
+        prove-sram-access
 
 signoff-block: block-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
@@ -489,9 +378,9 @@ block-checks: views check-floorplan check-keepout test-check-keepout own-checks 
 
 # Power of each run against its target, one instance at TT, and the lead of
 # every SRAM clock over its registers at the slow corner
-POWER_TARGET_MW.workload := 61.4
-POWER_TARGET_MW.preview  := 20.0
-POWER_TARGET_MW.idle     := 3.0
+POWER_TARGET_MW.workload := 74.8
+POWER_TARGET_MW.preview  := 22.9
+POWER_TARGET_MW.idle     := 3.46
 SRAM_LEAD_PS             := 40 60
 
 CHECK_LIMITS = python3 scripts/check_limits.py --lead $(SRAM_LEAD_PS)
@@ -503,13 +392,13 @@ check-limits: $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_
 # An idle report over its target and a clock table with one lead out of range
 test-check-limits: $(VIEWS_DIR)/rideau_tnr_power_idle.rpt $(BLOCK_DIR)/clock.txt
 	mkdir -p $(CHECK_DIR)/limits_bad
-	sed -E 's/^(Total +[^ ]+ +[^ ]+ +[^ ]+ +)[^ ]+/\13.1000e-03/' $(VIEWS_DIR)/rideau_tnr_power_idle.rpt \
+	sed -E 's/^(Total +[^ ]+ +[^ ]+ +[^ ]+ +)[^ ]+/\13.5000e-03/' $(VIEWS_DIR)/rideau_tnr_power_idle.rpt \
 	  > $(CHECK_DIR)/limits_bad/idle.rpt
 	awk '/^SRAM +registers/ { table = 1; print; next } table && NF == 5 && !done { $$4 = "61.0"; done = 1 } { print }' \
 	  $(BLOCK_DIR)/clock.txt > $(CHECK_DIR)/limits_bad/clock.txt
 	! $(CHECK_LIMITS) --power idle $(CHECK_DIR)/limits_bad/idle.rpt $(POWER_TARGET_MW.idle) \
 	  --clock $(CHECK_DIR)/limits_bad/clock.txt > $(CHECK_DIR)/limits_bad/check.log
-	grep -q "^FAIL power idle: 3.10 mW, at most 3.0 mW" $(CHECK_DIR)/limits_bad/check.log
+	grep -q "^FAIL power idle: 3.50 mW, at most 3.46 mW" $(CHECK_DIR)/limits_bad/check.log
 	grep -q "^FAIL lead: .* 61.0 ps, outside 40 to 60 ps" $(CHECK_DIR)/limits_bad/check.log
 	grep "^FAIL" $(CHECK_DIR)/limits_bad/check.log
 
@@ -576,10 +465,8 @@ CI_CHECKS      ?= lock,design,bench,mutants,coverage
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT) -j $(THREADS)
 
-# Release 1.2's patches must apply, and its RTL and bench pass the same
-# checks, so that neither first fails in a whole sign-off run.
-ci-eco1: $(ECO1_JSON)
-	signoff run signoff/rideau_tnr_eco1.toml --only $(CI_CHECKS) --out $(CI_SIGNOFF_OUT)_eco1 -j $(THREADS)
+# The short proofs, each with its failing variant
+ci-proofs:
 	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search \
 	  prove-aligner-pair
 
@@ -590,12 +477,12 @@ ci-draw2:
 # The sign-off checks, the flow and the longest proof share nothing, so they
 # run side by side.
 ci:
-	$(MAKE) --no-print-directory -j5 ci-signoff ci-eco1 ci-flow ci-draw2 prove-sram-access
+	$(MAKE) --no-print-directory -j5 ci-signoff ci-proofs ci-flow ci-draw2 prove-sram-access
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/eco1 $(BUILD_DIR)/closure
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure
 
 # =============================================================================
 # Own checks
@@ -841,7 +728,7 @@ $(POWER_SIM_DIR)/Vpower_bench: $(POWER_SOURCES)
 
 # The whole run is dumped and must pass; the dump is then cut to the run's window.
 $(POWER_DIR)/%.vcd: $(POWER_SIM_DIR)/Vpower_bench
-	$(call run_gate_sim,$(POWER_SIM_DIR),power_bench,+test=$* +period_ns=1 +dump_file=$(POWER_DIR)/$*_run.vcd) \
+	$(call run_gate_sim,$(POWER_SIM_DIR),power_bench,+test=$* +period_ns=$(CLOCK_PERIOD_NS) +dump_file=$(POWER_DIR)/$*_run.vcd) \
 	  > $(POWER_DIR)/$*.log 2>&1 || { tail -20 $(POWER_DIR)/$*.log; exit 1; }
 	grep '^BENCH' $(POWER_DIR)/$*.log | tail -1 | grep -qx 'BENCH PASS' || { grep -m5 -E '^(ERROR|BENCH)' $(POWER_DIR)/$*.log; exit 1; }
 	from=$$(sed -n 's/^FIGURE $(POWER_FIGURE.$*)_start_ns //p' $(POWER_DIR)/$*.log); \
@@ -993,9 +880,9 @@ PROOF_DIR ?= $(BUILD_DIR)/proofs
 # the RTL, with the solver's output in work_dir.log.
 prove_stripe_number = STRIPE_NUMBER_SOURCES=$(abspath $(1)) sby -f -d $(2) scripts/prove_stripe_number.sby > $(2).log 2>&1
 
-prove-stripe-number: $(ECO1_JSON)
+prove-stripe-number:
 	mkdir -p $(PROOF_DIR)
-	$(call prove_stripe_number,$(ECO1_SRC),$(PROOF_DIR)/stripe_number) || \
+	$(call prove_stripe_number,.,$(PROOF_DIR)/stripe_number) || \
 	  { grep -E "Assert failed|ERROR|DONE" $(PROOF_DIR)/stripe_number.log; exit 1; }
 	grep -q "successful proof by k-induction" $(PROOF_DIR)/stripe_number.log
 	grep -E "returned pass for|successful proof|DONE" $(PROOF_DIR)/stripe_number.log
@@ -1004,14 +891,14 @@ prove-stripe-number: $(ECO1_JSON)
 # any state, so that a failure of the induction step alone is not taken for a catch.
 define stripe_number_bad
 	rm -rf $(PROOF_DIR)/$(1)_src && mkdir -p $(PROOF_DIR)/$(1)_src
-	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(PROOF_DIR)/$(1)_src/
+	cp -r rtl tb $(PROOF_DIR)/$(1)_src/
 	patch -s -d $(PROOF_DIR)/$(1)_src -p1 < tests/cases/$(1).patch
 	! $(call prove_stripe_number,$(PROOF_DIR)/$(1)_src,$(PROOF_DIR)/$(1))
 	grep -q "returned FAIL for basecase" $(PROOF_DIR)/$(1).log
 	grep -E "failed assertion .*\.$(2) at [^ ]+( step [0-9]+)?$$" $(PROOF_DIR)/$(1).log
 endef
 
-test-prove-stripe-number: $(ECO1_JSON)
+test-prove-stripe-number:
 	mkdir -p $(PROOF_DIR)
 
 # Counter held at 65,535
@@ -1141,30 +1028,3 @@ prove-sram-access:
 	$(call sram_copy,sram_read_early)
 	! $(call prove_sram,sram_read_early)
 	grep -E "failed assertion sram_pair_check\." $(PROOF_DIR)/sram_read_early/proof.log
-
-# =============================================================================
-# Release 1.2 synthesis against release 1.1
-# =============================================================================
-# Outside the statistics unit the patched synthesis must equal release 1.1's
-# netlist point by point. The four entries' header bits [31:16] take the
-# stripe number, and the stripe number and its clock gate are new.
-ECO1_COMPARE_DIR       := $(ECO1_DIR)/compare
-ECO1_NEW_REGISTERS     := u_tile_stats\.stripe_number\[([0-9]|1[0-5])\] u_tile_stats\.u_cg_stripe_number\.u_icg
-ECO1_CHANGED_REGISTERS := u_tile_stats\.g_entry\[[0-3]\]\.entry\[(1[6-9]|2[0-9]|3[01])\]
-
-.PHONY: eco1-compare test-eco1-compare
-
-eco1-compare: $(ECO1_NETLIST) $(NETLIST)
-	$(call run_compare,$(realpath $(ECO1_DIR))/compare/release,$(ECO1_NETLIST),$(NETLIST),$(ECO1_NEW_REGISTERS),$(ECO1_CHANGED_REGISTERS))
-	$(call compare_verdict,$(realpath $(ECO1_DIR))/compare/release,$(ECO1_NEW_REGISTERS) $(ECO1_CHANGED_REGISTERS))
-
-# Release 1.1's netlist with one blender AND2 made an OR2 must fail, with
-# the register behind that gate named.
-test-eco1-compare: $(ECO1_NETLIST) $(NETLIST)
-	mkdir -p $(ECO1_COMPARE_DIR)
-	awk -f tests/cases/blender_and_to_or.awk $(NETLIST) $(NETLIST) > $(ECO1_COMPARE_DIR)/blender_and_to_or.v \
-	  2> $(ECO1_COMPARE_DIR)/blender_and_to_or.txt
-	$(call run_compare,$(realpath $(ECO1_DIR))/compare/bad,$(ECO1_NETLIST),$(ECO1_COMPARE_DIR)/blender_and_to_or.v,$(ECO1_NEW_REGISTERS),$(ECO1_CHANGED_REGISTERS))
-	! $(call compare_verdict,$(realpath $(ECO1_DIR))/compare/bad,$(ECO1_NEW_REGISTERS) $(ECO1_CHANGED_REGISTERS))
-	register=$$(sed -n 's/.* drives //p' $(ECO1_COMPARE_DIR)/blender_and_to_or.txt) && test -n "$$register" && \
-	  grep "^FAIL compare: .* differ outside the expected set" $(ECO1_COMPARE_DIR)/bad/verdict.txt | grep -F "$$register"

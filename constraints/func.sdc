@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
 # func.sdc
-# Functional mode constraints at 1.0 GHz
+# Functional mode constraints at 1.2 GHz
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Core clock
 # =============================================================================
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

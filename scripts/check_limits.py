@@ -47,7 +47,7 @@ def main():
             total = power_total_mw(report)
             verdict = "PASS" if total <= float(limit) else "FAIL"
             failed += verdict == "FAIL"
-            print(f"{verdict} power {run}: {total:.2f} mW, at most {float(limit):.1f} mW")
+            print(f"{verdict} power {run}: {total:.2f} mW, at most {float(limit):.2f} mW")
         if arguments.clock:
             leads = sram_leads(arguments.clock)
             if len(leads) != arguments.srams:

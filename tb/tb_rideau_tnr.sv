@@ -272,9 +272,9 @@ module tb_rideau_tnr;
       record.last_quad_edge  = -1;
       if (record.setup.reference_enable) ref_claimed += record.setup.rows * ROW_QUADS;
       stripes.push_back(record);
-      $display("stripe %0d started at edge %0d: S %0d, reference %0d, CFA %0d, gain[0] %0d",
-               stripes.size() - 1, edge_number, record.setup.rows, record.setup.reference_enable,
-               record.setup.cfa, record.setup.gain[0]);
+      $display("stripe %0d started at edge %0d: number %0d, S %0d, reference %0d, CFA %0d, gain[0] %0d",
+               stripes.size() - 1, edge_number, record.setup.number, record.setup.rows,
+               record.setup.reference_enable, record.setup.cfa, record.setup.gain[0]);
     end
   endtask
 
@@ -309,7 +309,7 @@ module tb_rideau_tnr;
     for (int i = 0; i < quads; i++) begin
       expected_words[i] = '{out[i], 1'b0, (i % ROW_QUADS) == ROW_QUADS - 1};
     end
-    expected_words[quads] = '{stats_header(setup.rows, stripes[index].errors), 1'b1, 1'b0};
+    expected_words[quads] = '{stats_header(setup.rows, setup.number, stripes[index].errors), 1'b1, 1'b0};
     foreach (stats[t]) begin
       expected_words[quads + 1 + t] = '{stats[t], 1'b1, t == stats.size() - 1};
     end

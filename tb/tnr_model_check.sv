@@ -235,7 +235,8 @@ module tnr_model_check;
     expect_equal("stats words 2", stats_words(2), 8);
     expect_equal("stats words 66", stats_words(66), 16);
     expect_equal("stats words 2048", stats_words(2048), 256);
-    expect_equal("stats header", stats_header(2, 3), 48'h4008_0000_0003);
+    expect_equal("stats header", stats_header(2, 0, 3), 48'h4008_0000_0003);
+    expect_equal("stats header number", stats_header(66, 65535, 0), 48'h4010_FFFF_0000);
     expect_equal("tile word", tile_word(67104768, 2048), 48'h0020_03FF_F000);
   endtask
 
@@ -268,6 +269,7 @@ module tnr_model_check;
     expect_equal("stripe started", e.started, 1);
     expect_equal("stripe cfa", d.active.cfa, 2);
     expect_equal("stripe gain", d.active.gain[9], GAIN_UNITY);
+    expect_equal("first number", d.active.number, 0);
 
     // Early STRIPE counts against the stripe that it closes
     for (int i = 0; i < 300; i++) feed(d, 48'd0, 0, i % 256 == 255, e);
@@ -278,6 +280,7 @@ module tnr_model_check;
     expect_equal("early errors", e.close_errors, 3);
     expect_equal("early restart", e.started, 1);
     expect_equal("early rows", d.active.rows, 4);
+    expect_equal("early number", d.active.number, 1);
 
     // Complete GAINS, then a truncated one: no swap at the next STRIPE
     feed(d, {4'd2, 12'd256, 32'd0}, 1, 0, e);
@@ -292,6 +295,7 @@ module tnr_model_check;
     feed(d, {4'd3, 12'd1, 32'd0}, 1, 0, e);
     feed(d, {36'd0, 12'd2}, 1, 1, e);
     expect_equal("no swap", d.active.gain[9], GAIN_UNITY);
+    expect_equal("third number", d.active.number, 2);
 
     // STRIPE word without cur_last, then a quad that ends the discard
     for (int i = 0; i < 511; i++) feed(d, 48'd0, 0, i % 256 == 255, e);
@@ -307,6 +311,21 @@ module tnr_model_check;
     feed(d, {8'h40, 40'd0}, 1, 0, e);
     feed(d, 48'd0, 1, 1, e);
     expect_equal("two events", d.errors, 2);
+
+    // Stripe number wrap and reset
+    d.next_number = STRIPE_NUMBERS - 1;
+    feed(d, {4'd3, 12'd1, 32'd0}, 1, 0, e);
+    feed(d, {36'd0, 12'd2}, 1, 1, e);
+    expect_equal("last number", d.active.number, 65535);
+    feed(d, {4'd3, 12'd1, 32'd0}, 1, 0, e);
+    feed(d, {36'd0, 12'd2}, 1, 1, e);
+    expect_equal("wrapped number", d.active.number, 0);
+    feed(d, {4'd3, 12'd1, 32'd0}, 1, 0, e);
+    feed(d, {36'd0, 12'd2}, 1, 1, e);
+    decoder_reset(d);
+    feed(d, {4'd3, 12'd1, 32'd0}, 1, 0, e);
+    feed(d, {36'd0, 12'd2}, 1, 1, e);
+    expect_equal("number after reset", d.active.number, 0);
   endtask
 
   initial begin

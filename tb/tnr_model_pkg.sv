@@ -23,6 +23,7 @@ package tnr_model_pkg;
   localparam int GAIN_UNITY       = 64;
   localparam int GAINS_LENGTH     = 256;
   localparam int ERROR_LIMIT      = 65535;
+  localparam int STRIPE_NUMBERS   = 65536;
   localparam int PIXEL_MAX        = 4095;
 
   localparam int TYPE_CONFIG      = 1;
@@ -51,6 +52,7 @@ package tnr_model_pkg;
     int      rows;
     bit      reference_enable;
     int      cfa;
+    int      number;
   } stripe_setup_t;
 
   typedef struct {
@@ -67,6 +69,7 @@ package tnr_model_pkg;
     word_t         stripe_word;
     bit            stripe_open;
     int            taken;
+    int            next_number;
     stripe_setup_t active;
   } decoder_t;
 
@@ -313,8 +316,8 @@ package tnr_model_pkg;
     return TILE_COLUMNS * ((rows + TILE_HEIGHT - 1) / TILE_HEIGHT);
   endfunction
 
-  function automatic word_t stats_header(int rows, int errors);
-    return {4'(TYPE_STATS), 12'(stats_words(rows)), 16'd0, 16'(errors)};
+  function automatic word_t stats_header(int rows, int number, int errors);
+    return {4'(TYPE_STATS), 12'(stats_words(rows)), 16'(number), 16'(errors)};
   endfunction
 
   function automatic word_t tile_word(longint difference_sum, int moving_quads);
@@ -438,6 +441,7 @@ package tnr_model_pkg;
     d.packet_count   = 0;
     d.stripe_open    = 0;
     d.taken          = 0;
+    d.next_number    = 0;
     for (int t = 0; t < TILE_COUNT; t++) begin
       d.pending_gain[t] = GAIN_UNITY;
       d.active_gain[t]  = GAIN_UNITY;
@@ -494,6 +498,12 @@ package tnr_model_pkg;
     for (int t = 0; t < TILE_COUNT; t++) begin
       d.active.gain[t] = d.gains_written ? d.active_gain[t] : GAIN_UNITY;
     end
+
+    // Every started stripe sends one STATS packet, in order, and a reset
+    // drops them all, so the stripe number can be given at the start
+    d.active.number = d.next_number;
+    d.next_number   = (d.next_number + 1) % STRIPE_NUMBERS;
+
     d.stripe_open = 1;
     d.taken       = 0;
     e.started     = 1;

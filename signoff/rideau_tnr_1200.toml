@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# rideau_tnr.toml
-# Sign-off configuration of the flat block
+# rideau_tnr_1200.toml
+# Sign-off configuration of the 1.2 GHz grade
 # -----------------------------------------------------------------------------
-include = "signoff/rideau_tnr.limits.toml"
+include = "signoff/rideau_tnr_1200.limits.toml"
 design  = "design.json"
 
 # The build folder can be changed for a second layout, e.g. -D flow=build/r012
@@ -14,8 +14,21 @@ flow = "build/flow"
 # =============================================================================
 [files]
 synth = "$flow/synth/rideau_tnr.v"
-def   = "$flow/eco/6_final.def"      # routed block after the ECO
+def   = "$flow/eco/6_final.def"      # routed block after the ECO stage
 gds   = "$flow/eco/6_final.gds"
+
+# =============================================================================
+# Goals of the grade
+# =============================================================================
+# Release 1.2's energy per quad plus 10%: 68.2 mW x 1.2 x 1.1
+[[goal]]
+figure = "power_mw"
+max    = 90.0
+
+# Release 1.2's die plus about 13%, for the pipeline flops and spare cells
+[[goal]]
+figure = "die_area_um2"
+max    = 34000
 
 # =============================================================================
 # Modes

@@ -1,81 +1,0 @@
-# Rideau-TNR limits, from the specification
-kind  = "block"
-kit   = "asap7"
-cells = 96000                       # ceiling: twice the planned 48,000
-
-[limits]
-ir_drop_pct = 3                     # static drop per rail
-
-[routing]
-top_layer        = "M7"             # signals on M1 to M7
-top_supply_layer = "M9"             # M8 and M9 carry power
-
-[power]
-macro_mw.fakeram_256x64 = 2.5       # each SRAM, for IR analysis
-
-# Core clock by mode
-[[timing.clock]]
-name           = "clk"
-modes          = ["func"]
-period_ns      = 1.0
-uncertainty_ns = [0.008, 0.030]     # hold, setup
-
-[[timing.clock]]
-name           = "clk"
-modes          = ["shift"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.030]
-
-# Functional port budgets
-[[timing.port]]
-name      = "cur_*"                 # abutting upstream stage
-modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.450]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "ref_*"                 # read DMA across the camera subsystem
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.450]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "out_*"                 # write DMA across the camera subsystem
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.450]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "*"                     # reset and scan ports in functional mode
-modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.450]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# Scan shift port budgets
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# Throughput: quads per thousand cycles within a stripe
-[[goal]]
-figure = "bench_quads_per_kcycle"
-min    = 1000
-
-# Outline at RTL freeze: 54% starting utilization, 3:2, 211.518 x 142.56 um
-# = 30,154.006 um2. The ceiling is that outline rounded up to the next um2;
-# one more placement site of width (0.054 um) adds 7.7 um2 and fails it.
-[[goal]]
-figure = "die_area_um2"
-max    = 30155
