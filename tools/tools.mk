@@ -16,11 +16,6 @@ EQUIV_TOOL   := eqcheck
 # $(call run_synth,design.json,sdc,out_dir)
 run_synth = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(THREADS)
 
-# $(call run_synth_like,design.json,sdc,out_dir,choices_in,choices_out) builds
-# the operators as the run that wrote choices_in did, and records its own.
-# With choices_in empty it only records them.
-run_synth_like = $(SYNTH_TOOL) tools/synth_like.tcl $(1) $(2) $(3) $(THREADS) "$(4)" $(5)
-
 # =============================================================================
 # Layout
 # =============================================================================
@@ -86,41 +81,3 @@ build_gate_sim = $(SIM_TOOL) verilate --binary --timing --trace --trace-undersco
 
 # $(call run_gate_sim,obj_dir,top,plusargs) runs it from a random start.
 run_gate_sim = $(1)/V$(2) +verilator+rand+reset+2 $(3)
-
-# =============================================================================
-# Comparison of two netlists
-# =============================================================================
-# $(call compare_side,folder,golden) writes the golden's reference and the
-# job, and runs the checker. Its exit status is kept for the verdict, since
-# one of the two runs is expected to find differences.
-define compare_side
-	$(SYNTH_TOOL) ref --top rideau_tnr $(addprefix --lib ,$(EQ_LIBS)) --findings $(1)/in/reference.found \
-	  -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 || { tail -5 $(1)/reference.log; exit 1; }
-	sed -e "s|@LIBS@|[$(foreach lib,$(EQ_LIBS),'$(lib)')]|" -e "s|' '|', '|g" tools/compare.yaml.in > $(1)/job.yaml
-	cd $(1) && status=0 && { $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && echo $$status > exit_status
-	sed -n 's/.*\] \(Verdict: .*\)/$(notdir $(1)): \1/p' $(1)/eqcheck.out | cut -c 1-160
-endef
-
-# $(call run_compare,work_dir,golden,candidate,new,changed) compares two
-# synthesized netlists register by register. New names the golden's
-# registers that the candidate lacks, changed the registers of both whose
-# next state differs (regular expressions, without the cell suffix). The
-# changed run cuts the new registers alone and must show the differences.
-# The rest run also cuts the data pins of the changed registers and must
-# prove every other point. The folder must be resolved, as for run_equiv.
-define run_compare
-	rm -rf $(1) && mkdir -p $(1)/cut $(1)/changed/in $(1)/rest/in
-	python3 tools/equiv_cut.py $(foreach name,$(4),--new '$(name)') --record $(1)/cut/changed.tsv \
-	  $(2) $(3) $(1)/cut/changed_golden.v $(1)/changed/in/netlist.v
-	python3 tools/equiv_cut.py $(foreach name,$(4),--new '$(name)') $(foreach name,$(5),--changed '$(name)') \
-	  --record $(1)/cut/rest.tsv $(2) $(3) $(1)/cut/rest_golden.v $(1)/rest/in/netlist.v
-	$(call compare_side,$(1)/changed,$(1)/cut/changed_golden.v)
-	$(call compare_side,$(1)/rest,$(1)/cut/rest_golden.v)
-endef
-
-# $(call compare_verdict,work_dir,expected) passes when every point that is
-# not proved equal matches one of the expected names.
-compare_verdict = python3 tools/equiv_points.py --changed-report $(1)/changed/report.json \
-                    --changed-exit $(1)/changed/exit_status --rest-report $(1)/rest/report.json \
-                    --rest-exit $(1)/rest/exit_status --record $(1)/cut/rest.tsv \
-                    $(foreach name,$(2),--expect '$(name)') | tee $(1)/verdict.txt
