@@ -150,6 +150,24 @@ $(BUILD_DIR)/timing_cts.log: $(CTS_ODB)
 
 # Overflow that the router meets on the tree's database before its extra
 # congestion iterations, with the place of each overflowing edge
+# Setup endpoints at SS by path class, after placement with an ideal clock
+# and after the tree with the clock propagated
+CLASSES = CLASS_SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) CLASS_LOOP_CHECK_PS=50 STAGE_SDC=constraints/func.sdc \
+          $(call run_pnr,scripts/path_classes.tcl)
+CLASS_SLACK_MAX_PS := 833
+
+.PHONY: classes
+
+classes: $(BUILD_DIR)/classes_place.txt $(BUILD_DIR)/classes_cts.txt
+
+$(BUILD_DIR)/classes_place.txt: $(PLACED_ODB) scripts/path_classes.tcl constraints/func.sdc
+	STAGE_ODB=$< CLASS_REPORT=$@ $(CLASSES) > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+	cat $@
+
+$(BUILD_DIR)/classes_cts.txt: $(CTS_ODB) scripts/path_classes.tcl constraints/func.sdc
+	STAGE_ODB=$< STAGE_TREE=1 CLASS_REPORT=$@ $(CLASSES) > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+	cat $@
+
 $(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
 	STAGE_ODB=$< CONGESTION_REPORT=$@ THREADS=$(THREADS) $(ECO_SETTINGS) \
 	  $(call run_pnr,scripts/congestion_report.tcl) > $@.log 2>&1
