@@ -199,3 +199,70 @@ layout ECO (``make eco1-compare``).
      - A make target applies the patches, and CI runs the ECO
        configuration's lock, design, bench, mutants and coverage.
      - CI (``make ci-eco1``)
+
+3. Release 2.0, the 1.2 GHz grade
+=================================
+
+Section 12 of the plan (a 1.2 GHz grade with release 1.2's function) was
+reviewed once against the requirements, the plan, the locked files and the
+released project. Four faults were shown, each with a failing case, and each
+is fixed in the plan. The findings and what covers each are listed in the
+following table. The E rows above describe release 1.2 at its own commit;
+its patch targets and ECO configuration retired from the head when the
+stripe number was folded into the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - ``out_ready`` and ``cur_valid`` or ``ref_valid`` reach clock-gate
+       enables whose clock leads by about 100 ps, leaving about 150 ps of the
+       303 ps budget. Registering ``out_ready`` alone makes the output
+       register learn of a transfer a cycle late, so a DMA that holds ready
+       high takes each word twice, or throughput halves.
+     - Every port path ends at a register or a multiplexer select. Raw
+       ``out_ready`` selects only the hold multiplexer of the output
+       registers, the count and the stall take a port register of
+       ``out_ready``, and the output buffer has a third entry. ``cur_valid``
+       and ``ref_valid`` are registered before the push logic.
+     - port-to-gate-enable class in the trial (run 029) and after the cuts;
+       the testbench's stall and random runs bit-exact and the workload at
+       1000 quads per kcycle on the cut RTL; sign-off port budgets at 833 ps
+       in the first full pass
+   * - G2
+     - medium
+     - A second reset stage leaves control in reset at F + 1, so the first
+       current word is not taken at F + 2, and a registered gain-write
+       handshake stretches GAINS words to about 4 cycles apart.
+     - The reset register is copied for each unit, each copy sampling
+       ``rst_n`` directly. The gain-write handshake is a loop, restructured
+       and never cut.
+     - the locked testbench's reset, packets and stall runs on the cut RTL;
+       the reset class at placement and after the tree
+   * - G3
+     - medium
+     - Rewritten loops draw new mutants, and the draw of seed 2 stands at
+       exactly its bar of 14 of 20 with a locked testbench, so one new
+       survivor fails CI.
+     - Both draws run on the cut RTL before the freeze. A survivor that
+       changes no output gets a proof with a failing variant, any other is
+       listed as a miss of the locked testbench with its cause.
+     - the sign-off draw and the draw of seed 2 on the cut RTL, with every
+       survivor and its answer in the run record
+   * - G4
+     - medium
+     - A die of release 1.2 plus 10% holds 16% more cell area, since the
+       SRAMs stay fixed, against about 2,000 pipeline flops, delay mapping
+       and spare cells. The extra flops pass the 18,200 that 26 chains of 700
+       hold.
+     - The die budget is 34,000 um2, a goal in the grade's configuration.
+       The chain count is derived again with 10% spare.
+     - outline at the freeze at 54% within 34,000 um2; the scan check, at
+       most 700 flops a chain with the new count

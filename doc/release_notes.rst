@@ -18,9 +18,13 @@ Release  Commit   Runs         Change
                                release 1.1's routed block
 =======  =======  ===========  ================================================
 
-Later commits change the testbench and the checks only. The RTL in ``rtl/``
-is that of release 1.1, the patches in ``eco/`` give release 1.2's, and the
-layout scripts are unchanged, so every release's layout rebuilds as released.
+Releases 1.0 to 1.2 are the 1.0 GHz grade. Release 2.0, a 1.2 GHz grade
+with release 1.2's function, is in progress at the head. There the stripe
+number is folded into ``rtl/`` and ``tb/``, and the patches in ``eco/``, the
+patched-copy and stripe number ECO targets and the 1.0 GHz sign-off
+configurations are retired. Releases 1.0 to 1.2 are rebuilt from their own
+commits (Section 6). The make targets named in Sections 1 to 3 are those of
+each release's commit.
 
 1. Release 1.2
 ==============
@@ -172,7 +176,15 @@ runs.
    mkdir -p /var/cache/rideau_build_1_2 && ln -s /var/cache/rideau_build_1_2 build
    make signoff THREADS=8
 
-The stages repeat exactly only at the same thread count. At release 1.2,
+The stages repeat exactly only at the same thread count. The sign-off
+command's lock item compares the checkout with the current lock, which now
+holds the 1.2 GHz grade's limits and release 1.2's testbench with the stripe
+number. In a rebuild of an older commit that item therefore fails against a
+newer lock, while every other check keeps its verdict. Each release's
+SIGNOFF PASS (runs 016, 021 and 025) included the lock item against the lock
+of its own time.
+
+At release 1.2,
 ``make signoff`` rebuilds release 1.1's database from the same scripts, signs
 it off, and then builds and signs off release 1.2 on it. At 641e0ea and
 dc563b3 it builds and signs off that release alone. Each commit holds its own
