@@ -18,8 +18,9 @@ estimate_parasitics -placement
 # =============================================================================
 # Class rules
 # =============================================================================
-# Active configuration of the decoder, read by the datapath all stripe long
-set quasi_static {^u_packet_decoder\.(black_level|vst_scale|vst_offset|inverse_scale|weight|table_shift|stripe_rows|reference_enable|cfa_order)(\[|\$|$)}
+# Active configuration of the decoder, read by the datapath all stripe long,
+# and the copies of it that the datapath units load at stripe start
+set quasi_static {^u_packet_decoder\.(black_level|vst_scale|vst_offset|inverse_scale|weight|table_shift|stripe_rows|reference_enable|cfa_order)(\[|\$|$)|^u_(blender|noise_cur|noise_ref)\.stripe_}
 
 # Registers of the reset and the registered downstream ready, with copies
 set reset_names  {(^|\.)reset(_copy)?(\[[0-9]+\])?\$}
