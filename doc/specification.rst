@@ -288,6 +288,19 @@ select. The current quad is delayed by the same 12 steps. The two noise-model
 instances, the blender and the inverse transform follow as a pipeline of
 stages of at most about 20 logic levels, with the square roots pipelined.
 
+Each noise-model instance and the blender hold their own copy of the active
+configuration next to the arithmetic that reads it. The copies load the
+decoder's pending registers at the end of the ``stripe_start`` cycle, behind a
+clock gate that opens only then. The blender also loads values derived from
+them, so that no stage computes them again for every quad: the table slopes
+weight[i + 1] - weight[i], the fraction mask 2^table_shift - 1 and the
+interpolation's rounding half. A STRIPE packet waits until the previous
+stripe's last quad and STATS packet have left, so the pipeline is empty at
+the load. The first quad of a stripe leaves the aligner in step 274 at the
+earliest, 790 cycles after ``stripe_start``, because steps -515 to 273 come
+first and each takes at least one cycle. An assertion in each unit checks that
+no stage that reads a copy holds a quad in the cycle that loads it.
+
 5.5 Output
 ----------
 
@@ -340,8 +353,8 @@ of the interface document.
 The signals between the control units and the datapath units are listed in the
 following table. Stage A is the step in which a tag and the read data of the
 step that issued it are at the outputs of the read registers. All of them are
-registers or, for ``step`` and ``tag_cur_word``, one gate level behind
-registers.
+registers or, for ``step``, ``stripe_start`` and ``tag_cur_word``, one gate
+level behind registers.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +367,19 @@ registers.
      - line control
      - 1
      - every pipeline register moves in this cycle
+   * - ``stripe_start``
+     - packet decoder
+     - 1
+     - a stripe starts, and the noise models and the blender copy the
+       pending configuration at the end of this cycle
+   * - ``black_level``, ``vst_scale``, ``vst_offset``, ``inverse_scale``
+     - packet decoder
+     - 4 x 12, 4 x 12, 4 x 20, 4 x 18
+     - pending transform registers (interface, Section 4.2)
+   * - ``weight``, ``table_shift``
+     - packet decoder
+     - 17 x 8, 3
+     - pending weight table and its step
    * - ``tag_valid``
      - line control
      - 1

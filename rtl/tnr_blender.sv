@@ -10,6 +10,7 @@ module tnr_blender
   input  logic                                      scan_en,
   input  logic                                      step,
 
+  input  logic                                      stripe_start,
   input  logic                                      ref_enable,
   input  logic [3:0][PIXEL_BITS-1:0]                black_level,
   input  logic [3:0][19:0]                          vst_offset,
@@ -87,6 +88,57 @@ module tnr_blender
   end
 
   // ---------------------------------------------------------------------------
+  // Stripe operands
+  // ---------------------------------------------------------------------------
+  logic                                  table_operand_clk;
+  logic                                  transform_operand_clk;
+  logic [WEIGHT_ENTRIES-1:0][7:0]        stripe_weight;
+  logic [WEIGHT_ENTRIES-2:0][8:0]        stripe_slope;
+  logic [2:0]                            stripe_shift;
+  logic [6:0]                            stripe_mask;
+  logic [6:0]                            stripe_half;
+  logic [3:0][PIXEL_BITS-1:0]            stripe_black_level;
+  logic [3:0][19:0]                      stripe_vst_offset;
+  logic [3:0][17:0]                      stripe_inverse_scale;
+  logic [WEIGHT_ENTRIES-2:0][8:0]        slope_value;
+  logic [6:0]                            half_value;
+
+  tnr_clock_gate u_cg_table_operands (
+    .clk         (clk),
+    .enable      (stripe_start),
+    .test_enable (scan_en),
+    .gated_clk   (table_operand_clk)
+  );
+
+  tnr_clock_gate u_cg_transform_operands (
+    .clk         (clk),
+    .enable      (stripe_start),
+    .test_enable (scan_en),
+    .gated_clk   (transform_operand_clk)
+  );
+
+  // Table slopes and the interpolation's rounding half
+  for (genvar i = 0; i < WEIGHT_ENTRIES - 1; i++) begin : slope_g
+    assign slope_value[i] = {1'b0, weight[i+1]} - {1'b0, weight[i]};
+  end
+
+  assign half_value = (table_shift == 3'd0) ? 7'd0 : 7'(8'd1 << (table_shift - 3'd1));
+
+  always_ff @(posedge table_operand_clk) begin
+    stripe_weight <= weight;
+    stripe_slope  <= slope_value;
+    stripe_shift  <= table_shift;
+    stripe_mask   <= 7'((8'd1 << table_shift) - 8'd1);
+    stripe_half   <= half_value;
+  end
+
+  always_ff @(posedge transform_operand_clk) begin
+    stripe_black_level   <= black_level;
+    stripe_vst_offset    <= vst_offset;
+    stripe_inverse_scale <= inverse_scale;
+  end
+
+  // ---------------------------------------------------------------------------
   // Side band and quad values
   // ---------------------------------------------------------------------------
 
@@ -160,10 +212,7 @@ module tnr_blender
     logic [14:0]                   table_input;
     logic [14:0]                   shifted;
     logic                          saturated;
-    logic [6:0]                    fraction_mask;
     logic [3:0]                    entry;
-    logic [7:0]                    entry_low;
-    logic [7:0]                    entry_high;
     logic [7:0]                    base;
     logic [7:0]                    base_next;
     logic signed [8:0]             slope;
@@ -212,35 +261,28 @@ module tnr_blender
     end
 
     // Table entry, slope and fraction
-    assign shifted       = table_input >> table_shift;
-    assign saturated     = |shifted[14:4];
-    assign entry         = shifted[3:0];
-    assign fraction_mask = 7'((8'd1 << table_shift) - 8'd1);
-    assign entry_low     = weight[entry];
-    assign entry_high    = weight[5'(entry) + 5'd1];
+    assign shifted   = table_input >> stripe_shift;
+    assign saturated = |shifted[14:4];
+    assign entry     = shifted[3:0];
 
     always_ff @(posedge lane_clk[2]) begin
-      base          <= saturated ? weight[WEIGHT_ENTRIES-1] : entry_low;
-      slope         <= $signed({1'b0, entry_high}) - $signed({1'b0, entry_low});
-      fraction      <= saturated ? 7'd0 : table_input[6:0] & fraction_mask;
+      base          <= saturated ? stripe_weight[WEIGHT_ENTRIES-1] : stripe_weight[entry];
+      slope         <= stripe_slope[entry];
+      fraction      <= saturated ? 7'd0 : table_input[6:0] & stripe_mask;
       delta_pipe[2] <= delta_pipe[1];
       current[2]    <= current[1];
     end
 
     // Interpolation product with its rounding half
     always_ff @(posedge lane_clk[3]) begin
-      if (table_shift == 3'd0) begin
-        slope_product <= 17'(slope * $signed({1'b0, fraction}));
-      end else begin
-        slope_product <= 17'(slope * $signed({1'b0, fraction})) + 17'(1 << (table_shift - 3'd1));
-      end
+      slope_product <= 17'(slope * $signed({1'b0, fraction})) + 17'(stripe_half);
       base_next     <= base;
       delta_pipe[3] <= delta_pipe[2];
       current[3]    <= current[2];
     end
 
     // Weight
-    assign weight_sum = 10'($signed({2'b00, base_next}) + (slope_product >>> table_shift));
+    assign weight_sum = 10'($signed({2'b00, base_next}) + (slope_product >>> stripe_shift));
 
     always_ff @(posedge lane_clk[4]) begin
       blend_weight  <= weight_sum[7:0];
@@ -268,7 +310,7 @@ module tnr_blender
     assign square_sum = $signed({1'b0, square_high, 14'd0})
                       + $signed(27'({square_cross, 8'd0}))
                       + $signed(27'(square_low))
-                      - $signed(27'(vst_offset[n]));
+                      - $signed(27'(stripe_vst_offset[n]));
 
     always_ff @(posedge lane_clk[7]) begin
       offset_square <= square_sum;
@@ -276,16 +318,16 @@ module tnr_blender
 
     // Inverse scale products, six bits of the scale each
     always_ff @(posedge lane_clk[8]) begin
-      inverse_top    <= 33'(offset_square * $signed({1'b0, inverse_scale[n][17:12]}));
-      inverse_middle <= 33'(offset_square * $signed({1'b0, inverse_scale[n][11:6]}));
-      inverse_bottom <= 33'(offset_square * $signed({1'b0, inverse_scale[n][5:0]}));
+      inverse_top    <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][17:12]}));
+      inverse_middle <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][11:6]}));
+      inverse_bottom <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][5:0]}));
     end
 
     // Rounded sum with the black level added above the rounding point
     assign inverse_sum = $signed({inverse_top, 12'd0})
                        + 46'($signed({inverse_middle, 6'd0}))
                        + 46'(inverse_bottom)
-                       + $signed({10'd0, black_level[n], 24'h800000});
+                       + $signed({10'd0, stripe_black_level[n], 24'h800000});
 
     always_ff @(posedge lane_clk[9]) begin
       restored <= inverse_sum[45:24];
@@ -317,5 +359,13 @@ module tnr_blender
     dp_diff   <= ref_enable ? difference_pipe[STAGES-2] : '0;
     dp_moving <= ref_enable & side[STAGES-2][0];
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // A quad still ahead of the operand stages when they load would take the
+  // next stripe's operands, so the pipeline must be empty at stripe_start.
+  a_operands_idle : assert property (@(posedge clk) disable iff (reset)
+    !(stripe_start && (|stage_load[STAGES-2:0])));
 
 endmodule

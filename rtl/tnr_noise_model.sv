@@ -12,6 +12,7 @@ module tnr_noise_model
   input  logic                             scan_en,
   input  logic                             step,
 
+  input  logic                             stripe_start,
   input  logic [3:0][PIXEL_BITS-1:0]       black_level,
   input  logic [3:0][11:0]                 vst_scale,
   input  logic [3:0][19:0]                 vst_offset,
@@ -66,6 +67,27 @@ module tnr_noise_model
       .test_enable (scan_en),
       .gated_clk   (stage_clk[s])
     );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stripe operands
+  // ---------------------------------------------------------------------------
+  logic                       operand_clk;
+  logic [3:0][PIXEL_BITS-1:0] stripe_black_level;
+  logic [3:0][11:0]           stripe_vst_scale;
+  logic [3:0][19:0]           stripe_vst_offset;
+
+  tnr_clock_gate u_cg_operands (
+    .clk         (clk),
+    .enable      (stripe_start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    stripe_black_level <= black_level;
+    stripe_vst_scale   <= vst_scale;
+    stripe_vst_offset  <= vst_offset;
   end
 
   // ---------------------------------------------------------------------------
@@ -153,7 +175,7 @@ module tnr_noise_model
 
     // Black level
     assign pixel  = in_quad[PIXEL_BITS*n +: PIXEL_BITS];
-    assign lifted = {1'b0, pixel} - {1'b0, black_level[n]};
+    assign lifted = {1'b0, pixel} - {1'b0, stripe_black_level[n]};
 
     always_ff @(posedge stage_clk[0]) begin
       level <= lifted[PIXEL_BITS] ? '0 : lifted[PIXEL_BITS-1:0];
@@ -161,13 +183,13 @@ module tnr_noise_model
 
     // Scale product in two halves
     always_ff @(posedge stage_clk[1]) begin
-      product_high <= vst_scale[n] * level[11:6];
-      product_low  <= vst_scale[n] * level[5:0];
+      product_high <= stripe_vst_scale[n] * level[11:6];
+      product_low  <= stripe_vst_scale[n] * level[5:0];
     end
 
     // Argument t and its first two root bits
     // The root is taken of 4t, whose pairs are t[25:24] down to {t[1:0]}, 00.
-    assign argument = {1'b0, product_high, 6'd0} + 25'(product_low) + 25'(vst_offset[n]);
+    assign argument = {1'b0, product_high, 6'd0} + 25'(product_low) + 25'(stripe_vst_offset[n]);
 
     always_comb begin
       root_step(14'd0, 17'd0, {1'b0, argument[24]}, top_root, top_rest);
@@ -239,5 +261,13 @@ module tnr_noise_model
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  // A quad still ahead of the operand stages when they load would take the
+  // next stripe's operands, so the pipeline must be empty at stripe_start.
+  a_operands_idle : assert property (@(posedge clk) disable iff (reset)
+    !(stripe_start && (|stage_load[2:0])));
 
 endmodule

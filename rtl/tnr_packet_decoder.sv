@@ -551,9 +551,6 @@ module tnr_packet_decoder
   // Active register set
   // ---------------------------------------------------------------------------
   logic stripe_clk;
-  logic transform_clk;
-  logic offset_clk;
-  logic table_clk;
 
   tnr_clock_gate u_cg_active_stripe (
     .clk         (clk),
@@ -574,41 +571,14 @@ module tnr_packet_decoder
     end
   end
 
-  tnr_clock_gate u_cg_active_transform (
-    .clk         (clk),
-    .enable      (active_load),
-    .test_enable (scan_en),
-    .gated_clk   (transform_clk)
-  );
-
-  always_ff @(posedge transform_clk) begin
-    black_level <= pending_black_level;
-    vst_scale   <= pending_vst_scale;
-  end
-
-  tnr_clock_gate u_cg_active_offset (
-    .clk         (clk),
-    .enable      (active_load),
-    .test_enable (scan_en),
-    .gated_clk   (offset_clk)
-  );
-
-  always_ff @(posedge offset_clk) begin
-    vst_offset    <= pending_vst_offset;
-    inverse_scale <= pending_inverse_scale;
-  end
-
-  tnr_clock_gate u_cg_active_table (
-    .clk         (clk),
-    .enable      (active_load),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
-
-  always_ff @(posedge table_clk) begin
-    weight      <= pending_weight;
-    table_shift <= pending_table_shift;
-  end
+  // The noise models and the blender hold the active transform and table
+  // registers next to their arithmetic and copy the pending set at stripe_start.
+  assign black_level   = pending_black_level;
+  assign vst_scale     = pending_vst_scale;
+  assign vst_offset    = pending_vst_offset;
+  assign inverse_scale = pending_inverse_scale;
+  assign weight        = pending_weight;
+  assign table_shift   = pending_table_shift;
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -618,5 +588,10 @@ module tnr_packet_decoder
 
   a_take_packet_word : assert property (@(posedge clk) disable iff (reset)
     !(head_take && !head_packet && (state != DISCARD)));
+
+  // The units copy the pending set one cycle after active_load, so a write
+  // landing in between would reach them and not the old active set.
+  a_pending_steady : assert property (@(posedge clk) disable iff (reset)
+    !(active_load && config_valid));
 
 endmodule
