@@ -284,9 +284,61 @@ reference is read 3 columns ahead, so column c' + s sits 15 - s entries
 behind the newest read, and the window is 16 + (H + 1) / 2 entries long (18
 at H = 3). The row
 multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
-select. The current quad is delayed by the same 12 steps. The two noise-model
-instances, the blender and the inverse transform follow as a pipeline of
-stages of at most about 20 logic levels, with the square roots pipelined.
+select. The current quad is delayed by the same 12 steps.
+
+The two noise-model instances and the blender follow as pipelines of stages of
+about 16 logic levels at SS. A product that would not fit a stage is split
+into partial products, and their sum is registered one stage later. The
+stages are listed in the following table. A quad takes 9 steps through a noise
+model and 13 through the blender, so ``dp_quad`` holds the quad that left the
+aligner 22 steps earlier. Its row, column, moving flag, unfiltered current quad
+and difference magnitude travel beside it in registers of the same stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Noise model
+     - Blender
+   * - 0
+     - black level and clamp
+     - d and \|d\|
+   * - 1
+     - scale products of the two six-bit halves of x
+     - products of \|d\| with the two four-bit halves of G
+   * - 2
+     - t and root bits 13 and 12
+     - u, and the difference magnitude from two pair sums
+   * - 3
+     - root bits 11 and 10
+     - table entry, slope and fraction
+   * - 4
+     - root bits 9 and 8
+     - slope product
+   * - 5
+     - root bits 7 and 6
+     - w
+   * - 6
+     - root bits 5 and 4
+     - products of d with the two four-bit halves of w
+   * - 7
+     - root bits 3 and 2
+     - yo
+   * - 8
+     - root bits 1 and 0 and rounding
+     - yo squared in three partial products
+   * - 9
+     -
+     - z
+   * - 10
+     -
+     - products of z with bits 17:13, 12:8, 7:4 and 3:0 of inverse_scale
+   * - 11
+     -
+     - carry out of bits 23:0 of the terms and sum of their bits 45:24
+   * - 12
+     -
+     - last carry, clamp and output registers
 
 Each noise-model instance and the blender hold their own copy of the active
 configuration next to the arithmetic that reads it. The copies load the

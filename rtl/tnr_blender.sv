@@ -39,10 +39,11 @@ module tnr_blender
   // Pipeline control
   // ---------------------------------------------------------------------------
 
-  // Stage 0 difference, 1 scaled magnitude, 2 table lookup, 3 slope product,
-  // 4 weight, 5 blend, 6 square halves, 7 square less offset, 8 inverse
-  // products, 9 sum and black level, 10 clamp into the output registers
-  localparam int STAGES    = 11;
+  // Stage 0 difference, 1 gain products, 2 scaled magnitude, 3 table lookup,
+  // 4 slope product, 5 weight, 6 blend products, 7 blend, 8 square halves,
+  // 9 square less offset, 10 inverse products, 11 inverse sum in two parts,
+  // 12 last carry and clamp into the output registers
+  localparam int STAGES    = 13;
   localparam int SIDE_BITS = QUAD_BITS + ROW_BITS + COL_BITS + 1;
 
   logic [STAGES-1:0] valid;
@@ -144,8 +145,8 @@ module tnr_blender
 
   logic [STAGES-2:0][SIDE_BITS-1:0] side;
   logic [GAIN_BITS-1:0]             gain;
-  logic [14:0]                      difference;
-  logic [STAGES-2:1][14:0]          difference_pipe;
+  logic [1:0][13:0]                 difference_pair;
+  logic [STAGES-2:2][14:0]          difference_pipe;
   logic [3:0][STAB_BITS-1:0]        magnitude;
 
   for (genvar s = 0; s < STAGES - 1; s++) begin : side_g
@@ -179,14 +180,17 @@ module tnr_blender
       end
     end
 
-    // Quad difference magnitude
-    if (s == 1) begin : sum_g
-      assign difference = 15'(magnitude[0]) + 15'(magnitude[1]) + 15'(magnitude[2]) + 15'(magnitude[3]);
-
+    // Quad difference magnitude, added in pairs
+    if (s == 1) begin : pair_g
       always_ff @(posedge side_clk) begin
-        difference_pipe[s] <= difference;
+        difference_pair[0] <= 14'(magnitude[0]) + 14'(magnitude[1]);
+        difference_pair[1] <= 14'(magnitude[2]) + 14'(magnitude[3]);
       end
-    end else if (s > 1) begin : carry_g
+    end else if (s == 2) begin : sum_g
+      always_ff @(posedge side_clk) begin
+        difference_pipe[s] <= 15'(difference_pair[0]) + 15'(difference_pair[1]);
+      end
+    end else if (s > 2) begin : carry_g
       always_ff @(posedge side_clk) begin
         difference_pipe[s] <= difference_pipe[s-1];
       end
@@ -206,9 +210,11 @@ module tnr_blender
     logic [13:0]                   fall;
     logic signed [13:0]            delta;
     logic [12:0]                   delta_abs;
-    logic [4:0][STAB_BITS-1:0]     current;
-    logic [4:1][13:0]              delta_pipe;
-    logic [20:0]                   scaled;
+    logic [5:0][STAB_BITS-1:0]     current;
+    logic [5:1][13:0]              delta_pipe;
+    logic [16:0]                   scaled_high;
+    logic [16:0]                   scaled_low;
+    logic [21:0]                   scaled;
     logic [14:0]                   table_input;
     logic [14:0]                   shifted;
     logic                          saturated;
@@ -220,6 +226,8 @@ module tnr_blender
     logic signed [16:0]            slope_product;
     logic [9:0]                    weight_sum;
     logic [7:0]                    blend_weight;
+    logic signed [17:0]            blend_high;
+    logic signed [21:0]            blend_low;
     logic signed [21:0]            blend_sum;
     logic [STAB_BITS-1:0]          blended;
     logic [11:0]                   square_high;
@@ -227,11 +235,19 @@ module tnr_blender
     logic [13:0]                   square_low;
     logic signed [26:0]            square_sum;
     logic signed [26:0]            offset_square;
-    logic signed [32:0]            inverse_top;
-    logic signed [32:0]            inverse_middle;
-    logic signed [32:0]            inverse_bottom;
-    logic signed [45:0]            inverse_sum;
-    logic signed [21:0]            restored;
+    logic signed [31:0]            inverse_top;
+    logic signed [31:0]            inverse_upper;
+    logic signed [30:0]            inverse_lower;
+    logic signed [30:0]            inverse_bottom;
+    logic signed [45:0]            term_top;
+    logic signed [45:0]            term_upper;
+    logic signed [45:0]            term_lower;
+    logic signed [45:0]            term_bottom;
+    logic [26:0]                   restore_low;
+    logic [21:0]                   restore_high;
+    logic [2:0]                    restore_carry;
+    logic [21:0]                   restore_sum;
+    logic [21:0]                   restored;
 
     if (n < 2) begin : lower_g
       assign lane_clk = stage_clk;
@@ -251,13 +267,21 @@ module tnr_blender
 
     assign magnitude[n] = delta_abs;
 
-    // Gain-scaled magnitude u
-    assign scaled = 21'(delta_abs) * 21'(gain) + 21'd32;
-
+    // Gain products, four bits of the gain each
     always_ff @(posedge lane_clk[1]) begin
-      table_input   <= scaled[20:6];
+      scaled_high   <= delta_abs * gain[7:4];
+      scaled_low    <= delta_abs * gain[3:0];
       delta_pipe[1] <= delta;
       current[1]    <= current[0];
+    end
+
+    // Gain-scaled magnitude u
+    assign scaled = {1'b0, scaled_high, 4'd0} + 22'(scaled_low) + 22'd32;
+
+    always_ff @(posedge lane_clk[2]) begin
+      table_input   <= scaled[20:6];
+      delta_pipe[2] <= delta_pipe[1];
+      current[2]    <= current[1];
     end
 
     // Table entry, slope and fraction
@@ -265,43 +289,49 @@ module tnr_blender
     assign saturated = |shifted[14:4];
     assign entry     = shifted[3:0];
 
-    always_ff @(posedge lane_clk[2]) begin
+    always_ff @(posedge lane_clk[3]) begin
       base          <= saturated ? stripe_weight[WEIGHT_ENTRIES-1] : stripe_weight[entry];
       slope         <= stripe_slope[entry];
       fraction      <= saturated ? 7'd0 : table_input[6:0] & stripe_mask;
-      delta_pipe[2] <= delta_pipe[1];
-      current[2]    <= current[1];
+      delta_pipe[3] <= delta_pipe[2];
+      current[3]    <= current[2];
     end
 
     // Interpolation product with its rounding half
-    always_ff @(posedge lane_clk[3]) begin
+    always_ff @(posedge lane_clk[4]) begin
       slope_product <= 17'(slope * $signed({1'b0, fraction})) + 17'(stripe_half);
       base_next     <= base;
-      delta_pipe[3] <= delta_pipe[2];
-      current[3]    <= current[2];
+      delta_pipe[4] <= delta_pipe[3];
+      current[4]    <= current[3];
     end
 
     // Weight
     assign weight_sum = 10'($signed({2'b00, base_next}) + (slope_product >>> stripe_shift));
 
-    always_ff @(posedge lane_clk[4]) begin
+    always_ff @(posedge lane_clk[5]) begin
       blend_weight  <= weight_sum[7:0];
-      delta_pipe[4] <= delta_pipe[3];
-      current[4]    <= current[3];
+      delta_pipe[5] <= delta_pipe[4];
+      current[5]    <= current[4];
+    end
+
+    // Blend products, four bits of the weight each
+    always_ff @(posedge lane_clk[6]) begin
+      blend_high <= 18'($signed(delta_pipe[5]) * $signed({1'b0, blend_weight[7:4]}));
+      blend_low  <= 22'($signed(delta_pipe[5]) * $signed({1'b0, blend_weight[3:0]}))
+                  + $signed({2'b00, current[5], 7'd64});
     end
 
     // Blend
     // The weight never exceeds 128, so the blend lies between the current and
     // reference values and fits 13 bits without a sign.
-    assign blend_sum = 22'($signed(delta_pipe[4]) * $signed({1'b0, blend_weight}))
-                     + $signed({2'b00, current[4], 7'd64});
+    assign blend_sum = $signed({blend_high, 4'd0}) + blend_low;
 
-    always_ff @(posedge lane_clk[5]) begin
+    always_ff @(posedge lane_clk[7]) begin
       blended <= STAB_BITS'(blend_sum >>> 7);
     end
 
     // Square in halves
-    always_ff @(posedge lane_clk[6]) begin
+    always_ff @(posedge lane_clk[8]) begin
       square_high  <= blended[12:7] * blended[12:7];
       square_cross <= blended[12:7] * blended[6:0];
       square_low   <= blended[6:0] * blended[6:0];
@@ -312,28 +342,39 @@ module tnr_blender
                       + $signed(27'(square_low))
                       - $signed(27'(stripe_vst_offset[n]));
 
-    always_ff @(posedge lane_clk[7]) begin
+    always_ff @(posedge lane_clk[9]) begin
       offset_square <= square_sum;
     end
 
-    // Inverse scale products, six bits of the scale each
-    always_ff @(posedge lane_clk[8]) begin
-      inverse_top    <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][17:12]}));
-      inverse_middle <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][11:6]}));
-      inverse_bottom <= 33'(offset_square * $signed({1'b0, stripe_inverse_scale[n][5:0]}));
+    // Inverse scale products, five or four bits of the scale each
+    always_ff @(posedge lane_clk[10]) begin
+      inverse_top    <= 32'(offset_square * $signed({1'b0, stripe_inverse_scale[n][17:13]}));
+      inverse_upper  <= 32'(offset_square * $signed({1'b0, stripe_inverse_scale[n][12:8]}));
+      inverse_lower  <= 31'(offset_square * $signed({1'b0, stripe_inverse_scale[n][7:4]}));
+      inverse_bottom <= 31'(offset_square * $signed({1'b0, stripe_inverse_scale[n][3:0]}));
     end
 
     // Rounded sum with the black level added above the rounding point
-    assign inverse_sum = $signed({inverse_top, 12'd0})
-                       + 46'($signed({inverse_middle, 6'd0}))
-                       + 46'(inverse_bottom)
-                       + $signed({10'd0, stripe_black_level[n], 24'h800000});
+    // Bits 23:0 of the terms only give the carry into bit 24, and the bits
+    // above are added apart from them.
+    assign term_top    = 46'(inverse_top) <<< 13;
+    assign term_upper  = 46'(inverse_upper) <<< 8;
+    assign term_lower  = 46'(inverse_lower) <<< 4;
+    assign term_bottom = 46'(inverse_bottom);
 
-    always_ff @(posedge lane_clk[9]) begin
-      restored <= inverse_sum[45:24];
+    assign restore_low  = 27'(term_top[23:0]) + 27'(term_upper[23:0]) + 27'(term_lower[23:0])
+                        + 27'(term_bottom[23:0]) + 27'(24'h800000);
+    assign restore_high = term_top[45:24] + term_upper[45:24] + term_lower[45:24] + term_bottom[45:24]
+                        + 22'(stripe_black_level[n]);
+
+    always_ff @(posedge lane_clk[11]) begin
+      restore_carry <= restore_low[26:24];
+      restore_sum   <= restore_high;
     end
 
-    // Clamp
+    // Last carry and clamp
+    assign restored = restore_sum + 22'(restore_carry);
+
     assign filtered[n] = restored[21]          ? '0 :
                          (|restored[20:12])    ? '1 :
                                                  restored[11:0];
