@@ -289,9 +289,9 @@ select. The current quad is delayed by the same 12 steps.
 The two noise-model instances and the blender follow as pipelines of stages of
 about 16 logic levels at SS. A product that would not fit a stage is split
 into partial products, and their sum is registered one stage later. The
-stages are listed in the following table. A quad takes 9 steps through a noise
-model and 13 through the blender, so ``dp_quad`` holds the quad that left the
-aligner 22 steps earlier. Its row, column, moving flag, unfiltered current quad
+stages are listed in the following table. A quad takes 10 steps through a
+noise model and 13 through the blender, so ``dp_quad`` holds the quad that
+left the aligner 23 steps earlier. Its row, column, moving flag, unfiltered current quad
 and difference magnitude travel beside it in registers of the same stages.
 
 .. list-table::
@@ -304,7 +304,8 @@ and difference magnitude travel beside it in registers of the same stages.
      - black level and clamp
      - d and \|d\|
    * - 1
-     - scale products of the two six-bit halves of x
+     - scale products of the two six-bit halves of x, one row of 0 to 3
+       times vst_scale for each two bits
      - products of \|d\| with the two four-bit halves of G
    * - 2
      - t and root bits 13 and 12
@@ -322,13 +323,13 @@ and difference magnitude travel beside it in registers of the same stages.
      - root bits 5 and 4
      - products of d with the two four-bit halves of w
    * - 7
-     - root bits 3 and 2
+     - root bit 3
      - yo
    * - 8
-     - root bits 1 and 0 and rounding
+     - root bit 2
      - yo squared in three partial products
    * - 9
-     -
+     - root bits 1 and 0 and rounding
      - z
    * - 10
      -
@@ -343,10 +344,11 @@ and difference magnitude travel beside it in registers of the same stages.
 Each noise-model instance and the blender hold their own copy of the active
 configuration next to the arithmetic that reads it. The copies load the
 decoder's pending registers at the end of the ``stripe_start`` cycle, behind a
-clock gate that opens only then. The blender also loads values derived from
-them, so that no stage computes them again for every quad: the table slopes
-weight[i + 1] - weight[i], the fraction mask 2^table_shift - 1 and the
-interpolation's rounding half. A STRIPE packet waits until the previous
+clock gate that opens only then. Values derived from them load at the same
+time, so that no stage computes them for every quad: three times vst_scale in
+the noise models, and in the blender the table slopes weight[i + 1] -
+weight[i], the fraction mask 2^table_shift - 1 and the interpolation's
+rounding half. A STRIPE packet waits until the previous
 stripe's last quad and STATS packet have left, so the pipeline is empty at
 the load. The first quad of a stripe leaves the aligner in step 274 at the
 earliest, 790 cycles after ``stripe_start``, because steps -515 to 273 come

@@ -31,10 +31,11 @@ module tnr_noise_model
   // ---------------------------------------------------------------------------
 
   // Stage 0 level, 1 product halves, 2 argument and root bits 13:12,
-  // 3 to 7 two root bits each, 8 last bits and rounding
-  localparam int STAGES     = 9;
-  localparam int ROOT_STEPS = 5;
-  localparam int STATE_BITS = 27;
+  // 3 to 6 two root bits each, 7 and 8 one root bit each, 9 last bits and
+  // rounding
+  localparam int STAGES      = 10;
+  localparam int ROOT_STAGES = 6;
+  localparam int STATE_BITS  = 27;
 
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] stage_load;
@@ -75,6 +76,7 @@ module tnr_noise_model
   logic                       operand_clk;
   logic [3:0][PIXEL_BITS-1:0] stripe_black_level;
   logic [3:0][11:0]           stripe_vst_scale;
+  logic [3:0][13:0]           stripe_vst_triple;
   logic [3:0][19:0]           stripe_vst_offset;
 
   tnr_clock_gate u_cg_operands (
@@ -88,6 +90,13 @@ module tnr_noise_model
     stripe_black_level <= black_level;
     stripe_vst_scale   <= vst_scale;
     stripe_vst_offset  <= vst_offset;
+  end
+
+  // Three times the scale, the one multiple of the product rows that is not a shift
+  for (genvar n = 0; n < 4; n++) begin : triple_g
+    always_ff @(posedge operand_clk) begin
+      stripe_vst_triple[n] <= 14'(vst_scale[n]) + {1'b0, vst_scale[n], 1'b0};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -157,6 +166,33 @@ module tnr_noise_model
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Scale product
+  // ---------------------------------------------------------------------------
+
+  // Product of six level bits with the scale, one row of the multiples 0 to 3
+  // for each two bits
+  function automatic logic [17:0] scale_product(
+    input logic [5:0]  half,
+    input logic [11:0] scale,
+    input logic [13:0] scale_triple
+  );
+    logic [17:0] sum;
+    logic [13:0] row;
+
+    sum = '0;
+    for (int k = 0; k < 3; k++) begin
+      case (half[2*k +: 2])
+        2'd0:    row = '0;
+        2'd1:    row = 14'(scale);
+        2'd2:    row = {1'b0, scale, 1'b0};
+        default: row = scale_triple;
+      endcase
+      sum = sum + (18'(row) << (2 * k));
+    end
+    return sum;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
 
@@ -171,7 +207,7 @@ module tnr_noise_model
     logic [16:0]                            top_rest;
     logic [13:0]                            second_root;
     logic [16:0]                            second_rest;
-    logic [ROOT_STEPS:0][STATE_BITS-1:0]    state;
+    logic [ROOT_STAGES:0][STATE_BITS-1:0]   state;
 
     // Black level
     assign pixel  = in_quad[PIXEL_BITS*n +: PIXEL_BITS];
@@ -183,8 +219,8 @@ module tnr_noise_model
 
     // Scale product in two halves
     always_ff @(posedge stage_clk[1]) begin
-      product_high <= stripe_vst_scale[n] * level[11:6];
-      product_low  <= stripe_vst_scale[n] * level[5:0];
+      product_high <= scale_product(level[11:6], stripe_vst_scale[n], stripe_vst_triple[n]);
+      product_low  <= scale_product(level[5:0], stripe_vst_scale[n], stripe_vst_triple[n]);
     end
 
     // Argument t and its first two root bits
@@ -205,26 +241,38 @@ module tnr_noise_model
 
     assign state[0] = first_state;
 
-    // Two root bits a stage
-    for (genvar s = 0; s < ROOT_STEPS; s++) begin : root_g
-      localparam int KNOWN = 2 + 2 * s;
+    // Two root bits a stage, and one in the last two root stages, where the
+    // remainder is widest
+    for (genvar s = 0; s < ROOT_STAGES; s++) begin : root_g
+      localparam int STEPS = (s < 4) ? 2 : 1;
+      localparam int KNOWN = (s < 4) ? 2 + 2 * s : 10 + (s - 4);
       localparam int TAIL  = STATE_BITS - 2 * KNOWN - 1;
 
       logic [13:0] root_first;
       logic [16:0] rest_first;
-      logic [13:0] root_next;
-      logic [16:0] rest_next;
       logic [STATE_BITS-1:0] held;
 
       always_comb begin
         root_step(14'(state[s][STATE_BITS-1 -: KNOWN]),
                   17'(state[s][STATE_BITS-1-KNOWN -: KNOWN+1]),
                   state[s][TAIL-1 -: 2], root_first, rest_first);
-        root_step(root_first, rest_first, state[s][TAIL-3 -: 2], root_next, rest_next);
       end
 
-      always_ff @(posedge stage_clk[3+s]) begin
-        held <= {root_next[KNOWN+1:0], rest_next[KNOWN+2:0], state[s][TAIL-5:0]};
+      if (STEPS == 2) begin : pair_g
+        logic [13:0] root_next;
+        logic [16:0] rest_next;
+
+        always_comb begin
+          root_step(root_first, rest_first, state[s][TAIL-3 -: 2], root_next, rest_next);
+        end
+
+        always_ff @(posedge stage_clk[3+s]) begin
+          held <= {root_next[KNOWN+1:0], rest_next[KNOWN+2:0], state[s][TAIL-5:0]};
+        end
+      end else begin : single_g
+        always_ff @(posedge stage_clk[3+s]) begin
+          held <= {root_first[KNOWN:0], rest_first[KNOWN+1:0], state[s][TAIL-3:0]};
+        end
       end
 
       assign state[s+1] = held;
@@ -240,18 +288,18 @@ module tnr_noise_model
     logic        last_bit;
     logic [16:0] last_trial;
 
-    assign root_upper      = state[ROOT_STEPS][STATE_BITS-1 -: 12];
+    assign root_upper      = state[ROOT_STAGES][STATE_BITS-1 -: 12];
     assign root_upper_next = root_upper + 12'd1;
 
     always_comb begin
-      root_step(14'(root_upper), 17'(state[ROOT_STEPS][STATE_BITS-13 -: 13]),
-                state[ROOT_STEPS][1:0], root_odd, rest_odd);
+      root_step(14'(root_upper), 17'(state[ROOT_STAGES][STATE_BITS-13 -: 13]),
+                state[ROOT_STAGES][1:0], root_odd, rest_odd);
     end
 
     assign last_trial = {1'b0, root_odd, 2'b01};
     assign last_bit   = {rest_odd[14:0], 2'b00} >= last_trial;
 
-    always_ff @(posedge stage_clk[8]) begin
+    always_ff @(posedge stage_clk[STAGES-1]) begin
       if (!last_bit) begin
         out_stab[n] <= root_odd[12:0];
       end else if (root_odd[0]) begin
