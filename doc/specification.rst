@@ -284,9 +284,76 @@ reference is read 3 columns ahead, so column c' + s sits 15 - s entries
 behind the newest read, and the window is 16 + (H + 1) / 2 entries long (18
 at H = 3). The row
 multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
-select. The current quad is delayed by the same 12 steps. The two noise-model
-instances, the blender and the inverse transform follow as a pipeline of
-stages of at most about 20 logic levels, with the square roots pipelined.
+select. The current quad is delayed by the same 12 steps.
+
+The two noise-model instances and the blender follow as pipelines of stages of
+about 16 logic levels at SS. A product that would not fit a stage is split
+into partial products, and their sum is registered one stage later. The
+stages are listed in the following table. A quad takes 10 steps through a
+noise model and 13 through the blender, so ``dp_quad`` holds the quad that
+left the aligner 23 steps earlier. Its row, column, moving flag, unfiltered current quad
+and difference magnitude travel beside it in registers of the same stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Noise model
+     - Blender
+   * - 0
+     - black level and clamp
+     - d and \|d\|
+   * - 1
+     - scale products of the two six-bit halves of x, one row of 0 to 3
+       times vst_scale for each two bits
+     - products of \|d\| with the two four-bit halves of G
+   * - 2
+     - t and root bits 13 and 12
+     - u, and the difference magnitude from two pair sums
+   * - 3
+     - root bits 11 and 10
+     - table entry, slope and fraction
+   * - 4
+     - root bits 9 and 8
+     - slope product
+   * - 5
+     - root bits 7 and 6
+     - w
+   * - 6
+     - root bits 5 and 4
+     - products of d with the two four-bit halves of w
+   * - 7
+     - root bit 3
+     - yo
+   * - 8
+     - root bit 2
+     - yo squared in three partial products
+   * - 9
+     - root bits 1 and 0 and rounding
+     - z
+   * - 10
+     -
+     - products of z with bits 17:13, 12:8, 7:4 and 3:0 of inverse_scale
+   * - 11
+     -
+     - carry out of bits 23:0 of the terms and sum of their bits 45:24
+   * - 12
+     -
+     - last carry, clamp and output registers
+
+Each noise-model instance and the blender hold their own copy of the active
+configuration next to the arithmetic that reads it. The copies load the
+decoder's pending registers at the end of the ``stripe_start`` cycle, behind a
+clock gate that opens only then. Values derived from them load at the same
+time, so that no stage computes them for every quad: three times vst_scale in
+the noise models, and in the blender the table slopes weight[i + 1] -
+weight[i], the fraction mask 2^table_shift - 1 and the interpolation's
+rounding half. A STRIPE packet waits until the previous
+stripe's last quad and STATS packet have left, so the pipeline is empty at
+the load. The first quad of a stripe leaves the aligner in step 274 at the
+earliest, 790 cycles after ``stripe_start``, because steps -515 to 273 come
+first and each takes at least one cycle. An assertion in each unit checks that
+no stage that reads a copy holds a quad in the cycle that loads it.
 
 5.5 Output
 ----------
@@ -340,8 +407,8 @@ of the interface document.
 The signals between the control units and the datapath units are listed in the
 following table. Stage A is the step in which a tag and the read data of the
 step that issued it are at the outputs of the read registers. All of them are
-registers or, for ``step`` and ``tag_cur_word``, one gate level behind
-registers.
+registers or, for ``step``, ``stripe_start`` and ``tag_cur_word``, one gate
+level behind registers.
 
 .. list-table::
    :header-rows: 1
@@ -354,6 +421,19 @@ registers.
      - line control
      - 1
      - every pipeline register moves in this cycle
+   * - ``stripe_start``
+     - packet decoder
+     - 1
+     - a stripe starts, and the noise models and the blender copy the
+       pending configuration at the end of this cycle
+   * - ``black_level``, ``vst_scale``, ``vst_offset``, ``inverse_scale``
+     - packet decoder
+     - 4 x 12, 4 x 12, 4 x 20, 4 x 18
+     - pending transform registers (interface, Section 4.2)
+   * - ``weight``, ``table_shift``
+     - packet decoder
+     - 17 x 8, 3
+     - pending weight table and its step
    * - ``tag_valid``
      - line control
      - 1
