@@ -29,100 +29,151 @@ module tnr_output_mux
   output logic                 out_last
 );
 
-  logic [1:0]           count;
-  logic [1:0]           count_next;
   logic                 quad_push;
   logic                 push;
-  logic                 pop;
-  logic                 head_load;
-  logic                 spare_load;
-  logic                 head_clk;
-  logic                 spare_clk;
+  logic                 spare_push;
+  logic                 moved;
+  logic                 spare_waiting;
+  logic                 offer;
+  logic                 offer_valid;
+  logic                 output_load;
+  logic                 output_clk;
 
   logic [QUAD_BITS-1:0] in_data;
   logic                 in_packet;
   logic                 in_last;
-  logic [QUAD_BITS-1:0] spare_data;
-  logic                 spare_packet;
-  logic                 spare_last;
+  logic [QUAD_BITS-1:0] offer_data;
+  logic                 offer_packet;
+  logic                 offer_last;
+
+  logic [1:0]           spare_count;
+  logic [1:0]           spare_count_next;
+  logic                 spare_read;
+  logic                 spare_slot;
+
+  logic [1:0][QUAD_BITS-1:0] spare_data;
+  logic [1:0]                spare_packet;
+  logic [1:0]                spare_last;
+
+  // out_ready port register and the last offer
+  // out_ready reaches only this register and the hold multiplexers of the
+  // output registers. The spares learn of a word moved to the output
+  // registers one cycle late, from moved.
+  logic out_ready_q;
+  logic offer_q;
+
+  always_ff @(posedge clk) begin
+    out_ready_q <= out_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_q <= 1'b0;
+    end else begin
+      offer_q <= out_valid & offer_valid;
+    end
+  end
+
+  assign moved = out_ready_q & offer_q;
 
   // Pushes
-  // A STATS word waits for any cycle without a quad push and only needs the
-  // buffer not to be full, so out_ready does not reach the statistics unit.
+  // A STATS word waits for any cycle without a quad push and a free spare,
+  // so out_ready does not reach the statistics unit.
   assign quad_push  = step & dp_valid;
-  assign stats_take = stats_valid & ~quad_push & (count != 2'd2);
+  assign stats_take = stats_valid & ~quad_push & ~((spare_count == 2'd2) & ~moved);
   assign push       = quad_push | stats_take;
-  assign pop        = out_valid & out_ready;
 
   assign in_data   = quad_push ? dp_quad : stats_data;
   assign in_packet = ~quad_push;
   assign in_last   = quad_push ? (dp_col == 8'd255) : stats_last;
 
-  // Occupancy, valid and stall
-  // The stall register holds "two words after this edge", so the quad of
-  // the step in flight always finds a free entry.
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  // Offer
+  // The oldest word not yet in the output registers: a spare, or else the
+  // word pushed in this cycle.
+  assign spare_waiting = (spare_count > {1'b0, moved});
+  assign offer_valid   = spare_waiting | push;
+  assign offer_data    = spare_waiting ? spare_data[spare_read ^ moved] : in_data;
+  assign offer_packet  = spare_waiting ? spare_packet[spare_read ^ moved] : in_packet;
+  assign offer_last    = spare_waiting ? spare_last[spare_read ^ moved] : in_last;
+
+  // Output registers
+  // The gate opens on any offer; raw out_ready selects load or hold.
+  assign output_load = out_ready | ~out_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count     <= 2'd0;
       out_valid <= 1'b0;
-      stall     <= 1'b0;
     end else begin
-      count     <= count_next;
-      out_valid <= rst_n_raw & (count_next != 2'd0);
-      stall     <= (count_next == 2'd2);
+      out_valid <= rst_n_raw & ((out_valid & ~out_ready) | offer_valid);
     end
   end
 
-  // Entries
-  assign head_load  = (push & ((count == 2'd0) | pop)) | ((count == 2'd2) & pop);
-  assign spare_load = push & (count == 2'd1) & ~pop;
-
-  tnr_clock_gate u_cg_head (
+  tnr_clock_gate u_cg_output (
     .clk         (clk),
-    .enable      (head_load | reset),
+    .enable      (offer_valid | reset),
     .test_enable (scan_en),
-    .gated_clk   (head_clk)
+    .gated_clk   (output_clk)
   );
 
-  tnr_clock_gate u_cg_spare (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (count == 2'd2) begin
-      out_data <= spare_data;
-    end else begin
-      out_data <= in_data;
+  always_ff @(posedge output_clk) begin
+    if (output_load) begin
+      out_data <= offer_data;
     end
   end
 
   // Flags are reset so that no control output is unknown after reset
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset) begin
       out_packet <= 1'b0;
       out_last   <= 1'b0;
-    end else if (count == 2'd2) begin
-      out_packet <= spare_packet;
-      out_last   <= spare_last;
-    end else begin
-      out_packet <= in_packet;
-      out_last   <= in_last;
+    end else if (output_load) begin
+      out_packet <= offer_packet;
+      out_last   <= offer_last;
     end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_data   <= in_data;
-    spare_packet <= in_packet;
-    spare_last   <= in_last;
+  // Spares
+  // While a word is offered, every push also goes to a spare, since the
+  // gates cannot know whether the offered word leaves at this edge. A spare
+  // moved to the output registers is freed at the next edge.
+  assign spare_push       = push & out_valid;
+  assign spare_slot       = spare_read ^ spare_count[0];
+  assign spare_count_next = spare_count - {1'b0, moved} + {1'b0, spare_push};
+
+  // The stall register holds "both spares full after this edge". The
+  // push of the next step then still finds a free spare, whether or not
+  // the offered word leaves.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare_count <= 2'd0;
+      spare_read  <= 1'b0;
+      stall       <= 1'b0;
+    end else begin
+      spare_count <= spare_count_next;
+      spare_read  <= spare_read ^ moved;
+      stall       <= (spare_count_next == 2'd2);
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_spare
+    logic spare_clk;
+
+    tnr_clock_gate u_cg_spare (
+      .clk         (clk),
+      .enable      (spare_push & (spare_slot == k)),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data[k]   <= in_data;
+      spare_packet[k] <= in_packet;
+      spare_last[k]   <= in_last;
+    end
   end
 
   // Checks
   a_no_push_when_full : assert property (@(posedge clk) disable iff (reset)
-    !(push && (count == 2'd2)));
+    !(spare_push && (spare_count == 2'd2) && !moved));
 
 endmodule
