@@ -31,11 +31,30 @@ module rideau_tnr
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Reset register
-  logic reset;
+  // Reset registers
+  // One copy for each unit, each sampling rst_n with no stage between, so
+  // every copy is placed at its unit and no unit sees an extra reset cycle.
+  // The SRAM wrappers take one copy for each macro row, because the rows lie
+  // at opposite edges of the core.
+  localparam int RESET_CUR_BUFFER    = 0;
+  localparam int RESET_REF_BUFFER    = 1;
+  localparam int RESET_DECODER       = 2;
+  localparam int RESET_LINE_CONTROL  = 3;
+  localparam int RESET_MOTION_SEARCH = 4;
+  localparam int RESET_ALIGNER       = 5;
+  localparam int RESET_NOISE_CUR     = 6;
+  localparam int RESET_NOISE_REF     = 7;
+  localparam int RESET_BLENDER       = 8;
+  localparam int RESET_TILE_STATS    = 9;
+  localparam int RESET_OUTPUT        = 10;
+  localparam int RESET_NORTH_MACROS  = 11;
+  localparam int RESET_SOUTH_MACROS  = 12;
+  localparam int RESET_COPIES        = 13;
+
+  logic [RESET_COPIES-1:0] reset_copy;
 
   always_ff @(posedge clk) begin
-    reset <= ~rst_n;
+    reset_copy <= {RESET_COPIES{~rst_n}};
   end
 
   // Chains are stitched after placement
@@ -138,7 +157,7 @@ module rideau_tnr
     .WIDTH (QUAD_BITS + 2)
   ) u_cur_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_copy[RESET_CUR_BUFFER]),
     .rst_n_raw (rst_n),
     .scan_en   (scan_en),
     .in_valid  (cur_valid),
@@ -155,7 +174,7 @@ module rideau_tnr
     .WIDTH (QUAD_BITS)
   ) u_ref_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_copy[RESET_REF_BUFFER]),
     .rst_n_raw (rst_n),
     .scan_en   (scan_en),
     .in_valid  (ref_valid),
@@ -171,7 +190,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_packet_decoder u_packet_decoder (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_DECODER]),
     .scan_en          (scan_en),
     .head_valid       (cur_head_valid),
     .head_data        (cur_head[QUAD_BITS-1:0]),
@@ -210,7 +229,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_line_control u_line_control (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_LINE_CONTROL]),
     .scan_en          (scan_en),
     .stripe_start     (stripe_start),
     .close_early      (close_early),
@@ -258,7 +277,7 @@ module rideau_tnr
   // Instance names are fixed, because the floorplan places the macros by name
   tnr_sram_256x64 cur_mem0 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (cur_access[0]),
@@ -270,7 +289,7 @@ module rideau_tnr
 
   tnr_sram_256x64 cur_mem1 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (cur_access[1]),
@@ -282,7 +301,7 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem0 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (ref_access[0]),
@@ -294,7 +313,7 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem1 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (ref_access[1]),
@@ -306,7 +325,7 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem2 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (ref_access[2]),
@@ -318,7 +337,7 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem3 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (ref_access[3]),
@@ -330,7 +349,7 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem4 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
     .advance    (step),
     .access_en  (ref_access[4]),
@@ -347,7 +366,7 @@ module rideau_tnr
     .SEARCH_POSITIONS (SEARCH_POSITIONS)
   ) u_motion_search (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_MOTION_SEARCH]),
     .scan_en       (scan_en),
     .step          (step),
     .tag_valid     (tag_valid),
@@ -385,7 +404,7 @@ module rideau_tnr
     .SEARCH_POSITIONS (SEARCH_POSITIONS)
   ) u_aligner (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_copy[RESET_ALIGNER]),
     .scan_en        (scan_en),
     .step           (step),
     .stripe_rows    (stripe_rows),
@@ -411,7 +430,7 @@ module rideau_tnr
     .SIDE_BITS (QUAD_BITS + ROW_BITS + COL_BITS)
   ) u_noise_cur (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_copy[RESET_NOISE_CUR]),
     .scan_en     (scan_en),
     .step        (step),
     .black_level (black_level),
@@ -429,7 +448,7 @@ module rideau_tnr
     .SIDE_BITS (1)
   ) u_noise_ref (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_copy[RESET_NOISE_REF]),
     .scan_en     (scan_en),
     .step        (step),
     .black_level (black_level),
@@ -445,7 +464,7 @@ module rideau_tnr
 
   tnr_blender u_blender (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_BLENDER]),
     .scan_en       (scan_en),
     .step          (step),
     .ref_enable    (reference_enable),
@@ -475,7 +494,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_tile_stats u_tile_stats (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_TILE_STATS]),
     .scan_en          (scan_en),
     .step             (step),
     .dp_valid         (dp_valid),
@@ -508,7 +527,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_output_mux u_output_mux (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_copy[RESET_OUTPUT]),
     .rst_n_raw   (rst_n),
     .scan_en     (scan_en),
     .step        (step),
