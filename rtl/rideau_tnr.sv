@@ -57,15 +57,41 @@ module rideau_tnr
     reset_copy <= {RESET_COPIES{~rst_n}};
   end
 
+  // Stall registers
+  // The output buffer keeps its own stall register, and every other unit
+  // that steps gets a copy loaded from the same next state, so no stall wire
+  // crosses the core in the step's cycle. Each unit ANDs its copy into its
+  // own step, and line control does so inside. The copies have no reset:
+  // step_ready is low from the first edge of a reset until a stripe starts,
+  // and the next state is cleared one edge after the reset register.
+  localparam int STALL_LINE_CONTROL  = 0;
+  localparam int STALL_NORTH_MACROS  = 1;
+  localparam int STALL_SOUTH_MACROS  = 2;
+  localparam int STALL_MOTION_SEARCH = 3;
+  localparam int STALL_ALIGNER       = 4;
+  localparam int STALL_NOISE_CUR     = 5;
+  localparam int STALL_NOISE_REF     = 6;
+  localparam int STALL_BLENDER       = 7;
+  localparam int STALL_TILE_STATS    = 8;
+  localparam int STALL_COPIES        = 9;
+
+  logic                    step_ready;
+  logic                    stall_next;
+  logic [STALL_COPIES-1:0] stall_copy;
+  logic [STALL_COPIES-1:1] unit_step;
+
+  always_ff @(posedge clk) begin
+    stall_copy <= {STALL_COPIES{stall_next}};
+  end
+
+  assign unit_step = {(STALL_COPIES - 1){step_ready}} & ~stall_copy[STALL_COPIES-1:1];
+
   // Chains are stitched after placement
   assign scan_out = '0;
 
   // ---------------------------------------------------------------------------
   // Signals
   // ---------------------------------------------------------------------------
-  logic                                     step;
-  logic                                     stall;
-
   // Input buffer heads
   logic                                     cur_head_valid;
   logic [QUAD_BITS+1:0]                     cur_head;
@@ -251,8 +277,9 @@ module rideau_tnr
     .ref_head_valid   (ref_head_valid),
     .ref_head_quad    (ref_head),
     .ref_take         (ref_take),
-    .stall            (stall),
-    .step             (step),
+    .stall            (stall_copy[STALL_LINE_CONTROL]),
+    .step_ready       (step_ready),
+    .step             (),
     .cur_access       (cur_access),
     .cur_write        (cur_write),
     .cur_address      (cur_address),
@@ -279,7 +306,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (cur_access[0]),
     .write_en   (cur_write[0]),
     .address    (cur_address),
@@ -291,7 +318,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (cur_access[1]),
     .write_en   (cur_write[1]),
     .address    (cur_address),
@@ -303,7 +330,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (ref_access[0]),
     .write_en   (ref_write[0]),
     .address    (ref_address),
@@ -315,7 +342,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (ref_access[1]),
     .write_en   (ref_write[1]),
     .address    (ref_address),
@@ -327,7 +354,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[2]),
     .write_en   (ref_write[2]),
     .address    (ref_address),
@@ -339,7 +366,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[3]),
     .write_en   (ref_write[3]),
     .address    (ref_address),
@@ -351,7 +378,7 @@ module rideau_tnr
     .clk        (clk),
     .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[4]),
     .write_en   (ref_write[4]),
     .address    (ref_address),
@@ -368,7 +395,7 @@ module rideau_tnr
     .clk           (clk),
     .reset         (reset_copy[RESET_MOTION_SEARCH]),
     .scan_en       (scan_en),
-    .step          (step),
+    .step          (unit_step[STALL_MOTION_SEARCH]),
     .tag_valid     (tag_valid),
     .tag_row       (tag_row),
     .tag_col       (tag_col),
@@ -406,7 +433,7 @@ module rideau_tnr
     .clk            (clk),
     .reset          (reset_copy[RESET_ALIGNER]),
     .scan_en        (scan_en),
-    .step           (step),
+    .step           (unit_step[STALL_ALIGNER]),
     .stripe_rows    (stripe_rows),
     .tag_valid      (tag_valid),
     .tag_row        (tag_row),
@@ -432,7 +459,7 @@ module rideau_tnr
     .clk         (clk),
     .reset       (reset_copy[RESET_NOISE_CUR]),
     .scan_en     (scan_en),
-    .step        (step),
+    .step        (unit_step[STALL_NOISE_CUR]),
     .black_level (black_level),
     .vst_scale   (vst_scale),
     .vst_offset  (vst_offset),
@@ -450,7 +477,7 @@ module rideau_tnr
     .clk         (clk),
     .reset       (reset_copy[RESET_NOISE_REF]),
     .scan_en     (scan_en),
-    .step        (step),
+    .step        (unit_step[STALL_NOISE_REF]),
     .black_level (black_level),
     .vst_scale   (vst_scale),
     .vst_offset  (vst_offset),
@@ -466,7 +493,7 @@ module rideau_tnr
     .clk           (clk),
     .reset         (reset_copy[RESET_BLENDER]),
     .scan_en       (scan_en),
-    .step          (step),
+    .step          (unit_step[STALL_BLENDER]),
     .ref_enable    (reference_enable),
     .black_level   (black_level),
     .vst_offset    (vst_offset),
@@ -496,7 +523,7 @@ module rideau_tnr
     .clk              (clk),
     .reset            (reset_copy[RESET_TILE_STATS]),
     .scan_en          (scan_en),
-    .step             (step),
+    .step             (unit_step[STALL_TILE_STATS]),
     .dp_valid         (dp_valid),
     .dp_row           (dp_row),
     .dp_col           (dp_col),
@@ -530,7 +557,7 @@ module rideau_tnr
     .reset       (reset_copy[RESET_OUTPUT]),
     .rst_n_raw   (rst_n),
     .scan_en     (scan_en),
-    .step        (step),
+    .step_ready  (step_ready),
     .dp_valid    (dp_valid),
     .dp_quad     (dp_quad),
     .dp_col      (dp_col),
@@ -538,7 +565,7 @@ module rideau_tnr
     .stats_data  (stats_data),
     .stats_last  (stats_last),
     .stats_take  (stats_take),
-    .stall       (stall),
+    .stall_next  (stall_next),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),

@@ -32,6 +32,7 @@ module tnr_line_control
   output logic                                 ref_take,
 
   input  logic                                 stall,
+  output logic                                 step_ready,
   output logic                                 step,
 
   output logic [1:0]                           cur_access,
@@ -119,9 +120,12 @@ module tnr_line_control
   // ---------------------------------------------------------------------------
   // Step
   // ---------------------------------------------------------------------------
+  // Every other unit forms its own step from step_ready and its own copy of
+  // the stall register.
   assign current_ok   = ~need_current | (cur_head_valid & ~cur_head_packet & decoder_idle);
   assign reference_ok = ~ref_needed | ref_head_valid;
-  assign step         = ~stall & running & ~finished & current_ok & reference_ok;
+  assign step_ready   = running & ~finished & current_ok & reference_ok;
+  assign step         = ~stall & step_ready;
 
   assign take_current = step & need_current;
   assign ref_take     = step & ref_needed;

@@ -9,7 +9,7 @@ module tnr_output_mux
   input  logic                 reset,
   input  logic                 rst_n_raw,
   input  logic                 scan_en,
-  input  logic                 step,
+  input  logic                 step_ready,
 
   input  logic                 dp_valid,
   input  logic [QUAD_BITS-1:0] dp_quad,
@@ -20,7 +20,7 @@ module tnr_output_mux
   input  logic                 stats_last,
   output logic                 stats_take,
 
-  output logic                 stall,
+  output logic                 stall_next,
 
   output logic                 out_valid,
   input  logic                 out_ready,
@@ -29,6 +29,8 @@ module tnr_output_mux
   output logic                 out_last
 );
 
+  logic                 stall;
+  logic                 step;
   logic                 quad_push;
   logic                 push;
   logic                 spare_push;
@@ -79,6 +81,7 @@ module tnr_output_mux
   // Pushes
   // A STATS word waits for any cycle without a quad push and a free spare,
   // so out_ready does not reach the statistics unit.
+  assign step       = step_ready & ~stall;
   assign quad_push  = step & dp_valid;
   assign stats_take = stats_valid & ~quad_push & ~((spare_count == 2'd2) & ~moved);
   assign push       = quad_push | stats_take;
@@ -140,9 +143,14 @@ module tnr_output_mux
   assign spare_slot       = spare_read ^ spare_count[0];
   assign spare_count_next = spare_count - {1'b0, moved} + {1'b0, spare_push};
 
-  // The stall register holds "both spares full after this edge". The
-  // push of the next step then still finds a free spare, whether or not
-  // the offered word leaves.
+  // Stall
+  // The stall is formed from registers alone and assumes a push at this
+  // edge, so that each unit's copy is loaded over a plain wire. It is set
+  // when the spares could hold two words after this edge, and the push of
+  // the next step then still finds a free spare whether or not the offered
+  // word leaves.
+  assign stall_next = ({1'b0, spare_count} + {2'b00, out_valid} >= {2'b00, moved} + 3'd2);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       spare_count <= 2'd0;
@@ -151,7 +159,7 @@ module tnr_output_mux
     end else begin
       spare_count <= spare_count_next;
       spare_read  <= spare_read ^ moved;
-      stall       <= (spare_count_next == 2'd2);
+      stall       <= stall_next;
     end
   end
 
