@@ -81,8 +81,33 @@ both valid and ready are high.
 ``out_valid``, ``out_data``, ``out_packet``, ``out_last``, ``cur_ready`` and
 ``ref_ready`` are driven from registers. ``out_valid`` never falls while it
 waits for ``out_ready``, and the word it offers does not change until it is
-taken. ``cur_ready`` and ``ref_ready`` may fall with valid high, and the
-upstream holds its word until it is taken.
+taken. Each word is offered until it is taken and never after, and the next
+word can be offered in the cycle after. ``cur_ready`` and ``ref_ready`` may fall
+with valid high, and the upstream holds its word until it is taken.
+
+The flow-control inputs end at registers inside the block, as listed in the
+following table, which sets the sizes of the buffers behind the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register
+     - Buffer
+     - Cycle rule
+   * - ``cur_valid``, ``ref_valid``
+     - the transfer at every edge, the data at each edge with valid and
+       ready high
+     - three entries
+     - ready is high only while the buffer has room for the transfer of the
+       current cycle and one more, so an input that is always valid is taken
+       at one word a cycle
+   * - ``out_ready``
+     - ``out_ready``, at every edge
+     - three entries, the output registers among them
+     - ``out_ready`` alone decides whether the offered word leaves at an edge.
+       The buffer learns of it one edge later, and its third entry holds the
+       word of that cycle, so a word a cycle leaves with ``out_ready`` high
 
 2. Quad format
 ==============
@@ -355,9 +380,10 @@ further input.
 ``rst_n`` is sampled at each rising edge. Let E be the first edge at which it
 is sampled low, and F the first edge after E at which it is sampled high.
 
-- ``cur_ready``, ``ref_ready`` and ``out_valid`` are low from E until F + 1,
-  and may rise after F + 1. The first transfer after a reset can therefore
-  complete at F + 2.
+- ``cur_ready``, ``ref_ready`` and ``out_valid`` are low from E until F + 1.
+  ``cur_ready`` and ``ref_ready`` rise at F + 1, so a word offered on either
+  input is taken at F + 2, the first cycle after the reset. ``out_valid`` rises
+  once a word is ready.
 - ``out_packet`` and ``out_last`` are low from E + 1 until the first word
   after the reset is offered, so that no control output is unknown while
   ``out_valid`` is low.

@@ -129,9 +129,10 @@ The units and their order are listed in the following table.
    * - ``tnr_tile_stats``
      - tile-column accumulators, ``tile_mem``, gain prefetch, STATS packet
    * - ``tnr_output_mux``
-     - quads and statistics onto the output, two-entry output buffer, stall
+     - quads and statistics onto the output, three-entry output buffer, stall
    * - ``tnr_sram_256x64``, ``tnr_clock_gate``, ``tnr_skid_buffer``
-     - macro wrapper with its own clock gate, clock gate, input buffers
+     - macro wrapper with its own clock gate, clock gate, input port register
+       and buffer
 
 4. Arithmetic
 =============
@@ -236,17 +237,56 @@ in a stripe with the reference disabled.
 5.1 Step and stall
 ------------------
 
-``tnr_line_control`` raises ``step`` in a cycle when the stall register is low
-and every input that the step needs is at the head of its buffer. Every
+``tnr_line_control`` raises ``step_ready`` in a cycle when a stripe runs and
+every input that the step needs is at the head of its buffer. Each unit that
+steps holds its own copy of the stall register and forms its own ``step`` as
+``step_ready`` AND NOT its copy, so the AND stands next to the unit's clock
+gates and no stall wire crosses the core in the step's cycle. All copies load
+the same next state, so every unit sees the same step in every cycle. Every
 pipeline register, window and macro address register moves only on a step, so
-an idle or stalled block clocks none of them. ``step`` is formed from
-registers through one AND level and a buffer tree.
+an idle or stalled block clocks none of them. ``step_ready`` is formed from
+registers through one AND level, and each unit's ``step`` through one more.
 
-The output buffer has two entries and is driven by the raw ``out_ready``. The
-stall register is loaded with "the buffer will hold two words". A refused word
-therefore stalls every stage in the next cycle, and the cycle in flight still
-fits. A low ``out_ready`` with the buffer empty stalls nothing, so a DMA that
-waits for ``out_valid`` cannot hang the block.
+The stall registers are listed in the following table. Synthesis keeps them as
+written. The copies have no reset, because ``step_ready`` is low from the first
+edge at which a reset acts until a stripe starts, and the next state is
+cleared one edge after the reset register is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Used by
+     - Reset
+   * - ``u_output_mux.stall``
+     - output buffer, STATS take
+     - yes
+   * - ``stall_copy[0]``
+     - line control, input buffer pops
+     - no
+   * - ``stall_copy[1]``, ``stall_copy[2]``
+     - SRAM wrappers of the north and the south macro row
+     - no
+   * - ``stall_copy[3]`` to ``stall_copy[8]``
+     - motion search, aligner, current and reference noise models, blender,
+       tile statistics
+     - no
+
+The next state of the stall is formed in the output buffer from registers
+alone (Section 5.5). It is high when the two spares could hold two words after
+the coming edge, counting the push of that edge as certain and a spare moved
+to the output registers as known only from the registered ``out_ready``. With
+``out_ready`` held high the stall stays low and a word a cycle streams. A word
+refused at the output stops every stage within two cycles, and the step in
+flight still finds a free spare. A low ``out_ready`` with no word offered
+stalls nothing, so a DMA that waits for ``out_valid`` cannot hang the block.
+
+The copies were added for the 1.2 GHz grade. With one stall register, its
+worst path to a clock-gate enable after the clock tree was +129.4 ps in the
+grade's trial and fell to +9.3 ps in a placement with the new output buffer,
+which put the register at the east edge and the current input buffer's gate at
+the west edge. With the copies the worst is +185.9 ps from the output buffer's
+register and +267.1 ps from a copy.
 
 5.2 Tags
 --------
@@ -293,7 +333,72 @@ stages of at most about 20 logic levels, with the square roots pipelined.
 
 ``tnr_output_mux`` puts filtered quads into the output buffer at the step rate
 and, once the stripe's last quad is in, the STATS packet as fast as the buffer
-takes it. ``out_last`` marks column 255 and the last STATS word.
+takes it. A STATS word enters in a cycle with no quad push and a free spare.
+``out_last`` marks column 255 and the last STATS word.
+
+The buffer has three entries: the output registers, which are the ports, and
+two spares behind them. ``out_ready`` reaches only the hold multiplexers of the
+output registers and its own port register, never a clock-gate enable or the
+count. The output registers' gate opens whenever a word is offered, and the
+raw ``out_ready`` (or a low ``out_valid``) selects load over hold. The offered
+word is the oldest spare not yet moved, or else the word pushed in that cycle.
+While ``out_valid`` is high every push also goes to a spare, since no gate can
+know whether the offered word leaves at that edge. With ``out_valid`` low a
+push goes to the output registers alone. A spare moved to the output registers
+is freed one edge later, when the port register shows the move. The third entry
+holds the word of that extra cycle, so a word a cycle still leaves with
+``out_ready`` held high, each word exactly once.
+
+The buffer's registers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Use
+   * - ``out_data``, ``out_packet``, ``out_last``
+     - 48, 1, 1
+     - flags 0
+     - offered word, loaded when ``out_ready`` is high or ``out_valid`` low
+   * - ``out_valid``
+     - 1
+     - 0
+     - a word is offered; its next state takes the raw ``rst_n``
+   * - ``spare_data``, ``spare_packet``, ``spare_last``
+     - 2 x 50
+     - none
+     - spares, written in turn while a word is offered
+   * - ``spare_count``, ``spare_read``
+     - 2, 1
+     - 0
+     - spares in use, counting one already moved until its move is seen, and
+       the older spare
+   * - ``out_ready_q``
+     - 1
+     - none
+     - port register of ``out_ready``
+   * - ``offer_q``
+     - 1
+     - 0
+     - at the last edge ``out_valid`` was high and a next word was ready;
+       with ``out_ready_q`` it marks a spare moved to the output registers
+   * - ``stall``
+     - 1
+     - 0
+     - the output buffer's stall register (Section 5.1)
+
+Each input stream enters through a port register and a buffer of three
+entries (``tnr_skid_buffer``). The transfer (valid AND the registered ready) is
+registered, and the data register's gate opens on the registered ready, with
+the raw valid selecting load over hold. Only the registered transfer reaches
+the count, the ready and the entry gates. The buffer's head is a register, and
+two spares stand behind it. Ready is set when the count after the edge, plus
+the transfer that may complete in the current cycle, is at most 2, which
+leaves room for that transfer and the next. With the head taken every cycle
+the count stays at 1, so each input streams a word a cycle. Ready's next
+state takes the raw ``rst_n``.
 
 5.6 Gains and statistics
 ------------------------
@@ -328,11 +433,49 @@ into any run, beyond the bench, so the register's next state is proved modulo
 5.7 Reset
 ---------
 
-The reset is registered at the input and distributed from that register. Only
-control registers have a reset. A register with a reset behind a clock gate has
-the reset in the gate's enable. The next state of ``cur_ready``, ``ref_ready``
-and ``out_valid`` takes the raw ``rst_n``, which gives the cycles of Section 6
-of the interface document.
+The reset register is copied once for each unit, and each copy samples
+``rst_n`` directly with no stage between, so every unit is reset at the same
+edges and no reset cycle is added. Synthesis keeps the copies as written, and
+each is placed among its unit's loads. The SRAM wrappers take one copy for
+each macro row, because the two rows lie at opposite edges of the core and one
+copy would have to span it. ``tile_mem`` takes the copy of the tile
+statistics. The copies are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+   * - ``reset_copy[0]``, ``reset_copy[1]``
+     - current and reference input buffers
+   * - ``reset_copy[2]``
+     - packet decoder
+   * - ``reset_copy[3]``
+     - line control
+   * - ``reset_copy[4]``
+     - motion search
+   * - ``reset_copy[5]``
+     - aligner
+   * - ``reset_copy[6]``, ``reset_copy[7]``
+     - current and reference noise models
+   * - ``reset_copy[8]``
+     - blender
+   * - ``reset_copy[9]``
+     - tile statistics, with ``tile_mem``
+   * - ``reset_copy[10]``
+     - output buffer
+   * - ``reset_copy[11]``
+     - SRAM wrappers of the north row (``cur_mem0``, ``cur_mem1``, ``ref_mem0``,
+       ``ref_mem1``)
+   * - ``reset_copy[12]``
+     - SRAM wrappers of the south row (``ref_mem2`` to ``ref_mem4``)
+
+Only control registers have a reset. A register with a reset behind a clock
+gate has the reset in the gate's enable. The next state of ``cur_ready``,
+``ref_ready`` and ``out_valid`` takes the raw ``rst_n``, which gives the cycles
+of Section 6 of the interface document. A transfer completed at E is held in
+an input port register and cleared at E + 1 with the buffer, and the first
+transfer after the reset completes at F + 2.
 
 5.8 Unit interfaces
 -------------------
@@ -340,8 +483,8 @@ of the interface document.
 The signals between the control units and the datapath units are listed in the
 following table. Stage A is the step in which a tag and the read data of the
 step that issued it are at the outputs of the read registers. All of them are
-registers or, for ``step`` and ``tag_cur_word``, one gate level behind
-registers.
+registers or a few gates behind registers: ``tag_cur_word`` and
+``step_ready`` one level, and each unit's ``step`` one more.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +493,18 @@ registers.
      - From
      - Width
      - Meaning
-   * - ``step``
+   * - ``step_ready``
      - line control
      - 1
-     - every pipeline register moves in this cycle
+     - a step is taken in this cycle unless the stall is set
+   * - ``stall_next``
+     - output buffer
+     - 1
+     - next state of every stall register
+   * - ``step``
+     - each unit, from ``step_ready`` and its stall register
+     - 1
+     - every pipeline register of the unit moves in this cycle
    * - ``tag_valid``
      - line control
      - 1
@@ -616,9 +767,11 @@ are listed in the following table.
      - 3,000
      - 6,970
 
-Each port has a register next to it with no logic in between, except
-``out_ready``, which drives the output buffer's pop, its count and the stall
-register's next state within its 470 ps. There is no false or multicycle path
+Each port has a register next to it with no logic in between, except that
+``cur_valid`` and ``ref_valid`` are ANDed with the registered ready into their
+port registers and select the hold multiplexers of the data registers, and
+``out_ready`` selects the hold multiplexers of the output registers beside its
+own port register. No port reaches a count or a clock-gate enable. There is no false or multicycle path
 inside the clock.
 
 10. RTL freeze
