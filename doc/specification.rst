@@ -366,7 +366,7 @@ The buffer's registers are listed in the following table.
      - 1
      - 0
      - a word is offered; its next state takes the raw ``rst_n``
-   * - ``spare_data``, ``spare_packet``, ``spare_last``
+   * - ``g_spare[k].data``, ``.packet``, ``.last``
      - 2 x 50
      - none
      - spares, written in turn while a word is offered

@@ -36,7 +36,6 @@ module tnr_output_mux
   logic                 spare_push;
   logic                 moved;
   logic                 spare_waiting;
-  logic                 offer;
   logic                 offer_valid;
   logic                 output_load;
   logic                 output_clk;
@@ -164,7 +163,10 @@ module tnr_output_mux
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_spare
-    logic spare_clk;
+    logic                 spare_clk;
+    logic [QUAD_BITS-1:0] data;
+    logic                 packet;
+    logic                 last;
 
     tnr_clock_gate u_cg_spare (
       .clk         (clk),
@@ -174,10 +176,14 @@ module tnr_output_mux
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_data[k]   <= in_data;
-      spare_packet[k] <= in_packet;
-      spare_last[k]   <= in_last;
+      data   <= in_data;
+      packet <= in_packet;
+      last   <= in_last;
     end
+
+    assign spare_data[k]   = data;
+    assign spare_packet[k] = packet;
+    assign spare_last[k]   = last;
   end
 
   // Checks

@@ -25,7 +25,6 @@ module tnr_skid_buffer #(
 
   logic [1:0]       count;
   logic [1:0]       count_next;
-  logic [1:0]       spare_count;
   logic             push;
   logic             pop;
   logic             head_load;
@@ -102,9 +101,8 @@ module tnr_skid_buffer #(
 
   // Spares
   // Two entries behind the head, written in turn. spare_read names the older.
-  assign spare_count = (count == 2'd0) ? 2'd0 : count - 2'd1;
   assign spare_write = push & ~((count == 2'd0) | ((count == 2'd1) & pop));
-  assign spare_slot  = spare_read ^ spare_count[0];
+  assign spare_slot  = spare_read ^ (count == 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -115,7 +113,8 @@ module tnr_skid_buffer #(
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_spare
-    logic spare_clk;
+    logic             spare_clk;
+    logic [WIDTH-1:0] entry;
 
     tnr_clock_gate u_cg_spare (
       .clk         (clk),
@@ -125,8 +124,10 @@ module tnr_skid_buffer #(
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_data[k] <= port_data;
+      entry <= port_data;
     end
+
+    assign spare_data[k] = entry;
   end
 
   // Checks
