@@ -285,8 +285,8 @@ The copies were added for the 1.2 GHz grade. With one stall register, its
 worst path to a clock-gate enable after the clock tree was +129.4 ps in the
 grade's trial and fell to +9.3 ps in a placement with the new output buffer,
 which put the register at the east edge and the current input buffer's gate at
-the west edge. With the copies the worst is +185.9 ps from the output buffer's
-register and +267.1 ps from a copy.
+the west edge. With the copies, two placements gave at least +152 ps from the
+output buffer's register and at least +242 ps from a copy.
 
 5.2 Tags
 --------
