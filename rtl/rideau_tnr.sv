@@ -31,12 +31,60 @@ module rideau_tnr
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Reset register
-  logic reset;
+  // Reset registers
+  // One copy for each unit, each sampling rst_n with no stage between, so
+  // every copy is placed at its unit and no unit sees an extra reset cycle.
+  // The SRAM wrappers take one copy for each macro row, because the rows lie
+  // at opposite edges of the core.
+  localparam int RESET_CUR_BUFFER    = 0;
+  localparam int RESET_REF_BUFFER    = 1;
+  localparam int RESET_DECODER       = 2;
+  localparam int RESET_LINE_CONTROL  = 3;
+  localparam int RESET_MOTION_SEARCH = 4;
+  localparam int RESET_ALIGNER       = 5;
+  localparam int RESET_NOISE_CUR     = 6;
+  localparam int RESET_NOISE_REF     = 7;
+  localparam int RESET_BLENDER       = 8;
+  localparam int RESET_TILE_STATS    = 9;
+  localparam int RESET_OUTPUT        = 10;
+  localparam int RESET_NORTH_MACROS  = 11;
+  localparam int RESET_SOUTH_MACROS  = 12;
+  localparam int RESET_COPIES        = 13;
+
+  logic [RESET_COPIES-1:0] reset_copy;
 
   always_ff @(posedge clk) begin
-    reset <= ~rst_n;
+    reset_copy <= {RESET_COPIES{~rst_n}};
   end
+
+  // Stall registers
+  // The output buffer keeps its own stall register, and every other unit
+  // that steps gets a copy loaded from the same next state, so no stall wire
+  // crosses the core in the step's cycle. Each unit ANDs its copy into its
+  // own step, and line control does so inside. The copies have no reset:
+  // step_ready is low from the first edge of a reset until a stripe starts,
+  // and the next state is cleared one edge after the reset register.
+  localparam int STALL_LINE_CONTROL  = 0;
+  localparam int STALL_NORTH_MACROS  = 1;
+  localparam int STALL_SOUTH_MACROS  = 2;
+  localparam int STALL_MOTION_SEARCH = 3;
+  localparam int STALL_ALIGNER       = 4;
+  localparam int STALL_NOISE_CUR     = 5;
+  localparam int STALL_NOISE_REF     = 6;
+  localparam int STALL_BLENDER       = 7;
+  localparam int STALL_TILE_STATS    = 8;
+  localparam int STALL_COPIES        = 9;
+
+  logic                    step_ready;
+  logic                    stall_next;
+  logic [STALL_COPIES-1:0] stall_copy;
+  logic [STALL_COPIES-1:1] unit_step;
+
+  always_ff @(posedge clk) begin
+    stall_copy <= {STALL_COPIES{stall_next}};
+  end
+
+  assign unit_step = {(STALL_COPIES - 1){step_ready}} & ~stall_copy[STALL_COPIES-1:1];
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -44,9 +92,6 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   // Signals
   // ---------------------------------------------------------------------------
-  logic                                     step;
-  logic                                     stall;
-
   // Input buffer heads
   logic                                     cur_head_valid;
   logic [QUAD_BITS+1:0]                     cur_head;
@@ -138,7 +183,7 @@ module rideau_tnr
     .WIDTH (QUAD_BITS + 2)
   ) u_cur_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_copy[RESET_CUR_BUFFER]),
     .rst_n_raw (rst_n),
     .scan_en   (scan_en),
     .in_valid  (cur_valid),
@@ -155,7 +200,7 @@ module rideau_tnr
     .WIDTH (QUAD_BITS)
   ) u_ref_buffer (
     .clk       (clk),
-    .reset     (reset),
+    .reset     (reset_copy[RESET_REF_BUFFER]),
     .rst_n_raw (rst_n),
     .scan_en   (scan_en),
     .in_valid  (ref_valid),
@@ -171,7 +216,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_packet_decoder u_packet_decoder (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_DECODER]),
     .scan_en          (scan_en),
     .head_valid       (cur_head_valid),
     .head_data        (cur_head[QUAD_BITS-1:0]),
@@ -210,7 +255,7 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_line_control u_line_control (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_LINE_CONTROL]),
     .scan_en          (scan_en),
     .stripe_start     (stripe_start),
     .close_early      (close_early),
@@ -232,8 +277,9 @@ module rideau_tnr
     .ref_head_valid   (ref_head_valid),
     .ref_head_quad    (ref_head),
     .ref_take         (ref_take),
-    .stall            (stall),
-    .step             (step),
+    .stall            (stall_copy[STALL_LINE_CONTROL]),
+    .step_ready       (step_ready),
+    .step             (),
     .cur_access       (cur_access),
     .cur_write        (cur_write),
     .cur_address      (cur_address),
@@ -258,9 +304,9 @@ module rideau_tnr
   // Instance names are fixed, because the floorplan places the macros by name
   tnr_sram_256x64 cur_mem0 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (cur_access[0]),
     .write_en   (cur_write[0]),
     .address    (cur_address),
@@ -270,9 +316,9 @@ module rideau_tnr
 
   tnr_sram_256x64 cur_mem1 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (cur_access[1]),
     .write_en   (cur_write[1]),
     .address    (cur_address),
@@ -282,9 +328,9 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem0 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (ref_access[0]),
     .write_en   (ref_write[0]),
     .address    (ref_address),
@@ -294,9 +340,9 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem1 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_NORTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_NORTH_MACROS]),
     .access_en  (ref_access[1]),
     .write_en   (ref_write[1]),
     .address    (ref_address),
@@ -306,9 +352,9 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem2 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[2]),
     .write_en   (ref_write[2]),
     .address    (ref_address),
@@ -318,9 +364,9 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem3 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[3]),
     .write_en   (ref_write[3]),
     .address    (ref_address),
@@ -330,9 +376,9 @@ module rideau_tnr
 
   tnr_sram_256x64 ref_mem4 (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_copy[RESET_SOUTH_MACROS]),
     .scan_en    (scan_en),
-    .advance    (step),
+    .advance    (unit_step[STALL_SOUTH_MACROS]),
     .access_en  (ref_access[4]),
     .write_en   (ref_write[4]),
     .address    (ref_address),
@@ -347,9 +393,9 @@ module rideau_tnr
     .SEARCH_POSITIONS (SEARCH_POSITIONS)
   ) u_motion_search (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_MOTION_SEARCH]),
     .scan_en       (scan_en),
-    .step          (step),
+    .step          (unit_step[STALL_MOTION_SEARCH]),
     .tag_valid     (tag_valid),
     .tag_row       (tag_row),
     .tag_col       (tag_col),
@@ -385,9 +431,9 @@ module rideau_tnr
     .SEARCH_POSITIONS (SEARCH_POSITIONS)
   ) u_aligner (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (reset_copy[RESET_ALIGNER]),
     .scan_en        (scan_en),
-    .step           (step),
+    .step           (unit_step[STALL_ALIGNER]),
     .stripe_rows    (stripe_rows),
     .tag_valid      (tag_valid),
     .tag_row        (tag_row),
@@ -410,46 +456,46 @@ module rideau_tnr
   tnr_noise_model #(
     .SIDE_BITS (QUAD_BITS + ROW_BITS + COL_BITS)
   ) u_noise_cur (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .step        (step),
+    .clk          (clk),
+    .reset        (reset_copy[RESET_NOISE_CUR]),
+    .scan_en      (scan_en),
+    .step         (unit_step[STALL_NOISE_CUR]),
     .stripe_start (stripe_start),
-    .black_level (black_level),
-    .vst_scale   (vst_scale),
-    .vst_offset  (vst_offset),
-    .in_valid    (align_valid),
-    .in_quad     (align_cur_quad),
-    .in_side     ({align_cur_quad, align_row, align_col}),
-    .out_valid   (cur_stab_valid),
-    .out_stab    (cur_stab),
-    .out_side    (cur_side)
+    .black_level  (black_level),
+    .vst_scale    (vst_scale),
+    .vst_offset   (vst_offset),
+    .in_valid     (align_valid),
+    .in_quad      (align_cur_quad),
+    .in_side      ({align_cur_quad, align_row, align_col}),
+    .out_valid    (cur_stab_valid),
+    .out_stab     (cur_stab),
+    .out_side     (cur_side)
   );
 
   tnr_noise_model #(
     .SIDE_BITS (1)
   ) u_noise_ref (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .step        (step),
+    .clk          (clk),
+    .reset        (reset_copy[RESET_NOISE_REF]),
+    .scan_en      (scan_en),
+    .step         (unit_step[STALL_NOISE_REF]),
     .stripe_start (stripe_start),
-    .black_level (black_level),
-    .vst_scale   (vst_scale),
-    .vst_offset  (vst_offset),
-    .in_valid    (align_valid),
-    .in_quad     (align_ref_quad),
-    .in_side     (align_moving),
-    .out_valid   (ref_stab_valid),
-    .out_stab    (ref_stab),
-    .out_side    (ref_side)
+    .black_level  (black_level),
+    .vst_scale    (vst_scale),
+    .vst_offset   (vst_offset),
+    .in_valid     (align_valid),
+    .in_quad      (align_ref_quad),
+    .in_side      (align_moving),
+    .out_valid    (ref_stab_valid),
+    .out_stab     (ref_stab),
+    .out_side     (ref_side)
   );
 
   tnr_blender u_blender (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (reset_copy[RESET_BLENDER]),
     .scan_en       (scan_en),
-    .step          (step),
+    .step          (unit_step[STALL_BLENDER]),
     .stripe_start  (stripe_start),
     .ref_enable    (reference_enable),
     .black_level   (black_level),
@@ -478,9 +524,9 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_tile_stats u_tile_stats (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (reset_copy[RESET_TILE_STATS]),
     .scan_en          (scan_en),
-    .step             (step),
+    .step             (unit_step[STALL_TILE_STATS]),
     .dp_valid         (dp_valid),
     .dp_row           (dp_row),
     .dp_col           (dp_col),
@@ -511,10 +557,10 @@ module rideau_tnr
   // ---------------------------------------------------------------------------
   tnr_output_mux u_output_mux (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_copy[RESET_OUTPUT]),
     .rst_n_raw   (rst_n),
     .scan_en     (scan_en),
-    .step        (step),
+    .step_ready  (step_ready),
     .dp_valid    (dp_valid),
     .dp_quad     (dp_quad),
     .dp_col      (dp_col),
@@ -522,7 +568,7 @@ module rideau_tnr
     .stats_data  (stats_data),
     .stats_last  (stats_last),
     .stats_take  (stats_take),
-    .stall       (stall),
+    .stall_next  (stall_next),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_data    (out_data),
