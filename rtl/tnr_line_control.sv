@@ -130,9 +130,10 @@ module tnr_line_control
   assign take_current = step & need_current;
   assign ref_take     = step & ref_needed;
 
-  // Quads with no stripe to go to are dropped, one a cycle
+  // Quads with no stripe to go to are dropped, one a cycle, unless the
+  // output stalls the block
   assign expects_current = running & ~closed & ~row_past;
-  assign drop            = cur_head_valid & ~cur_head_packet & decoder_idle & ~expects_current;
+  assign drop            = cur_head_valid & ~cur_head_packet & decoder_idle & ~expects_current & ~stall;
   assign cur_take        = take_current | drop;
 
   assign row_change    = column_last;

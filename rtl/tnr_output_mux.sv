@@ -62,6 +62,7 @@ module tnr_output_mux
   // registers one cycle late, from moved.
   logic out_ready_q;
   logic offer_q;
+  logic refused;
 
   always_ff @(posedge clk) begin
     out_ready_q <= out_ready;
@@ -76,6 +77,19 @@ module tnr_output_mux
   end
 
   assign moved = out_ready_q & offer_q;
+
+  // Refused word
+  // A word that waited at the last edge stalls the block even with free
+  // spares, so that no input is taken for long while the write DMA holds
+  // out_ready low, also when no quad is being pushed (a reference prefill
+  // behind a waiting STATS word).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= out_valid & ~out_ready;
+    end
+  end
 
   // Pushes
   // A STATS word waits for any cycle without a quad push and a free spare,
@@ -147,8 +161,8 @@ module tnr_output_mux
   // edge, so that each unit's copy is loaded over a plain wire. It is set
   // when the spares could hold two words after this edge, and the push of
   // the next step then still finds a free spare whether or not the offered
-  // word leaves.
-  assign stall_next = ({1'b0, spare_count} + {2'b00, out_valid} >= {2'b00, moved} + 3'd2);
+  // word leaves. A refused word sets it too.
+  assign stall_next = ({1'b0, spare_count} + {2'b00, out_valid} >= {2'b00, moved} + 3'd2) | refused;
 
   always_ff @(posedge clk) begin
     if (reset) begin
