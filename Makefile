@@ -472,7 +472,7 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
 ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv \
-         check-sram-clock test-check-sram-clock test-bench-exit
+         check-sram-clock test-check-sram-clock test-bench-exit check-flow-control test-check-flow-control
 
 # =============================================================================
 # Continuous integration
@@ -516,7 +516,7 @@ RESET_SEED    ?= 1
 .PHONY: own-checks check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating
 
 own-checks: check-scan test-check-scan check-reset-x test-check-reset-x check-gating test-check-gating \
-            check-sram-clock test-check-sram-clock
+            check-sram-clock test-check-sram-clock check-flow-control test-check-flow-control
 
 # Cell models
 # The kit ships behavioural models for RVT cells only, so every Vt is
@@ -679,6 +679,38 @@ test-bench-exit:
 	grep -qx "BENCH FAIL" $(BENCH_EXIT_DIR)/bad.log
 	grep -m1 -E "row 0 column 254: expected [0-9a-f]+ packet 0 last 0, got [0-9a-f]+ packet 0 last 1" \
 	  $(BENCH_EXIT_DIR)/bad.log
+
+# Flow control behind a waiting output word
+FLOW_CONTROL_DIR   = $(CHECK_DIR)/flow_control
+FLOW_CONTROL_BAD   = $(CHECK_DIR)/flow_control_bad
+FLOW_CONTROL_BENCH = tb/tnr_model_pkg.sv tb/tnr_stimulus_pkg.sv tests/flow/flow_control_monitor.sv \
+                     tests/flow/flow_control_tb.sv
+
+.PHONY: check-flow-control test-check-flow-control
+
+check-flow-control:
+	rm -rf $(FLOW_CONTROL_DIR) && mkdir -p $(FLOW_CONTROL_DIR)
+	$(call run_sim,flow_control_tb,$(RTL_FILES) $(MACRO_MODELS) $(FLOW_CONTROL_BENCH)) \
+	  > $(FLOW_CONTROL_DIR)/rtl.log 2>&1 || { tail -20 $(FLOW_CONTROL_DIR)/rtl.log; exit 1; }
+	grep "^case " $(FLOW_CONTROL_DIR)/rtl.log
+	grep -H "^PASS flow-control" $(FLOW_CONTROL_DIR)/rtl.log
+
+# The copy stalls only on full spares and drops quads outside a stripe under
+# a stall, as the RTL did before a refused word stalled the block. Cases a and
+# b must fail on their counts, and case c, with full spares, must still pass.
+test-check-flow-control:
+	rm -rf $(FLOW_CONTROL_BAD) && mkdir -p $(FLOW_CONTROL_BAD)
+	cp -r rtl $(FLOW_CONTROL_BAD)/
+	patch -s -d $(FLOW_CONTROL_BAD) -p1 < tests/cases/flow_control_no_refused.patch
+	! $(call run_sim,flow_control_tb,$(addprefix $(FLOW_CONTROL_BAD)/,$(RTL_FILES)) $(MACRO_MODELS) \
+	  $(FLOW_CONTROL_BENCH)) > $(FLOW_CONTROL_BAD)/rtl.log 2>&1
+	grep -qE "case a: [0-9]+ reference and [0-9]+ current quads taken while an output word waited, limit 16" \
+	  $(FLOW_CONTROL_BAD)/rtl.log
+	grep -qE "case b: [0-9]+ reference and [0-9]+ current quads taken while an output word waited, limit 16" \
+	  $(FLOW_CONTROL_BAD)/rtl.log
+	! grep -qE "case c: .*limit 16" $(FLOW_CONTROL_BAD)/rtl.log
+	grep -qx "FAIL flow-control: 2 errors" $(FLOW_CONTROL_BAD)/rtl.log
+	grep "^case " $(FLOW_CONTROL_BAD)/rtl.log
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)

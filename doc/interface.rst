@@ -365,8 +365,10 @@ decoder expects a header is treated as a header.
 
 The output stream never stalls the block while no word waits at the output.
 When the write DMA holds ``out_ready`` low with a word waiting, the block stops
-taking input within a few cycles and loses nothing. A DMA may wait for
-``out_valid`` before it raises ``out_ready``.
+taking input within a few cycles and loses nothing. While a word waits, each
+input takes at most 16 quads, also at stripe start and outside a stripe, but
+packet words can still be taken. A DMA may wait for ``out_valid`` before it
+raises ``out_ready``.
 
 The block adds no bubble within a stripe: with both inputs always valid and
 ``out_ready`` always high, the 256 S filtered quads of a stripe leave on
