@@ -266,25 +266,30 @@ Each vertical offset group keeps its own copy of the two reference luma rows
 that it reads, (H + 1) / 2 + 4 columns long at H up to 5 (6 at H = 3), so that
 the window fans out to 2H + 1 units rather than to all of them. At H = 7 and 9
 the offsets reach past the 3-column read lead, so the current column is
-processed 1 or 2 steps late and the window grows by as much. Each unit adds
-two differences a step for four steps. The minimum is found by a pipelined
-radix-4 compare tree on {SAD, rank}, then refined. The vector of block b is
-written to a double-banked vector register file (bank k mod 2) no later than
-the tag of column 4b + 3 + 8. It stays there for both rows of the band. The
-search takes 5 steps from the tag of column 4b + 3 to the write at H = 3 and
-5, and 8 at H = 9.
+processed 1 or 2 steps late and the window grows by as much. Each unit takes
+two differences a step for four steps through three registers: the two
+signed differences, their pair sum (the sum of the two magnitudes), and the
+block sum, which adds the pair sum to itself. The block sum is the only loop,
+and it is a two-input add. The minimum is found by a pipelined radix-4
+compare tree on {SAD, rank}, then refined. The vector of block b is written
+to a double-banked vector register file (bank k mod 2) no later than the tag
+of column 4b + 3 + 9 (``MV_LATENCY``). It stays there for both rows of the
+band. The search takes 6 steps from the tag of column 4b + 3 to the write at
+H = 3 and 5, 8 at H = 7 and 9 at H = 9.
 
 5.4 Aligner and datapath
 ------------------------
 
 The aligner keeps one window of quads for each reference macro. It forms
-output column c' = c - 12 of row r - 1 while the tag of row r, column c is at
-its input (the column wraps into the next row near the end of a row). The
-reference is read 3 columns ahead, so column c' + s sits 15 - s entries
-behind the newest read, and the window is 16 + (H + 1) / 2 entries long (18
-at H = 3). The row
-multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
-select. The current quad is delayed by the same 12 steps. The two noise-model
+output column c' = c - 13 of row r - 1 while the tag of row r, column c is at
+its input (the column wraps into the next row near the end of a row). The lag
+of 13 steps (``ALIGN_LAG``) is ``MV_LATENCY`` + 4, so the first read of the
+vector of block b, at the tag of column 4b + 13, comes one step after its
+latest write. The reference is read 3 columns ahead, so column c' + s sits
+16 - s entries behind the newest read, and the window is 17 + (H + 1) / 2
+entries long (19 at H = 3). The row multiplexers select macro
+(r - 1 + v) mod 5 through a registered one-hot select. The current quad is
+delayed by the same 13 steps. The two noise-model
 instances, the blender and the inverse transform follow as a pipeline of
 stages of at most about 20 logic levels, with the square roots pipelined.
 

@@ -129,9 +129,11 @@ module tnr_aligner
 
   // Current quads, delayed to meet their reference
   for (genvar k = 0; k < ALIGN_LAG; k += 2) begin : delay_g
-    logic                         pair_clk;
-    logic [QUAD_BITS-1:0]         feed;
-    logic [1:0][QUAD_BITS-1:0]    entries;
+    localparam int ENTRIES = (k + 1 < ALIGN_LAG) ? 2 : 1;
+
+    logic                                pair_clk;
+    logic [QUAD_BITS-1:0]                feed;
+    logic [ENTRIES-1:0][QUAD_BITS-1:0]   entries;
 
     tnr_clock_gate u_cg_pair (
       .clk         (clk),
@@ -146,12 +148,19 @@ module tnr_aligner
       assign feed = current_delay[k-1];
     end
 
-    always_ff @(posedge pair_clk) begin
-      entries <= {entries[0], feed};
+    if (ENTRIES == 2) begin : two_g
+      always_ff @(posedge pair_clk) begin
+        entries <= {entries[0], feed};
+      end
+    end else begin : one_g
+      always_ff @(posedge pair_clk) begin
+        entries <= feed;
+      end
     end
 
-    assign current_delay[k]   = entries[0];
-    assign current_delay[k+1] = entries[1];
+    for (genvar e = 0; e < ENTRIES; e++) begin : tap_g
+      assign current_delay[k+e] = entries[e];
+    end
   end
 
   // ---------------------------------------------------------------------------

@@ -8,8 +8,10 @@ module tnr_block_match
   input  logic                 clk,
   input  logic                 scan_en,
   input  logic                 step,
-  input  logic                 active,
-  input  logic                 first,
+  input  logic                 window_valid,
+  input  logic                 difference_valid,
+  input  logic                 pair_valid,
+  input  logic                 pair_first,
 
   input  logic [LUMA_BITS-1:0] cur_top,
   input  logic [LUMA_BITS-1:0] cur_bottom,
@@ -23,19 +25,37 @@ module tnr_block_match
 
   localparam int WIDE_BITS = LUMA_BITS + 2;
 
-  logic                 unit_clk;
+  logic                 difference_clk;
+  logic                 pair_clk;
+  logic                 sum_clk;
   logic [WIDE_BITS-1:0] top_sum;
   logic [WIDE_BITS-1:0] bottom_sum;
   logic [LUMA_BITS:0]   top_difference;
   logic [LUMA_BITS:0]   bottom_difference;
   logic [LUMA_BITS-1:0] top_magnitude;
   logic [LUMA_BITS-1:0] bottom_magnitude;
+  logic [LUMA_BITS:0]   pair_sum;
+  logic [15:0]          sad_base;
 
-  tnr_clock_gate u_cg_unit (
+  tnr_clock_gate u_cg_difference (
     .clk         (clk),
-    .enable      (step & active),
+    .enable      (step & window_valid),
     .test_enable (scan_en),
-    .gated_clk   (unit_clk)
+    .gated_clk   (difference_clk)
+  );
+
+  tnr_clock_gate u_cg_pair (
+    .clk         (clk),
+    .enable      (step & difference_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  tnr_clock_gate u_cg_sum (
+    .clk         (clk),
+    .enable      (step & pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
   );
 
   // Signed differences
@@ -45,23 +65,29 @@ module tnr_block_match
   assign top_sum    = {1'b0, cur_top, 1'b0} - WIDE_BITS'(ref_top_left) - WIDE_BITS'(ref_top_right);
   assign bottom_sum = {1'b0, cur_bottom, 1'b0} - WIDE_BITS'(ref_bottom_left) - WIDE_BITS'(ref_bottom_right);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge difference_clk) begin
     top_difference    <= top_sum[WIDE_BITS-1:1];
     bottom_difference <= bottom_sum[WIDE_BITS-1:1];
   end
 
-  // Block sum
+  // Pair sum
   // The magnitude of a negative difference is its complement plus one, and
-  // the two ones enter the sum as carries.
+  // the two ones enter the sum as carries. Both magnitudes are at most 8190,
+  // so the pair fits 14 bits.
   assign top_magnitude    = top_difference[LUMA_BITS-1:0] ^ {LUMA_BITS{top_difference[LUMA_BITS]}};
   assign bottom_magnitude = bottom_difference[LUMA_BITS-1:0] ^ {LUMA_BITS{bottom_difference[LUMA_BITS]}};
 
-  always_ff @(posedge unit_clk) begin
-    if (first) begin
-      sad <= 16'(top_magnitude) + 16'(bottom_magnitude) + 16'(top_difference[LUMA_BITS]) + 16'(bottom_difference[LUMA_BITS]);
-    end else begin
-      sad <= sad + 16'(top_magnitude) + 16'(bottom_magnitude) + 16'(top_difference[LUMA_BITS]) + 16'(bottom_difference[LUMA_BITS]);
-    end
+  always_ff @(posedge pair_clk) begin
+    pair_sum <= (LUMA_BITS+1)'(top_magnitude) + (LUMA_BITS+1)'(bottom_magnitude)
+              + (LUMA_BITS+1)'(top_difference[LUMA_BITS]) + (LUMA_BITS+1)'(bottom_difference[LUMA_BITS]);
+  end
+
+  // Block sum
+  // The pair sum is all that enters the loop, so the loop is one two-input add.
+  assign sad_base = sad & {16{~pair_first}};
+
+  always_ff @(posedge sum_clk) begin
+    sad <= sad_base + 16'(pair_sum);
   end
 
 endmodule

@@ -123,6 +123,11 @@ module tnr_motion_search
   logic                  diff_last;
   logic [5:0]            diff_block;
   logic                  diff_bank;
+  logic                  pair_valid;
+  logic                  pair_first;
+  logic                  pair_last;
+  logic [5:0]            pair_block;
+  logic                  pair_bank;
   logic                  sad_valid;
   logic [5:0]            sad_block;
   logic                  sad_bank;
@@ -144,13 +149,15 @@ module tnr_motion_search
     if (reset) begin
       window_valid <= 1'b0;
       diff_valid   <= 1'b0;
+      pair_valid   <= 1'b0;
       sad_valid    <= 1'b0;
       stage_valid  <= '0;
       write_group  <= '0;
     end else begin
       window_valid <= tag_valid & lagged_search;
       diff_valid   <= window_valid;
-      sad_valid    <= diff_valid & diff_last;
+      pair_valid   <= diff_valid;
+      sad_valid    <= pair_valid & pair_last;
       stage_valid[0] <= sad_valid;
       for (int l = 1; l < LEVELS - 1; l++) begin
         stage_valid[l] <= stage_valid[l - 1];
@@ -168,8 +175,12 @@ module tnr_motion_search
     diff_last      <= (window_col[1:0] == 2'd3);
     diff_block     <= window_col[7:2];
     diff_bank      <= window_bank;
-    sad_block      <= diff_block;
-    sad_bank       <= diff_bank;
+    pair_first     <= diff_first;
+    pair_last      <= diff_last;
+    pair_block     <= diff_block;
+    pair_bank      <= diff_bank;
+    sad_block      <= pair_block;
+    sad_bank       <= pair_bank;
     stage_block[0] <= sad_block;
     stage_bank[0]  <= sad_bank;
     for (int l = 1; l < LEVELS - 1; l++) begin
@@ -327,8 +338,10 @@ module tnr_motion_search
         .clk              (clk),
         .scan_en          (scan_en),
         .step             (step),
-        .active           (window_valid | diff_valid),
-        .first            (diff_first),
+        .window_valid     (window_valid),
+        .difference_valid (diff_valid),
+        .pair_valid       (pair_valid),
+        .pair_first       (pair_first),
         .cur_top          (cur_top),
         .cur_bottom       (cur_bottom),
         .ref_top_left     (top_taps[LEFT]),

@@ -28,7 +28,7 @@ package tnr_pkg;
   localparam int REF_LEAD_ROWS   = 2;
 
   // Vector lag between search and aligner, in steps
-  localparam int MV_LATENCY      = 8;
+  localparam int MV_LATENCY      = 9;
   localparam int ALIGN_LAG       = MV_LATENCY + 4;
 
   // Scan

@@ -153,10 +153,13 @@ module aligner_pair_check
   // ===========================================================================
   // Observer
   // ===========================================================================
-  // Steps with a valid tag since the last step without one, held at 12. A
-  // window entry written in a step without a tag leaves the window after 12
-  // more shifts from entry 6.
-  localparam int FLUSH = 12;
+  // Steps with a valid tag since the last step without one, held at FLUSH. A
+  // window entry written in a step without a tag leaves the window after
+  // FLUSH more shifts from entry 6. At H = 3 the window holds ALIGN_LAG + 6
+  // entries.
+  localparam int WINDOW_DEPTH = ALIGN_LAG + 6;
+  localparam int FIRST_ENTRY  = 6;
+  localparam int FLUSH        = WINDOW_DEPTH - FIRST_ENTRY;
 
   logic       settled   = 1'b0;
   logic [3:0] since_gap = 4'd0;
@@ -180,9 +183,7 @@ module aligner_pair_check
   // Checks
   // ===========================================================================
   // Entries 6 and 7 of macro 2's window are the mutated pair
-  localparam int WINDOW_DEPTH = 18;
-  localparam int MUTATED      = 2;
-  localparam int FIRST_ENTRY  = 6;
+  localparam int MUTATED = 2;
 
   logic stages_follow;
   logic windows_match;
@@ -240,7 +241,7 @@ module aligner_pair_check
       end
       stage_follows : assert (stages_follow);
 
-      // Row 1 is never tagged within 12 steps of a gap
+      // Row 1 is never tagged within FLUSH steps of a gap
       if (tag_valid) begin
         tag_gap : assert (since_gap >= ((tag_row == '0) ? ((tag_col < 8'(FLUSH)) ? 4'(tag_col) : 4'(FLUSH)) : 4'(FLUSH)));
       end
