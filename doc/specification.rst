@@ -262,15 +262,26 @@ together from then on.
 5.3 Motion search
 -----------------
 
-Each vertical offset group keeps its own copy of the two reference luma rows
-that it reads, (H + 1) / 2 + 4 columns long at H up to 5 (6 at H = 3), so that
-the window fans out to 2H + 1 units rather than to all of them. At H = 7 and 9
-the offsets reach past the 3-column read lead, so the current column is
-processed 1 or 2 steps late and the window grows by as much. Each unit takes
-two differences a step for four steps through three registers: the two
-signed differences, their pair sum (the sum of the two magnitudes), and the
-block sum, which adds the pair sum to itself. The block sum is the only loop,
-and it is a two-input add. The minimum is found by a pipelined radix-4
+Each of the four reference luma rows that the search of a band reads has one
+window. Its taps hold the columns from c - (H + 1) / 2 + 1 to the newest read,
+c + 3, so a window has (H + 1) / 2 + 3 taps at H up to 5 (5 at H = 3). At H = 7
+and 9 the offsets reach past the 3-column read lead, so the current column is
+processed 1 or 2 steps late and the window grows by as much. Beside its taps,
+each window holds the rounded means P of Section 4.2 for the half-quad
+offsets. The means shift with the taps, and only the newest is added in a
+step, from two taps that are already registered, so no add follows the
+window's entry. At H = 3 a window holds all H + 1 means. From H = 5 on, the
+last half-quad offset needs the column that enters in the same step, so a
+window holds H means and the unit of that offset forms
+floor((2 cur - a - b) / 2) itself. Group v reads rows v and v + 1 and keeps its
+own copy of the two current proxies. Each tap and mean feeds one unit in each
+group that reads its row, and every other difference is a single two-input
+subtraction.
+
+Each unit takes two differences a step for four steps through three
+registers: the two signed differences, their pair sum (the sum of the two
+magnitudes), and the block sum, which adds the pair sum to itself. The block
+sum is the only loop, and it is a two-input add. The minimum is found by a pipelined radix-4
 compare tree on {SAD, rank}, then refined. The vector of block b is written
 to a double-banked vector register file (bank k mod 2) no later than the tag
 of column 4b + 3 + 9 (``MV_LATENCY``). It stays there for both rows of the

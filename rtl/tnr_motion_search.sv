@@ -42,6 +42,7 @@ module tnr_motion_search
   localparam int REACH      = (H + 1) / 2;
   localparam int LAG        = (REACH > READ_LEAD) ? REACH - READ_LEAD : 0;
   localparam int TAPS       = REACH + LAG + READ_LEAD + 1;
+  localparam int MEANS      = (H + 1 < TAPS - 2) ? H + 1 : TAPS - 2;
   localparam int WRAP_COL   = QUADS_PER_ROW - READ_LEAD;
 
   function automatic int level_width(input int level);
@@ -124,7 +125,6 @@ module tnr_motion_search
   logic [5:0]            diff_block;
   logic                  diff_bank;
   logic                  pair_valid;
-  logic                  pair_first;
   logic                  pair_last;
   logic [5:0]            pair_block;
   logic                  pair_bank;
@@ -175,7 +175,6 @@ module tnr_motion_search
     diff_last      <= (window_col[1:0] == 2'd3);
     diff_block     <= window_col[7:2];
     diff_bank      <= window_bank;
-    pair_first     <= diff_first;
     pair_last      <= diff_last;
     pair_block     <= diff_block;
     pair_bank      <= diff_bank;
@@ -302,52 +301,103 @@ module tnr_motion_search
   // ---------------------------------------------------------------------------
   // Windows and block-match units
   // ---------------------------------------------------------------------------
+  // One window per reference row. Group v reads rows v and v + 1, and each
+  // tap and mean feeds a single unit of each group that reads its row.
   logic [UNITS-1:0][15:0] sad;
 
-  for (genvar group = 0; group < 3; group++) begin : group_g
-    logic [TAPS-1:0][LUMA_BITS-1:0] top_taps;
-    logic [TAPS-1:0][LUMA_BITS-1:0] bottom_taps;
-    logic [LUMA_BITS-1:0]           cur_top;
-    logic [LUMA_BITS-1:0]           cur_bottom;
+  for (genvar row = 0; row < 4; row++) begin : row_g
+    logic [TAPS-1:1][LUMA_BITS-1:0]  taps;
+    logic [MEANS-1:0][LUMA_BITS-1:0] means;
 
     tnr_search_window #(
-      .TAPS (TAPS)
+      .TAPS  (TAPS),
+      .MEANS (MEANS)
     ) u_window (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .step          (step),
-      .valid         (tag_valid),
-      .pad           (pad),
-      .fill          (fill),
-      .ref_top       (ref_luma[group]),
-      .ref_bottom    (ref_luma[group + 1]),
-      .cur_top_in    (lagged_cur_top),
-      .cur_bottom_in (lagged_cur_bottom),
-      .top_taps      (top_taps),
-      .bottom_taps   (bottom_taps),
-      .cur_top       (cur_top),
-      .cur_bottom    (cur_bottom)
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .step     (step),
+      .valid    (tag_valid),
+      .pad      (pad),
+      .fill     (fill),
+      .ref_luma (ref_luma[row]),
+      .taps     (taps),
+      .means    (means)
+    );
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : group_g
+    logic                            cur_clk;
+    logic [TAPS-1:1][LUMA_BITS-1:0]  top_taps;
+    logic [TAPS-1:1][LUMA_BITS-1:0]  bottom_taps;
+    logic [MEANS-1:0][LUMA_BITS-1:0] top_means;
+    logic [MEANS-1:0][LUMA_BITS-1:0] bottom_means;
+    logic [LUMA_BITS-1:0]            cur_top;
+    logic [LUMA_BITS-1:0]            cur_bottom;
+
+    assign top_taps     = row_g[group].taps;
+    assign bottom_taps  = row_g[group + 1].taps;
+    assign top_means    = row_g[group].means;
+    assign bottom_means = row_g[group + 1].means;
+
+    // Current proxies, one copy per group
+    tnr_clock_gate u_cg_cur (
+      .clk         (clk),
+      .enable      (step & tag_valid),
+      .test_enable (scan_en),
+      .gated_clk   (cur_clk)
     );
 
-    // Tap (o + 1) / 2 is column c + floor(h / 2) for offset h = o - H
+    always_ff @(posedge cur_clk) begin
+      cur_top    <= lagged_cur_top;
+      cur_bottom <= lagged_cur_bottom;
+    end
+
+    // Tap (o + 1) / 2 is column c + floor(h / 2) for offset h = o - H. An
+    // odd h takes the mean of that tap and the next. At H = 5 and up the
+    // last odd h lies past the means and takes both taps.
     for (genvar o = 0; o < OFFSETS; o++) begin : offset_g
       localparam int LEFT  = (o + 1) / 2;
-      localparam int RIGHT = LEFT + ((o % 2 == 0) ? 1 : 0);
+      localparam bit HALF  = (o % 2 == 0);
+      localparam bit SPLIT = HALF && (LEFT >= MEANS);
 
-      tnr_block_match u_match (
+      logic [LUMA_BITS-1:0] top_left;
+      logic [LUMA_BITS-1:0] top_right;
+      logic [LUMA_BITS-1:0] bottom_left;
+      logic [LUMA_BITS-1:0] bottom_right;
+
+      if (SPLIT) begin : split_g
+        assign top_left     = top_taps[LEFT];
+        assign top_right    = top_taps[LEFT + 1];
+        assign bottom_left  = bottom_taps[LEFT];
+        assign bottom_right = bottom_taps[LEFT + 1];
+      end else if (HALF) begin : mean_g
+        assign top_left     = top_means[LEFT];
+        assign top_right    = top_means[LEFT];
+        assign bottom_left  = bottom_means[LEFT];
+        assign bottom_right = bottom_means[LEFT];
+      end else begin : whole_g
+        assign top_left     = top_taps[LEFT];
+        assign top_right    = top_taps[LEFT];
+        assign bottom_left  = bottom_taps[LEFT];
+        assign bottom_right = bottom_taps[LEFT];
+      end
+
+      tnr_block_match #(
+        .SPLIT (SPLIT)
+      ) u_match (
         .clk              (clk),
         .scan_en          (scan_en),
         .step             (step),
         .window_valid     (window_valid),
         .difference_valid (diff_valid),
+        .difference_first (diff_first),
         .pair_valid       (pair_valid),
-        .pair_first       (pair_first),
         .cur_top          (cur_top),
         .cur_bottom       (cur_bottom),
-        .ref_top_left     (top_taps[LEFT]),
-        .ref_top_right    (top_taps[RIGHT]),
-        .ref_bottom_left  (bottom_taps[LEFT]),
-        .ref_bottom_right (bottom_taps[RIGHT]),
+        .ref_top_left     (top_left),
+        .ref_top_right    (top_right),
+        .ref_bottom_left  (bottom_left),
+        .ref_bottom_right (bottom_right),
         .sad              (sad[group * OFFSETS + o])
       );
     end

@@ -1,11 +1,12 @@
 // -----------------------------------------------------------------------------
 // tnr_search_window.sv
-// Two-row luma window of one vertical offset
+// Luma window of one reference row
 // -----------------------------------------------------------------------------
 module tnr_search_window
   import tnr_pkg::*;
 #(
-  parameter int TAPS = 7
+  parameter int TAPS  = 6,
+  parameter int MEANS = 4
 ) (
   input  logic                            clk,
   input  logic                            scan_en,
@@ -14,65 +15,60 @@ module tnr_search_window
   input  logic                            pad,
   input  logic                            fill,
 
-  input  logic [LUMA_BITS-1:0]            ref_top,
-  input  logic [LUMA_BITS-1:0]            ref_bottom,
-  input  logic [LUMA_BITS-1:0]            cur_top_in,
-  input  logic [LUMA_BITS-1:0]            cur_bottom_in,
+  input  logic [LUMA_BITS-1:0]            ref_luma,
 
-  output logic [TAPS-1:0][LUMA_BITS-1:0]  top_taps,
-  output logic [TAPS-1:0][LUMA_BITS-1:0]  bottom_taps,
-  output logic [LUMA_BITS-1:0]            cur_top,
-  output logic [LUMA_BITS-1:0]            cur_bottom
+  output logic [TAPS-1:1][LUMA_BITS-1:0]  taps,
+  output logic [MEANS-1:0][LUMA_BITS-1:0] means
 );
 
-  logic                 top_clk;
-  logic                 bottom_clk;
-  logic [LUMA_BITS-1:0] top_entry;
-  logic [LUMA_BITS-1:0] bottom_entry;
+  logic                 row_clk;
+  logic [LUMA_BITS-1:0] entry;
+  logic [LUMA_BITS:0]   pair_sum;
 
-  tnr_clock_gate u_cg_top (
+  tnr_clock_gate u_cg_row (
     .clk         (clk),
     .enable      (step & valid),
     .test_enable (scan_en),
-    .gated_clk   (top_clk)
-  );
-
-  tnr_clock_gate u_cg_bottom (
-    .clk         (clk),
-    .enable      (step & valid),
-    .test_enable (scan_en),
-    .gated_clk   (bottom_clk)
+    .gated_clk   (row_clk)
   );
 
   // Right edge repeats column 255
-  assign top_entry    = pad ? top_taps[TAPS-1]    : ref_top;
-  assign bottom_entry = pad ? bottom_taps[TAPS-1] : ref_bottom;
+  assign entry = pad ? taps[TAPS-1] : ref_luma;
 
   // Shift, or fill the whole row with column 0
   // Column 0 arrives first in its band, so filling every tap with it makes
-  // the taps left of the stripe read column 0 with no mux at the taps.
-  always_ff @(posedge top_clk) begin
-    for (int i = 0; i < TAPS - 1; i++) begin
+  // the taps left of the stripe read column 0 with no mux at the taps. Tap 0
+  // is kept only as the left half of mean 0, so it has no register.
+  always_ff @(posedge row_clk) begin
+    for (int i = 1; i < TAPS - 1; i++) begin
       if (fill) begin
-        top_taps[i] <= top_entry;
+        taps[i] <= entry;
       end else begin
-        top_taps[i] <= top_taps[i + 1];
+        taps[i] <= taps[i + 1];
       end
     end
-    top_taps[TAPS-1] <= top_entry;
-    cur_top          <= cur_top_in;
+    taps[TAPS-1] <= entry;
   end
 
-  always_ff @(posedge bottom_clk) begin
-    for (int i = 0; i < TAPS - 1; i++) begin
+  // Rounded means of neighbouring taps
+  // Mean i pairs taps i and i + 1. The means shift with the taps, and only
+  // the newest is added, from taps that are already registered, so no add
+  // follows the entry. MEANS is therefore at most TAPS - 2.
+  assign pair_sum = {1'b0, taps[MEANS]} + {1'b0, taps[MEANS+1]} + (LUMA_BITS+1)'(1);
+
+  always_ff @(posedge row_clk) begin
+    for (int i = 0; i < MEANS - 1; i++) begin
       if (fill) begin
-        bottom_taps[i] <= bottom_entry;
+        means[i] <= entry;
       end else begin
-        bottom_taps[i] <= bottom_taps[i + 1];
+        means[i] <= means[i + 1];
       end
     end
-    bottom_taps[TAPS-1] <= bottom_entry;
-    cur_bottom          <= cur_bottom_in;
+    if (fill) begin
+      means[MEANS-1] <= entry;
+    end else begin
+      means[MEANS-1] <= pair_sum[LUMA_BITS:1];
+    end
   end
 
 endmodule
