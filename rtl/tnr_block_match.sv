@@ -39,6 +39,57 @@ module tnr_block_match
   logic                 pair_first;
   logic [15:0]          sad_base;
 
+  // Split adds
+  // Synthesis maps a plain add as a ripple chain once its estimate of the
+  // period is met, and the layout's scan flops and gated clocks then take
+  // the margin. Each add is therefore split, with both upper halves formed
+  // beside the lower one and the lower carry choosing between them.
+  localparam int LOW_BITS = 7;
+
+  function automatic logic [LUMA_BITS:0] split_difference(
+    input logic [LUMA_BITS-1:0] minuend,
+    input logic [LUMA_BITS-1:0] subtrahend
+  );
+    logic [LOW_BITS:0]           low;
+    logic [LUMA_BITS-LOW_BITS:0] high;
+    logic [LUMA_BITS-LOW_BITS:0] high_borrow;
+
+    low         = {1'b0, minuend[LOW_BITS-1:0]} - {1'b0, subtrahend[LOW_BITS-1:0]};
+    high        = {1'b0, minuend[LUMA_BITS-1:LOW_BITS]} - {1'b0, subtrahend[LUMA_BITS-1:LOW_BITS]};
+    high_borrow = {1'b0, minuend[LUMA_BITS-1:LOW_BITS]} + {1'b1, ~subtrahend[LUMA_BITS-1:LOW_BITS]};
+    return {low[LOW_BITS] ? high_borrow : high, low[LOW_BITS-1:0]};
+  endfunction
+
+  function automatic logic [LUMA_BITS:0] split_pair(
+    input logic [LUMA_BITS-1:0] left,
+    input logic [LUMA_BITS-1:0] right,
+    input logic                 carry
+  );
+    logic [LOW_BITS+1:0]           low;
+    logic [LUMA_BITS-LOW_BITS:0]   high;
+    logic [LUMA_BITS-LOW_BITS+1:0] high_carry;
+
+    low        = {1'b0, left[LOW_BITS-1:0], carry} + {1'b0, right[LOW_BITS-1:0], carry};
+    high       = {1'b0, left[LUMA_BITS-1:LOW_BITS]} + {1'b0, right[LUMA_BITS-1:LOW_BITS]};
+    high_carry = {1'b0, left[LUMA_BITS-1:LOW_BITS], 1'b1} + {1'b0, right[LUMA_BITS-1:LOW_BITS], 1'b1};
+    return {low[LOW_BITS+1] ? high_carry[LUMA_BITS-LOW_BITS+1:1] : high, low[LOW_BITS:1]};
+  endfunction
+
+  function automatic logic [15:0] split_sum(
+    input logic [15:0]        base,
+    input logic [LUMA_BITS:0] pair,
+    input logic               carry
+  );
+    logic [9:0]  low;
+    logic [7:0]  high;
+    logic [8:0]  high_carry;
+
+    low        = {1'b0, base[7:0], carry} + {1'b0, pair[7:0], carry};
+    high       = base[15:8] + 8'(pair[LUMA_BITS:8]);
+    high_carry = {base[15:8], 1'b1} + {8'(pair[LUMA_BITS:8]), 1'b1};
+    return {low[9] ? high_carry[8:1] : high, low[8:1]};
+  endfunction
+
   tnr_clock_gate u_cg_difference (
     .clk         (clk),
     .enable      (step & window_valid),
@@ -73,8 +124,8 @@ module tnr_block_match
     assign top_sum       = top_double[LUMA_BITS+1:1];
     assign bottom_sum    = bottom_double[LUMA_BITS+1:1];
   end else begin : whole_g
-    assign top_sum    = {1'b0, cur_top} - {1'b0, ref_top_left};
-    assign bottom_sum = {1'b0, cur_bottom} - {1'b0, ref_bottom_left};
+    assign top_sum    = split_difference(cur_top, ref_top_left);
+    assign bottom_sum = split_difference(cur_bottom, ref_bottom_left);
   end
 
   always_ff @(posedge difference_clk) begin
@@ -90,7 +141,7 @@ module tnr_block_match
   assign bottom_magnitude = bottom_difference[LUMA_BITS-1:0] ^ {LUMA_BITS{bottom_difference[LUMA_BITS]}};
 
   always_ff @(posedge pair_clk) begin
-    pair_sum   <= (LUMA_BITS+1)'(top_magnitude) + (LUMA_BITS+1)'(bottom_magnitude) + (LUMA_BITS+1)'(top_difference[LUMA_BITS]);
+    pair_sum   <= split_pair(top_magnitude, bottom_magnitude, top_difference[LUMA_BITS]);
     pair_carry <= bottom_difference[LUMA_BITS];
     pair_first <= difference_first;
   end
@@ -101,7 +152,7 @@ module tnr_block_match
   assign sad_base = sad & {16{~pair_first}};
 
   always_ff @(posedge sum_clk) begin
-    sad <= sad_base + 16'(pair_sum) + 16'(pair_carry);
+    sad <= split_sum(sad_base, pair_sum, pair_carry);
   end
 
 endmodule

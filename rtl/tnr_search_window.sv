@@ -21,9 +21,14 @@ module tnr_search_window
   output logic [MEANS-1:0][LUMA_BITS-1:0] means
 );
 
-  logic                 row_clk;
-  logic [LUMA_BITS-1:0] entry;
-  logic [LUMA_BITS:0]   pair_sum;
+  localparam int LOW_BITS = 7;
+
+  logic                          row_clk;
+  logic [LUMA_BITS-1:0]          entry;
+  logic [LOW_BITS+1:0]           low_sum;
+  logic [LUMA_BITS-LOW_BITS:0]   high_sum;
+  logic [LUMA_BITS-LOW_BITS+1:0] high_carry_sum;
+  logic [LUMA_BITS-1:0]          newest_mean;
 
   tnr_clock_gate u_cg_row (
     .clk         (clk),
@@ -54,7 +59,13 @@ module tnr_search_window
   // Mean i pairs taps i and i + 1. The means shift with the taps, and only
   // the newest is added, from taps that are already registered, so no add
   // follows the entry. MEANS is therefore at most TAPS - 2.
-  assign pair_sum = {1'b0, taps[MEANS]} + {1'b0, taps[MEANS+1]} + (LUMA_BITS+1)'(1);
+  // The add is split at bit 7 with both upper halves formed beside the
+  // lower one, because a full-width ripple chain would leave too little
+  // margin after the clock tree.
+  assign low_sum        = {1'b0, taps[MEANS][LOW_BITS-1:0], 1'b1} + {1'b0, taps[MEANS+1][LOW_BITS-1:0], 1'b1};
+  assign high_sum       = {1'b0, taps[MEANS][LUMA_BITS-1:LOW_BITS]} + {1'b0, taps[MEANS+1][LUMA_BITS-1:LOW_BITS]};
+  assign high_carry_sum = {1'b0, taps[MEANS][LUMA_BITS-1:LOW_BITS], 1'b1} + {1'b0, taps[MEANS+1][LUMA_BITS-1:LOW_BITS], 1'b1};
+  assign newest_mean    = {low_sum[LOW_BITS+1] ? high_carry_sum[LUMA_BITS-LOW_BITS+1:1] : high_sum, low_sum[LOW_BITS:2]};
 
   always_ff @(posedge row_clk) begin
     for (int i = 0; i < MEANS - 1; i++) begin
@@ -67,7 +78,7 @@ module tnr_search_window
     if (fill) begin
       means[MEANS-1] <= entry;
     end else begin
-      means[MEANS-1] <= pair_sum[LUMA_BITS:1];
+      means[MEANS-1] <= newest_mean;
     end
   end
 
