@@ -299,7 +299,10 @@ vector of block b, at the tag of column 4b + 13, comes one step after its
 latest write. The reference is read 3 columns ahead, so column c' + s sits
 16 - s entries behind the newest read, and the window is 17 + (H + 1) / 2
 entries long (19 at H = 3). The row multiplexers select macro
-(r - 1 + v) mod 5 through a registered one-hot select. The current quad is
+(r - 1 + v) mod 5 through a registered one-hot select. The vector's h is
+registered as it is read, and the column selects are formed from it in the
+next stage, beside the row multiplexers, by comparing h with constants and
+with the registered column limits of the stripe edges. The current quad is
 delayed by the same 13 steps. The two noise-model
 instances, the blender and the inverse transform follow as a pipeline of
 stages of at most about 20 logic levels, with the square roots pipelined.

@@ -46,7 +46,6 @@ module tnr_aligner
   localparam int TAPS      = 2 * REACH + 1;
   localparam int TAP_BASE  = ALIGN_LAG + READ_LEAD - REACH;
   localparam int DEPTH     = TAP_BASE + TAPS;
-  localparam int ROOM  = $clog2(REACH + 1);
 
   // Output quad of the next tag, counted from the present one
   localparam int NEXT_LAG = ALIGN_LAG - 1;
@@ -173,16 +172,16 @@ module tnr_aligner
   logic [COL_BITS-1:0]    next_col;
   logic [ROW_BITS:0]      next_row;
   logic [REF_MACROS-1:0]  next_rot;
-  logic [ROOM-1:0]        next_left;
-  logic [ROOM-1:0]        next_right;
+  logic [REACH-1:0]       next_from;
+  logic [REACH-1:0]       next_past;
 
   logic [ROW_BITS-1:0]    look_row;
   logic [COL_BITS-1:0]    look_col;
   logic [REF_MACROS-1:0]  look_rot;
   logic                   look_top;
   logic                   look_bottom;
-  logic [ROOM-1:0]        look_left;
-  logic [ROOM-1:0]        look_right;
+  logic [REACH-1:0]       look_from;
+  logic [REACH-1:0]       look_past;
   logic                   look_clk;
 
   assign next_wrap = tag_col < COL_BITS'(NEXT_LAG);
@@ -195,9 +194,16 @@ module tnr_aligner
   assign next_rot = next_wrap ? {tag_rot[1:0], tag_rot[REF_MACROS-1:2]}
                               : {tag_rot[0], tag_rot[REF_MACROS-1:1]};
 
-  // Room for a column shift before the stripe edge
-  assign next_left  = (next_col < COL_BITS'(REACH)) ? ROOM'(next_col) : ROOM'(REACH);
-  assign next_right = (next_col > COL_BITS'(QUADS_PER_ROW - 1 - REACH)) ? ROOM'(~next_col) : ROOM'(REACH);
+  // Column limits near the stripe edges
+  // Tap t holds shift REACH - t. A shift is clamped to the taps from the
+  // first one at or after the right edge's limit to the first one at the
+  // left edge's limit. Bit i of from is tap i at or past the first, and bit
+  // i of past is tap REACH + i at or past the last. The other taps are
+  // always inside the limits, so only these bits are registered.
+  for (genvar i = 0; i < REACH; i++) begin : limit_g
+    assign next_from[i] = next_col <= QUADS_PER_ROW - 1 - REACH + i;
+    assign next_past[i] = next_col <= i;
+  end
 
   tnr_clock_gate u_cg_look (
     .clk         (clk),
@@ -212,52 +218,21 @@ module tnr_aligner
     look_rot    <= next_rot;
     look_top    <= next_row[ROW_BITS-1:0] == '0;
     look_bottom <= next_row[ROW_BITS-1:0] == stripe_rows - ROW_BITS'(1);
-    look_left   <= next_left;
-    look_right  <= next_right;
+    look_from   <= next_from;
+    look_past   <= next_past;
   end
 
   assign mv_rd_bank  = look_row[1];
   assign mv_rd_block = look_col[7:2];
 
   // ---------------------------------------------------------------------------
-  // Stage A: selects from the block vector
+  // Stage A: row select from the block vector
   // ---------------------------------------------------------------------------
 
-  logic signed [5:0]      shift_low;
-  logic signed [5:0]      shift_high;
-  logic signed [5:0]      left_limit;
-  logic signed [5:0]      right_limit;
+  // The vector arrives late from the vector file, so stage A forms only the
+  // row select and the moving flag, and the column selects follow in stage B.
   logic [REF_MACROS-1:0]  row_select;
-  logic [TAPS-1:0]        low_select;
-  logic [TAPS-1:0]        high_select;
   logic                   moving;
-
-  // Odd shifts fall between two quads: floor and ceiling of h / 2
-  assign shift_low   = $signed({mv_rd_h[4], mv_rd_h}) >>> 1;
-  assign shift_high  = ($signed({mv_rd_h[4], mv_rd_h}) + 6'sd1) >>> 1;
-  assign left_limit  = -$signed(6'(look_left));
-  assign right_limit = $signed(6'(look_right));
-
-  function automatic logic [TAPS-1:0] tap_select(
-    input logic signed [5:0] shift,
-    input logic signed [5:0] lower,
-    input logic signed [5:0] upper
-  );
-    logic signed [5:0] clamped;
-
-    if (shift < lower) begin
-      clamped = lower;
-    end else if (shift > upper) begin
-      clamped = upper;
-    end else begin
-      clamped = shift;
-    end
-
-    tap_select = TAPS'(1) << (6'(REACH) - clamped);
-  endfunction
-
-  assign low_select  = tap_select(shift_low, left_limit, right_limit);
-  assign high_select = tap_select(shift_high, left_limit, right_limit);
 
   // Row q = clamp(r' + v) lives in macro q mod 5
   always_comb begin
@@ -277,8 +252,9 @@ module tnr_aligner
   // ---------------------------------------------------------------------------
 
   logic [REF_MACROS-1:0]         b_row_select;
-  logic [TAPS-1:0]               b_low_select;
-  logic [TAPS-1:0]               b_high_select;
+  logic [4:0]                    b_vector_h;
+  logic [REACH-1:0]              b_from;
+  logic [REACH-1:0]              b_past;
   logic [QUAD_BITS-1:0]          b_current;
   logic [ROW_BITS-1:0]           b_row;
   logic [COL_BITS-1:0]           b_col;
@@ -294,12 +270,60 @@ module tnr_aligner
 
   always_ff @(posedge b_clk) begin
     b_row_select  <= row_select;
-    b_low_select  <= low_select;
-    b_high_select <= high_select;
+    b_vector_h    <= mv_rd_h;
+    b_from        <= look_from;
+    b_past        <= look_past;
     b_current     <= current_delay[ALIGN_LAG-1];
     b_row         <= look_row;
     b_col         <= look_col;
     b_moving      <= moving;
+  end
+
+  // Column selects
+  // An odd h falls between two quads, the floor and the ceiling of h / 2.
+  // Bit t of each from vector is set when the clamped shift is at least
+  // REACH - t, so each select is the first set bit. h is only compared with
+  // constants, which keeps the selects level with the row multiplexers.
+  logic signed [5:0]      vector_h;
+  logic [TAPS-1:0]        low_from;
+  logic [TAPS-1:0]        high_from;
+  logic [TAPS-1:0]        b_low_select;
+  logic [TAPS-1:0]        b_high_select;
+
+  assign vector_h = $signed({b_vector_h[4], b_vector_h});
+
+  for (genvar t = 0; t < TAPS; t++) begin : select_g
+    localparam int BOUND = 2 * (REACH - t);
+
+    logic low_reached;
+    logic high_reached;
+    logic in_limits;
+    logic past;
+
+    assign low_reached  = vector_h >= BOUND;
+    assign high_reached = vector_h >= BOUND - 1;
+
+    if (t < REACH) begin : left_g
+      assign in_limits = b_from[t];
+      assign past      = 1'b0;
+    end else if (t < 2 * REACH) begin : right_g
+      assign in_limits = 1'b1;
+      assign past      = b_past[t - REACH];
+    end else begin : last_g
+      assign in_limits = 1'b1;
+      assign past      = 1'b1;
+    end
+
+    assign low_from[t]  = (low_reached & in_limits) | past;
+    assign high_from[t] = (high_reached & in_limits) | past;
+
+    if (t == 0) begin : first_g
+      assign b_low_select[t]  = low_from[t];
+      assign b_high_select[t] = high_from[t];
+    end else begin : next_g
+      assign b_low_select[t]  = low_from[t] & ~low_from[t - 1];
+      assign b_high_select[t] = high_from[t] & ~high_from[t - 1];
+    end
   end
 
   logic [TAPS-1:0][QUAD_BITS-1:0] tap_quad;
