@@ -302,29 +302,48 @@ together from then on.
 5.3 Motion search
 -----------------
 
-Each vertical offset group keeps its own copy of the two reference luma rows
-that it reads, (H + 1) / 2 + 4 columns long at H up to 5 (6 at H = 3), so that
-the window fans out to 2H + 1 units rather than to all of them. At H = 7 and 9
-the offsets reach past the 3-column read lead, so the current column is
-processed 1 or 2 steps late and the window grows by as much. Each unit adds
-two differences a step for four steps. The minimum is found by a pipelined
-radix-4 compare tree on {SAD, rank}, then refined. The vector of block b is
-written to a double-banked vector register file (bank k mod 2) no later than
-the tag of column 4b + 3 + 8. It stays there for both rows of the band. The
-search takes 5 steps from the tag of column 4b + 3 to the write at H = 3 and
-5, and 8 at H = 9.
+Each of the four reference luma rows that the search of a band reads has one
+window. Its taps hold the columns from c - (H + 1) / 2 + 1 to the newest read,
+c + 3, so a window has (H + 1) / 2 + 3 taps at H up to 5 (5 at H = 3). At H = 7
+and 9 the offsets reach past the 3-column read lead, so the current column is
+processed 1 or 2 steps late and the window grows by as much. Beside its taps,
+each window holds the rounded means P of Section 4.2 for the half-quad
+offsets. The means shift with the taps, and only the newest is added in a
+step, from two taps that are already registered, so no add follows the
+window's entry. At H = 3 a window holds all H + 1 means. From H = 5 on, the
+last half-quad offset needs the column that enters in the same step, so a
+window holds H means and the unit of that offset forms
+floor((2 cur - a - b) / 2) itself. Group v reads rows v and v + 1 and keeps its
+own copy of the two current proxies. Each tap and mean feeds one unit in each
+group that reads its row, and every other difference is a single two-input
+subtraction.
+
+Each unit takes two differences a step for four steps through three
+registers: the two signed differences, their pair sum (the sum of the two
+magnitudes), and the block sum, which adds the pair sum to itself. The block
+sum is the only loop, and it is a two-input add. The minimum is found by a pipelined radix-4
+compare tree on {SAD, rank}, then refined. The vector of block b is written
+to a double-banked vector register file (bank k mod 2) no later than the tag
+of column 4b + 3 + 9 (``MV_LATENCY``). It stays there for both rows of the
+band. The search takes 6 steps from the tag of column 4b + 3 to the write at
+H = 3 and 5, 8 at H = 7 and 9 at H = 9.
 
 5.4 Aligner and datapath
 ------------------------
 
 The aligner keeps one window of quads for each reference macro. It forms
-output column c' = c - 12 of row r - 1 while the tag of row r, column c is at
-its input (the column wraps into the next row near the end of a row). The
-reference is read 3 columns ahead, so column c' + s sits 15 - s entries
-behind the newest read, and the window is 16 + (H + 1) / 2 entries long (18
-at H = 3). The row
-multiplexers select macro (r - 1 + v) mod 5 through a registered one-hot
-select. The current quad is delayed by the same 12 steps.
+output column c' = c - 13 of row r - 1 while the tag of row r, column c is at
+its input (the column wraps into the next row near the end of a row). The lag
+of 13 steps (``ALIGN_LAG``) is ``MV_LATENCY`` + 4, so the first read of the
+vector of block b, at the tag of column 4b + 13, comes one step after its
+latest write. The reference is read 3 columns ahead, so column c' + s sits
+16 - s entries behind the newest read, and the window is 17 + (H + 1) / 2
+entries long (19 at H = 3). The row multiplexers select macro
+(r - 1 + v) mod 5 through a registered one-hot select. The vector's h is
+registered as it is read, and the column selects are formed from it in the
+next stage, beside the row multiplexers, by comparing h with constants and
+with the registered column limits of the stripe edges. The current quad is
+delayed by the same 13 steps.
 
 The two noise-model instances and the blender follow as pipelines of stages of
 about 16 logic levels at SS. A product that would not fit a stage is split
