@@ -200,7 +200,7 @@ module sram_pair_check
   // Steps since reset (held at 2), a step that clocked both macros, and a
   // read that reached both read registers. clean counts valid tags in a row
   // whose current words agree.
-  localparam int FULL = 12;
+  localparam int FULL = ALIGN_LAG;
 
   logic                settled = 1'b0;
   logic [1:0]          steps   = 2'd0;
@@ -276,15 +276,23 @@ module sram_pair_check
       assign unit_match[offset] =
           {copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.top_difference,
            copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.bottom_difference,
-           copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.sad}
+           copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.sad,
+           copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.pair_sum,
+           copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.pair_carry,
+           copy_g[0].u_motion_search.group_g[group].offset_g[offset].u_match.pair_first}
           == {copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.top_difference,
               copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.bottom_difference,
-              copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.sad};
+              copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.sad,
+              copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.pair_sum,
+              copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.pair_carry,
+              copy_g[1].u_motion_search.group_g[group].offset_g[offset].u_match.pair_first};
     end
 
     assign group_match[group] = &unit_match
         && copy_g[0].u_motion_search.group_g[group].top_taps == copy_g[1].u_motion_search.group_g[group].top_taps
-        && copy_g[0].u_motion_search.group_g[group].bottom_taps == copy_g[1].u_motion_search.group_g[group].bottom_taps;
+        && copy_g[0].u_motion_search.group_g[group].bottom_taps == copy_g[1].u_motion_search.group_g[group].bottom_taps
+        && copy_g[0].u_motion_search.group_g[group].top_means == copy_g[1].u_motion_search.group_g[group].top_means
+        && copy_g[0].u_motion_search.group_g[group].bottom_means == copy_g[1].u_motion_search.group_g[group].bottom_means;
     assign top_match[group]   = copy_g[0].u_motion_search.group_g[group].cur_top
                                 == copy_g[1].u_motion_search.group_g[group].cur_top;
   end
@@ -321,11 +329,11 @@ module sram_pair_check
   assign searches_match = &group_match && &node_match
                        && copy_g[0].u_motion_search.u_vectors.stored == copy_g[1].u_motion_search.u_vectors.stored;
   assign cur_tops_match = &top_match;
-  assign selects_match  = {copy_g[0].u_aligner.b_row_select, copy_g[0].u_aligner.b_low_select,
-                           copy_g[0].u_aligner.b_high_select, copy_g[0].u_aligner.b_moving,
+  assign selects_match  = {copy_g[0].u_aligner.b_row_select, copy_g[0].u_aligner.b_vector_h,
+                           copy_g[0].u_aligner.b_from, copy_g[0].u_aligner.b_past, copy_g[0].u_aligner.b_moving,
                            copy_g[0].u_aligner.c_moving}
-                       == {copy_g[1].u_aligner.b_row_select, copy_g[1].u_aligner.b_low_select,
-                           copy_g[1].u_aligner.b_high_select, copy_g[1].u_aligner.b_moving,
+                       == {copy_g[1].u_aligner.b_row_select, copy_g[1].u_aligner.b_vector_h,
+                           copy_g[1].u_aligner.b_from, copy_g[1].u_aligner.b_past, copy_g[1].u_aligner.b_moving,
                            copy_g[1].u_aligner.c_moving};
   assign samples_match  = {copy_g[0].u_aligner.c_low, copy_g[0].u_aligner.c_high, copy_g[0].u_aligner.c_current}
                        == {copy_g[1].u_aligner.c_low, copy_g[1].u_aligner.c_high, copy_g[1].u_aligner.c_current};
