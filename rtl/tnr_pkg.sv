@@ -32,7 +32,7 @@ package tnr_pkg;
   localparam int ALIGN_LAG       = MV_LATENCY + 4;
 
   // Scan
-  localparam int SCAN_CHAINS     = 26;
+  localparam int SCAN_CHAINS     = 30;
 
   // Packet types
   localparam logic [3:0] PKT_CONFIG = 4'd1;
