@@ -66,7 +66,8 @@ endef
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl constraints/func.sdc flow/flow.sdc
-PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/check_constraints.tcl
+PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/global_place_finish.tcl \
+                   flow/spare_cells.tcl flow/check_constraints.tcl
 CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc flow/flow.sdc
 ROUTE_INPUTS     = $(CTS_ODB) flow/config.mk
 FINAL_INPUTS     = $(ROUTE_ODB) flow/config.mk flow/final_prepare.tcl flow/check_supply.tcl
@@ -284,7 +285,7 @@ $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \
              $(VIEWS_DIR)/rideau_tnr_fast.lib $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc \
              $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds \
-             $(VIEWS_DIR)/rideau_tnr_scan.txt
+             $(VIEWS_DIR)/rideau_tnr_scan.txt $(VIEWS_DIR)/rideau_tnr_spares.txt
 VIEW_FILES += $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_$(run).rpt)
 
 views: $(VIEW_FILES)
@@ -321,6 +322,12 @@ $(VIEWS_DIR)/rideau_tnr.v: $(BLOCK_NETLIST)
 $(VIEWS_DIR)/rideau_tnr_scan.txt: $(BLOCK_NETLIST) scripts/check_scan.py
 	mkdir -p $(@D)
 	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT)
+
+# Spare cells of the routed block, checked as they are listed
+$(VIEWS_DIR)/rideau_tnr_spares.txt: $(BLOCK_DEF) scripts/check_spares.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$< SPARES_LIST=$@ CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl \
+	  > $@.log 2>&1 || { grep -E "^(PASS|FAIL)" $@.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/rideau_tnr.gds: $(BLOCK_GDS)
 	mkdir -p $(@D)
@@ -441,6 +448,28 @@ test-check-floorplan:
 	! CHECK_DEF=tests/cases/macros_bad.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_macros_bad.log 2>&1
 	grep -q "^FAIL macros: 1 overlapping pairs" $(BUILD_DIR)/check_macros_bad.log
 
+# Spare cells: groups, ties and spread on the placed block
+CHECK_SPARES = CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl
+SPARES_BAD_DIR = $(BUILD_DIR)/spares_bad
+
+.PHONY: check-spares test-check-spares
+
+check-spares: $(PLACED_DEF)
+	CHECK_DEF=$< $(CHECK_SPARES) > $(BUILD_DIR)/check_spares.log 2>&1 || \
+	  { grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_spares.log; exit 1; }
+	sed -n '/^kind /,$$p' $(BUILD_DIR)/check_spares.log
+
+# The placed block without group (4, 3) and with one NAND input of group
+# (2, 2) off its tie net must fail on both.
+test-check-spares: $(PLACED_DEF)
+	mkdir -p $(SPARES_BAD_DIR)
+	awk -f tests/cases/spares_removed.awk $< > $(SPARES_BAD_DIR)/placed.def
+	! CHECK_DEF=$(SPARES_BAD_DIR)/placed.def $(CHECK_SPARES) > $(SPARES_BAD_DIR)/check.log 2>&1
+	grep -qE "^FAIL spares: ([0-9]+) of ([0-9]+) groups" $(SPARES_BAD_DIR)/check.log
+	grep -q "^FAIL spares: 1 regions with room hold no group (4, 3)$$" $(SPARES_BAD_DIR)/check.log
+	grep -q "^FAIL spares: 1 inputs not on their group's tie cell spare_2_2_nand_0/A$$" $(SPARES_BAD_DIR)/check.log
+	grep "^FAIL" $(SPARES_BAD_DIR)/check.log
+
 # The floorplan with one tap's supply pin taken off must fail.
 test-check-supply: $(FLOORPLAN_ODB)
 	! STAGE_ODB=$(FLOORPLAN_ODB) $(call run_pnr,tests/cases/supply_open.tcl) > $(BUILD_DIR)/check_supply_bad.log 2>&1
@@ -471,8 +500,8 @@ early: $(PLACED_DEF)
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
-ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv \
-         check-sram-clock test-check-sram-clock test-bench-exit
+ci-flow: place check-floorplan test-check-floorplan check-spares test-check-spares test-check-supply \
+         test-check-keepout early equiv check-sram-clock test-check-sram-clock test-bench-exit
 
 # =============================================================================
 # Continuous integration

@@ -43,6 +43,11 @@ export OUTPUT_KEEPOUT_GAP_UM = 10
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
+# Spare cells: one group of these masters in each region of the grid
+export SPARE_CELLS          = INVx2_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+export SPARE_SHARE_PCT      = 1
+export SPARE_GRID           = 10 7
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
@@ -64,7 +69,7 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export SCAN_CHAINS_MAX_FLOPS    = 700
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_finish.tcl
 
 # =============================================================================
 # Timing corners

@@ -86,6 +86,8 @@ result settings [expr {$utilization_setting == $target_utilization}] "utilizatio
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result outline [expr {abs($aspect - 1.5) < 0.02}] [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
 
+# The spare cells go in after global placement, so at the floorplan their
+# groups are counted from the settings.
 if {$stage eq "floorplan"} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -95,9 +97,15 @@ if {$stage eq "floorplan"} {
     }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+  set spare_area 0.0
+  foreach {name count} [setting $config SPARE_CELLS] {
+    set master [[ord::get_db] findMaster $name]
+    set spare_area [expr {$spare_area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set spare_area [expr {$spare_area * [tcl::mathop::* {*}[setting $config SPARE_GRID]]}]
+  set utilization [expr {100.0 * ($used + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
   result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core after the scan swap" $utilization]
+    [format "%.2f%% of the core after the scan swap, with %.1f um2 of spare cells" $utilization $spare_area]
 }
 
 # =============================================================================
@@ -296,6 +304,7 @@ foreach supply {VDD VSS} {
 if {$stage eq "placed"} {
   # Each SI pin and scan output is traced back through the buffers and
   # inverters that placement put in, to the flop or port that drives it.
+  # Repair also takes the clock inverters (CKINVDC) for data.
   proc source_of {net} {
     while {$net ne "NULL"} {
       foreach bterm [$net getBTerms] {
@@ -313,7 +322,7 @@ if {$stage eq "placed"} {
         return {none {}}
       }
       set inst [$driver getInst]
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         return [list flop [$inst getName]]
       }
       set net [[$inst findITerm A] getNet]
@@ -325,7 +334,7 @@ if {$stage eq "placed"} {
   set next_flop [dict create]
   set heads [dict create]
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
       continue
     }
     incr flops

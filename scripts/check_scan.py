@@ -16,6 +16,9 @@ SCAN_FLOP = re.compile(r"^SDF")
 ANY_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 PORT_BIT = re.compile(r"^(scan_in|scan_out)\[(\d+)\]$")
 
+# Spare flops have their inputs tied and stand off the chains
+SPARE = re.compile(r"^spare_")
+
 # Every scan flop of the kit is loaded on SI and has QN as its only output
 SCAN_INPUT = "SI"
 SCAN_OUTPUT = "QN"
@@ -120,7 +123,7 @@ def trace_chains(netlist, count):
     outputs = {}
     flop_count = 0
     for cell, name, pins in instances:
-        if ANY_FLOP.match(cell):
+        if ANY_FLOP.match(cell) and not SPARE.match(name):
             flop_count += 1
         if SCAN_FLOP.match(cell):
             outputs[name] = (pins.get(SCAN_OUTPUT) or [None])[0]
