@@ -101,6 +101,29 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 	  { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # =============================================================================
+# Outline and scan chains of a netlist
+# =============================================================================
+# At the RTL freeze both are run on the frozen netlist, and their figures go
+# into flow/config.mk (CORE_SIZE_UM, SPARE_GRID) and rtl/tnr_pkg.sv (SCAN_CHAINS).
+OUTLINE_NETLIST ?= $(NETLIST)
+SCAN_SPARE_PCT  := 10
+
+.PHONY: outline scan-chains
+
+outline: $(OUTLINE_NETLIST)
+	mkdir -p $(BUILD_DIR)
+	OUTLINE_NETLIST=$< PLACE_SITE=$(call flow_setting,PLACE_SITE) CORE_ASPECT=$(call flow_setting,CORE_ASPECT) \
+	  CORE_UTILIZATION_TARGET=$(call flow_setting,CORE_UTILIZATION_TARGET) \
+	  CORE_MARGIN_UM=$(call flow_setting,CORE_MARGIN_UM) CORE_SIZE_UM='$(call flow_setting,CORE_SIZE_UM)' \
+	  SPARE_CELLS='$(call flow_setting,SPARE_CELLS)' SPARE_SHARE_PCT=$(call flow_setting,SPARE_SHARE_PCT) \
+	  $(call run_pnr,scripts/derive_outline.tcl) > $(BUILD_DIR)/outline.log 2>&1 || { tail -20 $(BUILD_DIR)/outline.log; exit 1; }
+	sed -n '/^Outline: cells/,$$p' $(BUILD_DIR)/outline.log
+
+scan-chains: $(OUTLINE_NETLIST)
+	python3 scripts/scan_chains.py $< --max-length $(call flow_setting,SCAN_CHAINS_MAX_FLOPS) \
+	  --spare-pct $(SCAN_SPARE_PCT) --package rtl/tnr_pkg.sv
+
+# =============================================================================
 # Floorplan, taps and power grid
 # =============================================================================
 floorplan: $(FLOORPLAN_DEF)

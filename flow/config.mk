@@ -35,8 +35,8 @@ export PLACE_SITE           = asap7sc7p5t
 export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT          = 1.5
 export CORE_MARGIN_UM       = 2.16
-# Core of the RTL freeze (54% of the scan netlist then), kept through later RTL
-export CORE_SIZE_UM         = 207.198 138.24
+# Core of the RTL freeze, from make outline on the frozen netlist
+export CORE_SIZE_UM         = 209.466 139.32
 export KEEPOUT_UM           = 20
 export MACRO_CHANNEL_MIN_UM = 14
 export OUTPUT_KEEPOUT_GAP_UM = 10
