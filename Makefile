@@ -68,7 +68,8 @@ FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl
                    flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl constraints/func.sdc flow/flow.sdc
 PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/global_place_finish.tcl \
                    flow/spare_cells.tcl flow/check_constraints.tcl
-CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc flow/flow.sdc
+CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_groups.tcl \
+                   constraints/func.sdc flow/flow.sdc
 ROUTE_INPUTS     = $(CTS_ODB) flow/config.mk
 FINAL_INPUTS     = $(ROUTE_ODB) flow/config.mk flow/final_prepare.tcl flow/check_supply.tcl
 
@@ -198,7 +199,7 @@ $(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
 	grep "Overflow of the first routes" $@.log
 	sed -n '/Final congestion report/,/^Total/p' $@.log
 
-$(BUILD_DIR)/clock_cts.txt: $(CTS_ODB)
+$(BUILD_DIR)/clock_cts.txt: $(CTS_ODB) scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$< CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 # =============================================================================
@@ -231,7 +232,7 @@ $(BUILD_DIR)/timing_final.log: $(FINAL_ODB)
 	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_SPEF=$(RESULTS_DIR)/6_final.spef \
 	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
 
-$(BUILD_DIR)/clock_final.txt: $(FINAL_ODB)
+$(BUILD_DIR)/clock_final.txt: $(FINAL_ODB) scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$< STAGE_SPEF=$(RESULTS_DIR)/6_final.spef CLOCK_TABLE=$@ \
 	  $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
@@ -273,7 +274,7 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
 
 eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png $(ECO_DIR)/clock.txt
 
-$(ECO_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl
+$(ECO_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$*/6_final.odb STAGE_SPEF=$*/6_final.spef CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 $(ECO_DIR)/layout.png: $(ECO_DEF)

@@ -91,9 +91,8 @@ export CAP_MARGIN  = 20
 # =============================================================================
 # Clock tree
 # =============================================================================
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 24
-export CTS_CLUSTER_DIAMETER   = 40
+export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD_PS     = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl

@@ -222,6 +222,146 @@ foreach entry $chosen {
 }
 
 # =============================================================================
+# Gated groups
+# =============================================================================
+
+# The tree builder balances on a wire model of its own, which leaves some
+# groups of flops, most of them small ones that their gate drives directly,
+# clocked 5 to 20 ps before the flops around them. Each group more than
+# 3 ps early is slowed towards its neighbours: by a slower gate (RVT or
+# ICGx1) for a few ps, or by a buffer below the gate for more, so that the
+# ungated tree above the gates does not grow. The choice nearest the
+# neighbours wins, and a group that no choice brings nearer stays as it is.
+# Slowing a group moves its neighbours' mean, so this runs twice, and the
+# limit lies below the clock report's 5 ps to leave room for the repair.
+source [file join [file dirname [info script]] clock_groups.tcl]
+set early_limit 3.0
+
+proc group_mean {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [clock_rise_arrival [sta::db_to_sta_pin [$inst findITerm CLK]] slow]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+proc group_misses {early_groups members} {
+  estimate_parasitics -placement
+  set misses [dict create]
+  foreach entry $early_groups {
+    lassign $entry gate neighbours
+    dict set misses $gate [expr {[group_mean [dict get $members $gate]] - $neighbours}]
+  }
+  return $misses
+}
+
+proc keep_better {best choice misses} {
+  dict for {gate miss} $misses {
+    if {abs($miss) < abs([lindex [dict get $best $gate] 1])} {
+      dict set best $gate [list $choice $miss]
+    }
+  }
+  return $best
+}
+
+set counts [dict create gate 0 buffer 0 none 0]
+set buffer_index 0
+for {set round 1} {$round <= 2} {incr round} {
+  set arrivals [flop_arrivals slow]
+  set members [dict create]
+  dict for {inst arrival} $arrivals {
+    set gate [clock_gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend members $gate $inst
+    }
+  }
+
+  # Each early group keeps its best choice so far: what, and its miss
+  set early_groups {}
+  set best [dict create]
+  foreach group [gated_groups $arrivals] {
+    lassign $group gate count mean neighbours early
+    if {$early > $early_limit} {
+      lappend early_groups [list $gate $neighbours [$gate getMaster]]
+      dict set best $gate [list {} [expr {-$early}]]
+    }
+  }
+
+  # Slower gates
+  foreach master {ICGx2_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_R} {
+    foreach entry $early_groups {
+      [lindex $entry 0] swapMaster [$db findMaster $master]
+    }
+    set best [keep_better $best [list gate $master] [group_misses $early_groups $members]]
+  }
+  foreach entry $early_groups {
+    [lindex $entry 0] swapMaster [lindex $entry 2]
+  }
+
+  # A buffer below the gate
+  set buffers [dict create]
+  foreach entry $early_groups {
+    set gate [lindex $entry 0]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set net [odb::dbNet_create $block "clock_balance_$buffer_index"]
+    $net setSigType CLOCK
+    foreach term [$gated_net getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] "clock_balance_${buffer_index}_buffer"]
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set buffers $gate $buffer
+    incr buffer_index
+  }
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8} {
+    dict for {gate buffer} $buffers {
+      $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    }
+    set best [keep_better $best [list buffer ${size}_ASAP7_75t_L] [group_misses $early_groups $members]]
+  }
+
+  # Each group's best choice
+  foreach entry $early_groups {
+    lassign $entry gate neighbours
+    lassign [dict get $best $gate] choice miss
+    lassign $choice kind master
+    set buffer [dict get $buffers $gate]
+    if {$kind eq "buffer"} {
+      $buffer swapMaster [$db findMaster $master]
+    } else {
+      set net [[$buffer findITerm Y] getNet]
+      set gated_net [[$buffer findITerm A] getNet]
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          $term disconnect
+          $term connect $gated_net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      if {$kind eq "gate"} {
+        $gate swapMaster [$db findMaster $master]
+      }
+    }
+    dict incr counts [expr {$kind eq "" ? "none" : $kind}]
+    puts [format "Clock balance %d: %s %s, %.1f ps from its neighbours" $round [$gate getName] \
+      [expr {$kind eq "" ? "as it was" : "$kind $master"}] $miss]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts $report ""
+puts $report [format "Gated groups slowed towards their neighbours: %d by a slower gate, %d by a buffer below the gate, %d left" \
+  [dict get $counts gate] [dict get $counts buffer] [dict get $counts none]]
+
+# =============================================================================
 # Constraints after the tree
 # =============================================================================
 

@@ -3,7 +3,9 @@
 # Insertion delay and skew of the clock tree
 # -----------------------------------------------------------------------------
 set corners {slow fast}
-source [file join [file dirname [info script]] .. flow read_corners.tcl]
+set flow_dir [file join [file dirname [info script]] .. flow]
+source [file join $flow_dir read_corners.tcl]
+source [file join $flow_dir clock_groups.tcl]
 
 read_db $::env(STAGE_ODB)
 set ::clock_tree_built 1
@@ -16,14 +18,6 @@ if {[info exists ::env(STAGE_SPEF)]} {
   }
 } else {
   estimate_parasitics -placement
-}
-
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
-  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2.0}]
 }
 
 # =============================================================================
@@ -46,7 +40,7 @@ foreach corner $corners {
   foreach {kind pins} [list registers $flop_pins SRAMs $macro_pins] {
     set arrivals {}
     foreach pin $pins {
-      set arrival [rise_arrival $pin $corner]
+      set arrival [clock_rise_arrival $pin $corner]
       if {$arrival ne ""} {
         lappend arrivals $arrival
       }
@@ -67,27 +61,59 @@ foreach corner $corners {
 # =============================================================================
 
 # Lead of each SRAM's clock over the median clock of the registers that drive
-# its inputs, at the slow corner
+# its inputs, at the slow corner, where the lead is set, and at the fast
+# corner, where hold is met
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 puts $table ""
 puts $table [format "%-30s %9s %9s %7s %8s" SRAM registers clock lead drivers]
+set fast_leads {}
 foreach pin $macro_pins {
   set cell [get_cells -of_objects $pin]
   set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
   set arrivals {}
+  set fast_arrivals {}
   foreach register [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
     set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
     if {[llength $clock_pin] == 1} {
-      lappend arrivals [rise_arrival $clock_pin slow]
+      lappend arrivals [clock_rise_arrival $clock_pin slow]
+      lappend fast_arrivals [clock_rise_arrival $clock_pin fast]
     }
   }
   if {![llength $arrivals]} {
     error "clock_report: no registers drive [get_full_name $cell]"
   }
-  set sorted [lsort -real $arrivals]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set arrival [rise_arrival $pin slow]
+  set median [median $arrivals]
+  set arrival [clock_rise_arrival $pin slow]
   puts $table [format "%-30s %9.1f %9.1f %7.1f %8d" [get_full_name $cell] $median $arrival \
     [expr {$median - $arrival}] [llength $arrivals]]
+  lappend fast_leads [get_full_name $cell] [expr {[median $fast_arrivals] - [clock_rise_arrival $pin fast]}]
+}
+
+# The tap paths hold more wire than the register tree, and wire does not
+# speed up at the fast corner, so the lead that hold sees there is smaller.
+puts $table ""
+puts $table [format "%-30s %9s" SRAM "fast lead"]
+foreach {name lead} $fast_leads {
+  puts $table [format "%-30s %9.1f" $name $lead]
+}
+
+# =============================================================================
+# Gated groups against their neighbours
+# =============================================================================
+set early_limit 5.0
+set groups [gated_groups [flop_arrivals slow]]
+set early [lmap group $groups {expr {[lindex $group 4] > $early_limit ? $group : [continue]}}]
+puts $table ""
+puts $table [format "Gated groups at slow, earliest against the flops within %.0f um: %d of %d more than %.0f ps early" \
+  $::clock_group_reach_um [llength $early] [llength $groups] $early_limit]
+puts $table [format "%-58s %6s %9s %11s %7s" "clock gate" flops mean neighbours early]
+foreach group [lrange $groups 0 9] {
+  lassign $group gate count mean neighbours difference
+  puts $table [format "%-58s %6d %9.1f %11.1f %7.1f" [$gate getName] $count $mean $neighbours $difference]
 }
 
 # =============================================================================
