@@ -3,6 +3,7 @@
 # SRAM clock taps, constraints and repair after the tree
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
+set db [ord::get_db]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 set report [open [file join $::env(REPORTS_DIR) 4_sram_clock.rpt] w]
 
@@ -100,7 +101,6 @@ proc nearest_tap {taps wanted tried} {
   return $best
 }
 
-set db [ord::get_db]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 
 # The macro's clock pin takes 25 fF, which the synthesized ICGx2 drives with
@@ -234,6 +234,8 @@ foreach entry $chosen {
 # neighbours wins, and a group that no choice brings nearer stays as it is.
 # Slowing a group moves its neighbours' mean, so this runs twice, and the
 # limit lies below the clock report's 5 ps to leave room for the repair.
+# It runs after the SRAM taps, whose buffers load the trunk. The SRAM leads
+# that it moves are set again on the extracted block in the ECO stage.
 source [file join [file dirname [info script]] clock_groups.tcl]
 set early_limit 3.0
 
