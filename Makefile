@@ -282,10 +282,11 @@ $(ECO_DIR)/layout.png: $(ECO_DEF)
 	  -rd width=800 > $@.log 2>&1
 	test -s $@
 
-$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl \
-    flow/check_supply.tcl flow/config.mk constraints/func.sdc
+$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl flow/clock_groups.tcl \
+    flow/check_supply.tcl flow/config.mk constraints/func.sdc flow/flow.sdc
 	mkdir -p $(ECO_DIR)
-	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) \
+	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=flow/flow.sdc PROJECT_SDC=constraints/func.sdc \
+	  ECO_DIR=$(ECO_DIR) \
 	  THREADS=$(THREADS) $(ECO_SETTINGS) $(call run_pnr,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco: .* \(cells added or resized\|nets rerouted\)" $(ECO_DIR)/eco.log

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Slew and load repair on the routed block
+# Slew, load and clock repair on the routed block
 # -----------------------------------------------------------------------------
 set_thread_count $::env(THREADS)
 set eco_dir $::env(ECO_DIR)
@@ -36,11 +36,8 @@ proc signal_nets {insts} {
 # Limits before the repair
 # =============================================================================
 
-# The SDC holds scan_en at 0, and the timer then gives the whole enable tree
-# no slew, so the flow's repair never saw it. Sign-off times slew on that
-# tree in both modes, so the case is lifted here for the repair and the
-# reports.
-unset_case_analysis [get_ports scan_en]
+# The flow's constraints leave scan_en free, so that the slew on its tree,
+# which sign-off times in both modes, is seen here too.
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
 # =============================================================================
@@ -171,6 +168,83 @@ foreach cell [get_cells -filter "ref_name == fakeram_256x64"] {
   set best_master [$buffer getMaster]
   puts [format "eco: SRAM clock %s lead %.1f -> %.1f ps with %s and %s" [get_full_name $cell] $before_lead \
     [expr {$lead_target + $best_miss}] [$best_master getName] [[$gate getMaster] getName]]
+}
+
+# =============================================================================
+# Gated groups
+# =============================================================================
+
+# The groups of flops behind each clock gate were balanced on estimated
+# wires when the tree was built. On the extracted block a group more than
+# 5 ps before its neighbours gets the size and threshold of its gate, and of
+# the one buffer below the gate where there is one, that bring it nearest
+# them, within 75 ps of slew at slow at the pins they drive.
+source [file join [file dirname [info script]] clock_groups.tcl]
+
+proc driven_slew {inst} {
+  set worst 0.0
+  foreach term [[[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set worst [expr {max($worst, [rise_slew [sta::db_to_sta_pin $term]])}]
+    }
+  }
+  return $worst
+}
+
+proc group_miss {members neighbours} {
+  set sum 0.0
+  foreach inst $members {
+    set sum [expr {$sum + [clock_rise_arrival [sta::db_to_sta_pin [$inst findITerm CLK]] slow]}]
+  }
+  return [expr {$sum / [llength $members] - $neighbours}]
+}
+
+proc size_group_cell {inst masters members neighbours} {
+  set best_master [$inst getMaster]
+  set best_miss [group_miss $members $neighbours]
+  foreach master $masters {
+    $inst swapMaster $master
+    if {[driven_slew $inst] > 75.0} {
+      continue
+    }
+    set miss [group_miss $members $neighbours]
+    if {abs($miss) < abs($best_miss)} {
+      set best_master $master
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster $best_master
+  return $best_miss
+}
+
+set arrivals [flop_arrivals slow]
+set members [dict create]
+dict for {inst arrival} $arrivals {
+  set gate [clock_gate_of $inst]
+  if {$gate ne ""} {
+    dict lappend members $gate $inst
+  }
+}
+set group_gate_masters [masters {ICGx1 ICGx2 ICGx3 ICGx4} {L R}]
+set group_buffer_masters [masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {L R}]
+foreach group [gated_groups $arrivals] {
+  lassign $group gate count mean neighbours early
+  if {$early <= 5.0} {
+    continue
+  }
+  set group_members [dict get $members $gate]
+  set miss [size_group_cell $gate $group_gate_masters $group_members $neighbours]
+  set below {}
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend below [$term getInst]
+    }
+  }
+  if {[llength $below] == 1 && [string match BUF* [[[lindex $below 0] getMaster] getName]]} {
+    set miss [size_group_cell [lindex $below 0] $group_buffer_masters $group_members $neighbours]
+  }
+  puts [format "eco: clock group %s %.1f -> %.1f ps early with %s" [$gate getName] $early [expr {-$miss}] \
+    [[$gate getMaster] getName]]
 }
 
 # =============================================================================

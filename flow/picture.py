@@ -28,7 +28,8 @@ for name in lefs:
 # DEF
 # =============================================================================
 # Wires hide everything at this scale, so only the outlines of the die, the
-# cells, the SRAMs and the pins are drawn. Flops are coloured by their unit.
+# cells, the SRAMs and the pins are drawn. Flops are coloured by their unit,
+# and the spare cells are black.
 units = {}
 cells = []
 pins = []
@@ -70,6 +71,7 @@ colours = [
     ("u_output_mux",     "#17becf"),
     ("ref_mem",          "#bcbd22"),
     ("cur_mem",          "#bcbd22"),
+    ("spare_",           "#000000"),
 ]
 
 layout = pya.Layout()
