@@ -427,7 +427,8 @@ block-checks: views check-floorplan check-keepout test-check-keepout own-checks 
               test-power-reports check-limits test-check-limits test-closure test-top-trial
 
 # Power of each run against its target, one instance at TT, and the lead of
-# every SRAM clock over its registers at the slow corner
+# every SRAM clock over its registers at the slow corner, whose window is
+# derived for 833 ps in the specification, Section 9.1
 POWER_TARGET_MW.workload := 74.8
 POWER_TARGET_MW.preview  := 22.9
 POWER_TARGET_MW.idle     := 3.46

@@ -14,6 +14,14 @@ what that changes in the views.
 and 8 that come from the views and the routed DEF, so that the tables can be
 refreshed from a later run.
 
+The head of the repository builds the 1.2 GHz grade, whose outline is
+derived from its own netlist (specification, Section 8.1) and fixed at its
+RTL freeze. Sections 2, 6, 7, 8 (the supply pins), 9.1 and 11 give the
+grade's figures for the outline, pins, keep-out, scan chains and spare
+cells, from the routed layout of its current RTL, before the pipeline cuts
+and not signed off. The outline is 213.786 x 143.64 um. Those figures will
+move with the outline that the frozen RTL gives.
+
 1. Views
 ========
 
@@ -58,6 +66,9 @@ refreshed from a later run.
    * - Scan chains
      - ``rideau_tnr_scan.txt``
      - ``shift``
+   * - Spare cells
+     - ``rideau_tnr_spares.txt``
+     - any
 
 The voltages and temperatures are those that the Liberty files state. The
 timing models were written from the functional constraints, derates included,
@@ -106,35 +117,37 @@ from the south-west corner in R0.
    * - ``ref_*`` (reference stream)
      - west
      - M4
-     - 35.052 to 60.924
+     - 33.996 to 59.868
      - 50
    * - ``cur_*`` (current stream)
      - west
      - M4
-     - 87.852 to 114.780
+     - 87.324 to 114.780
      - 52
-   * - ``scan_*``
-     - south
-     - M5
-     - 154.380 to 209.292
-     - 53
    * - ``rst_n``
      - south
      - M5
-     - 158.076
+     - 155.964
      - 1
+   * - ``scan_*``
+     - south
+     - M5
+     - 156.492 to 211.404
+     - 53
    * - ``clk``
      - south
      - M5
-     - 169.164
+     - 170.748
      - 1
    * - ``out_*`` (output stream)
      - east
      - M4
-     - 15.516 to 42.444
+     - 19.740 to 46.668
      - 52
 
-The output pins end 80 um below the keep-out. The supply pins are given in
+The output pins end 77 um below the keep-out. The scan ports follow the chain
+count of Section 9.1, one ``scan_in`` and one ``scan_out`` for each chain, so
+their count and span change if the frozen RTL gives another count. The supply pins are given in
 Section 8.
 
 3. Clock
@@ -240,7 +253,7 @@ the read DMA must keep to these rules.
 
 The rails do not restrict the orientation. The block's M1 and M2 rails put
 VSS at every even multiple of 0.27 um from its lower edge, at its lowest rail
-(2.16 um) and at its highest (140.40 um) alike, because the outline is 528
+(2.16 um) and at its highest (141.48 um) alike, because the outline is 532
 rows high. With its origin on a multiple of 0.54 um the block keeps the rail
 order of the top's rows in every orientation.
 
@@ -302,13 +315,13 @@ only on a mesh of its own phase.
 -----------
 
 Two instances side by side keep one M9 mesh when their origins differ by a
-multiple of 21.6 um. The outline is 211.518 um wide, and the gap between them
-must therefore be 4.482 um plus a multiple of 21.6 um. A gap of 26.082 um is
-recommended. It holds one VDD and VSS pair of the top's M9 mesh over the rows
+multiple of 21.6 um. The outline is 213.786 um wide, and the gap between them
+must therefore be 2.214 um plus a multiple of 21.6 um. A gap of 23.814 um is
+recommended, which keeps the origins 237.6 um apart as in release 1.1. It holds one VDD and VSS pair of the top's M9 mesh over the rows
 of the gap, which supplies the top's own cells there. The gap carries the
 wiring of the 52 pins on the east edge of one instance, of the 102 stream pins
 on the west edge of the other, and of the first instance's monitor, which
-can leave the keep-out through its east edge. A gap of 4.482 um keeps the
+can leave the keep-out through its east edge. A gap of 2.214 um keeps the
 pitch but holds no strap of the top's mesh.
 
 The top-level trial (run 013, ``make top-trial``) placed the two instances at
@@ -320,8 +333,8 @@ with no router violation and no open net.
 7. Keep-out
 ===========
 
-The keep-out is the box from x 191.518 to 211.518 um and y 122.56 to
-142.56 um in the block's own coordinates (R0). No cell, pin, obstruction or
+The keep-out is the box from x 193.786 to 213.786 um and y 123.64 to
+143.64 um in the block's own coordinates (R0). No cell, pin, obstruction or
 wire of the block lies in it on M1 to M5, and the abstract leaves it open on
 every layer below M6, the implant layers included. ``make check-keepout``
 reads the routed DEF, with the cells' own shapes, and the abstract, and fails
@@ -416,7 +429,7 @@ table. Signals use M1 to M7.
      - 1.6
      - 21.6
      - x 6.76
-     - y 2.151 to 140.409
+     - y 2.151 to 141.489
    * - VSS
      - M9
      - vertical
@@ -424,7 +437,7 @@ table. Signals use M1 to M7.
      - 1.6
      - 21.6
      - x 4.16
-     - y 2.151 to 140.409
+     - y 2.151 to 141.489
    * - VDD
      - M8
      - horizontal
@@ -432,7 +445,7 @@ table. Signals use M1 to M7.
      - 1.6
      - 21.6
      - y 6.76
-     - x 2.16 to 209.358
+     - x 2.16 to 211.626
    * - VSS
      - M8
      - horizontal
@@ -440,10 +453,10 @@ table. Signals use M1 to M7.
      - 1.6
      - 21.6
      - y 4.16
-     - x 2.16 to 209.358
+     - x 2.16 to 211.626
 
 The top feeds the block on the M9 pins and keeps its own M8 outside the
-outline. The static drop inside the block was 0.87% (6.10 mV) on VDD and 0.80%
+outline. The static drop inside the block of release 1.1 was 0.87% (6.10 mV) on VDD and 0.80%
 (5.63 mV) on VSS, with ideal supplies at the 10 M9 pin shapes of each net. The
 analysis ran at TT, 0.70 V, with the 68.2 mW of the workload bench run, and
 each SRAM carried 4.6 mW, which includes the 2.5 mW that the specification
@@ -472,9 +485,12 @@ contents as unknown after a capture.
 9.1 Scan chains
 ---------------
 
-Every flop is a mux-scan flop. The flops are stitched into 26 chains, chain
+Every flop is a mux-scan flop. The flops are stitched into NC chains, chain
 ``i`` running from ``scan_in[i]`` to ``scan_out[i]``, and shift at 100 MHz
-with ``scan_en`` high. The scan flop has only an inverted output, and timing
+with ``scan_en`` high. NC is set at the RTL freeze from the flop count, with
+10% room on chains of at most 700 flops (specification, Section 6.1). The
+grade's current netlist has 16,216 flops in 26 chains, 8 of 623 flops and 18
+of 624. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
 repair may place inverters on the scan path. The inversions of each chain are
 therefore given with its order.
 
@@ -497,7 +513,7 @@ and are listed in the following table.
      - the word ``chain``
      - position in the chain, 1 next to ``scan_in``
    * - 2
-     - chain index, 0 to 25
+     - chain index, 0 to NC - 1
      - instance name, as in the netlist without the Verilog escape
    * - 3
      - scan input port (``scan_in[2]``)
@@ -568,3 +584,53 @@ gives, from the views of run 025.
 
 The keep-out is clear on M1 to M5 in the new layout and its abstract, and the
 top-level trial of Section 6.2 passed on the views of release 1.2.
+
+11. Spare cells
+===============
+
+Groups of spare cells are spread over the core, so that a later functional
+change can be made in the metal layers alone. Each group lies in one row and
+holds four inverters, two NAND and two NOR gates, two AO22 gates (a
+multiplexer with one inverter on its select), two buffers, one scan flop and
+the tie cell that holds every input low. Every output is open. The flop's
+clock pin is on the clock tree, so a change can use it without a new clock
+wire, and its scan pins are tied low, so it is on no chain and not in the
+scan description. The grade's current layout holds the cells in the following
+table, 102.1 um2 in all, 0.94% of the other standard cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Cell
+     - Count
+     - Instances
+   * - ``INVx2_ASAP7_75t_L``
+     - 280
+     - ``spare_C_R_inverter_0`` to ``_3``
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 140
+     - ``spare_C_R_nand_0``, ``_1``
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 140
+     - ``spare_C_R_nor_0``, ``_1``
+   * - ``AO22x1_ASAP7_75t_L``
+     - 140
+     - ``spare_C_R_mux_0``, ``_1``
+   * - ``BUFx4_ASAP7_75t_L``
+     - 140
+     - ``spare_C_R_buffer_0``, ``_1``
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 70
+     - ``spare_C_R_flop_0``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 70
+     - ``spare_C_R_tie_0``, driving the net ``spare_C_R_low``
+
+C and R are the column and row of the group's region in a grid of 10 x 7
+regions over the core, each about 20.9 x 19.9 um, counted from the
+south-west corner. Every region holds one group near its centre, except the
+16 regions that the SRAM pairs cover (columns 1 and 5, rows 0, 1, 5 and 6).
+Their groups lie in the channels west of the pairs, in columns 0 and 4, so
+those regions hold two groups each. ``rideau_tnr_spares.txt`` among the views
+lists every spare cell with its group, master and place.

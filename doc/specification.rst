@@ -454,6 +454,45 @@ has 16,256 flops in 26 chains of at most 626, and 276 clock gates, which hold
 and drops the replay's address registers, which leaves 16,200 flops in 26
 chains of at most 624, and 284 clock gates.
 
+6.1 The 1.2 GHz grade
+---------------------
+
+The grade keeps release 1.2's function at 833 ps. Its RTL, with the stripe
+number folded in, synthesizes at the slow corner to 57,564 cells with 16,216
+registers and 14,360.6 um2 of cell and macro area. The pipeline cuts for the
+grade add about 500 to 2,000 flops, so the chain count and the outline
+(Section 8.1) are derived again from the netlist that the RTL freeze gives.
+
+The chain count NC is the smallest count that leaves 10% spare room on chains
+of at most 700 flops, NC = ceil(1.1 F / 700) for F flops, and the chains are
+filled evenly. The count follows the flops as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops F
+     - Chains NC
+     - Longest chain at the top of the range
+   * - 15,910 to 16,545
+     - 26
+     - 637
+   * - 16,546 to 17,181
+     - 27
+     - 637
+   * - 17,182 to 17,818
+     - 28
+     - 637
+   * - 17,819 to 18,454
+     - 29
+     - 637
+
+The current netlist's 16,216 flops give 26 chains of at most 624 flops.
+``make scan-chains`` prints the count from the synthesized netlist and
+compares it with ``SCAN_CHAINS`` in ``tnr_pkg``, from which the scan ports,
+the stitch and the scan and floorplan checks all take the count. At the RTL
+freeze ``SCAN_CHAINS`` is set to the printed count. Spare flops (Section 8.5)
+are not counted and stand on no chain.
+
 7. Clocks, modes and test
 =========================
 
@@ -468,7 +507,7 @@ two modes are listed in the following table.
      - ``scan_en``
      - Timed
    * - ``func``
-     - 1.0 GHz
+     - 1.2 GHz (833 ps)
      - 0
      - capture and every functional path
    * - ``shift``
@@ -478,28 +517,64 @@ two modes are listed in the following table.
 
 Every flop is a mux-scan flop (SDFH, whose only output is QN, so chains
 invert). Flops are swapped in after the floorplan and stitched by location
-after a first global placement into 26 chains of at most 700 flops, each
-ending on the flop nearest its ``scan_out`` pin. The clock gates take
-``scan_en`` as their test enable, so every gated branch of registers shifts.
-The macros' own gates are the exception of Section 2.3, and are closed in
-shift.
+after a first global placement into the chains of Section 6.1, each ending
+on the flop nearest its ``scan_out`` pin. The clock gates take ``scan_en`` as
+their test enable, so every gated branch of registers shifts. The macros'
+own gates are the exception of Section 2.3, and are closed in shift.
 
-The clock gates sit at the top of their branches, next to the trunk, so the
-ungated tree above them stays short. Each SRAM's own clock gate is taken off
-the register tree before the tree is built, placed beside the macro's clock
-pin, and hung back on the tree through a buffer of its own at a point that
-clocks the macro 40 to 60 ps before the registers that drive its inputs. The
-gate lies ahead of that lead, so its enable is timed against a clock that
-arrives earlier still. The macros' 50 ps hold requirement is then met with
-few buffers at the fast corner, and setup into the macro keeps over 600 ps.
-The tap is chosen on estimated wires, before timing repair and routing, which
-moved the lead by up to 20 ps in release 1.0 (37.8 to 57.4 ps at the tree,
-46.7 to 65.0 ps routed, in run 011) and by up to 80 ps for one SRAM in the
-first build of release 1.1. The ECO stage therefore sizes each SRAM's gate
-(ICGx4 to ICGx8DC) and the buffer ahead of it again on the extracted block,
-towards a lead of 50 ps and within 75 ps of slew at the macro's clock pin at
-the slow corner, and the clock report of the ECO stage lists the lead of each
-SRAM (48.7 to 50.9 ps in run 019).
+7.1 Clock tree
+--------------
+
+Idle power is mostly the ungated tree above the clock gates, so the gates
+sit at the top of their branches, next to the trunk. The tree is built with
+a skew limit of 40 ps, about 5% of the period. Without a limit the tree
+builder spends skew on timing, which left gated groups of flops up to 28 ps
+before the flops around them and the register arrivals spread over 58 ps at
+SS.
+
+The builder balances on its own wire model, and some groups still come out
+early, most of them small ones that their gate drives directly. After the
+tree every group whose mean arrival lies more than 3 ps before that of the
+other groups' flops within 20 um is slowed towards them, by an RVT or ICGx1
+gate or by a buffer below its gate, whichever lands nearest. Nothing is
+added above the gates. The ECO stage does the same on the extracted block
+for every group still more than 5 ps early, by the size and threshold of
+its gate and of the one buffer below it. The clock report lists the groups
+earliest against their neighbours, and a group more than 5 ps early is a
+finding. The 16 stripe-number flops are gated like the STATS buffer's
+registers beside them, through a buffer below their gate, and arrive with
+them.
+
+Each SRAM's own clock gate is taken off the register tree before the tree is
+built, placed beside the macro's clock pin, and hung back on the tree through
+a buffer of its own at the point that gives the lead of Section 9.1. The tap
+is chosen on estimated wires, before the group balance, timing repair and
+routing, which moved the lead by up to 20 ps in release 1.0 and by up to
+80 ps for one SRAM in the first build of release 1.1. The ECO stage therefore
+sizes each SRAM's gate (ICGx4 to ICGx8DC) and the buffer ahead of it again on
+the extracted block, towards the target lead and within 75 ps of slew at the
+macro's clock pin at the slow corner, and the clock report of the ECO stage
+lists the lead of each SRAM at SS and at FF.
+
+The spare flops of Section 8.5 take the clock from the trunk, so that a
+later change can use them without a new clock wire.
+
+7.2 Scan enable in the layout flow
+----------------------------------
+
+Sign-off holds ``scan_en`` by case analysis in each mode. The layout flow
+leaves it free, because under the case analysis the timer gives its buffer
+tree no slew and times no scan input, and repair would then neither size the
+tree nor mend hold on the shift paths. Freed at the functional clock,
+``scan_en`` would be timed into every clock gate's enable within one 833 ps
+cycle, a path that only the shift mode has, and setup repair chased it. The
+flow's constraints therefore give the paths from ``scan_en`` the first
+functional edge that leaves the shift mode's 7 ns after its 400 ps input
+delay (a setup multicycle of 9 cycles, with hold at the launching edge). An
+input delay below the minimum one cannot say this, because the timer takes
+the two as swapped. No path is false, and sign-off's constraints of both
+modes are unchanged. After the tree this took the worst setup slack at SS
+from -16.1 ps to +3.9 ps with a third of the repair's resizing.
 
 8. Floorplan
 ============
@@ -507,12 +582,46 @@ SRAM (48.7 to 50.9 ps in run 019).
 8.1 Outline
 -----------
 
-The outline is sized after the scan swap, so that standard cells and macros
-fill 54% of the core, at an aspect ratio of 3:2. The floorplan step counts each
-flop at the area of its scan twin and derives the core from that sum. A core
-margin of 2.16 um is added on every side. Since release 1.0 the core is held
-at its size of that release (``CORE_SIZE_UM``), and the floorplan step
-reports the utilization that the netlist gives in it.
+The outline is sized from the synthesized netlist so that standard cells,
+spare cells and macros fill 54% of the core, at an aspect ratio of 3:2. Each
+flop is counted at the area of its scan twin, which replaces it right after
+the floorplan. The spare cells are whole groups of Section 8.5 on a grid of
+the core's aspect, as many as come nearest 1% of the cell area. The core
+height is a whole number of row pairs (0.54 um), so that the lowest and the
+highest rail are both VSS, and the width a whole number of sites (0.054 um).
+A margin of 2.16 um is added on every side. The derivation for the grade's
+current netlist is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after the scan swap
+     - 10,039.0 um2
+   * - Spare cells, 10 x 7 groups of 1.458 um2
+     - 102.1 um2
+   * - Macros, 8 x 16.72 x 42.0 um
+     - 5,617.9 um2
+   * - Core at 54%
+     - 29,183 um2
+   * - Core, height rounded to row pairs
+     - 209.466 x 139.320 um
+   * - Die
+     - 213.786 x 143.640 um, 30,708 um2
+
+The die goal of the grade is 34,000 um2. At 54% and 3:2 it holds up to about
+11,790 um2 of standard and spare cells with the macros fixed, 1,650 um2 more
+than the current netlist.
+
+``make outline`` prints the derivation for a netlist (``OUTLINE_NETLIST``,
+by default the synthesized one), with the core and the spare grid as flow
+settings. The floorplan step runs the same derivation and reports the
+utilization that the netlist gives in the fixed core. At the RTL freeze the
+outline is derived from the frozen netlist and fixed in the flow's settings
+(``CORE_SIZE_UM``, ``SPARE_GRID``), so that later changes keep the floorplan
+and its pins. The current settings hold the outline above, derived from the
+RTL as it stands before the pipeline cuts of the grade.
 
 8.2 Macros
 ----------
@@ -537,6 +646,14 @@ channel. The rows are listed in the following table, west to east.
 The luma and quad windows, the search and the aligner are placed in the band
 between the rows. The noise-model instances and the blender are placed in the
 eastern third, and the statistics and the output buffer next to ``tile_mem``.
+
+The units are placed by the timing-driven placer without region hints. In
+the grade's layout they land as planned, and the forty worst setup paths
+after the tree (3.5 to 20.1 ps of slack at SS) run between registers 5 to
+27 um apart, one of them 53 um apart inside the blender. The decoder's
+quasi-static operands sit 10 to 20 um from the blender and noise-model lanes
+that use them. No region hint is therefore set. The check is repeated on the
+cut RTL, whose new stages can move a unit's best place.
 
 8.3 Keep-out and pins
 ---------------------
@@ -577,6 +694,61 @@ M6 straps, and sparse M7 straps that join M6 to M8, because M6 and M8 both run
 horizontally. A macro grid on M5 reaches down to the SRAMs' M4 supply pins from
 two sides. Nothing of the grid enters the keep-out on M1 to M5. The static drop
 limit is 3% per rail, with each SRAM taken at 2.5 mW.
+
+8.5 Spare cells
+---------------
+
+Groups of spare cells are spread over the core, so that a later functional
+change can be made in the metal layers alone. Each group holds the cells in
+the following table, in one row, with every input tied low by the group's own
+tie cell and every output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - inverter
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - NAND
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - NOR
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - multiplexer, with one of the inverters on its select
+   * - ``BUFx4_ASAP7_75t_L``
+     - 2
+     - buffer
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - scan flop, clocked from the trunk
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - tie cell
+
+A group is 5.4 um wide and 1.458 um2. The core is divided into a grid of
+regions (10 x 7 for the current netlist, Section 8.1), and each region gets
+one group at the free place nearest its centre. A region that the SRAMs
+cover leaves its group in the nearest channel or along the edge of the macro
+row, so no region holds more than two. Instances are named
+``spare_COLUMN_ROW_KIND_INDEX``, for example ``spare_4_3_nand_1``, and the tie
+net ``spare_COLUMN_ROW_low``.
+
+The groups are created after global placement, so that the placer neither
+clusters them nor moves logic for them, and are then legalized with the
+rest. Every spare cell and tie net but the flop is ``dont_touch``, so that no
+repair removes a cell that drives nothing. The flop is left free because
+the tree builder stops on a clock sink that it may not touch.
+
+``make check-spares`` reads the placed block and fails on a missing or
+unknown cell, an input off its group's tie cell, a flop not clocked from
+``clk``, a spare area outside 0.5% to 2% of the other cells, a region with
+room and no group, or a region with more than two.
 
 9. Timing
 =========
@@ -620,6 +792,109 @@ Each port has a register next to it with no logic in between, except
 ``out_ready``, which drives the output buffer's pop, its count and the stall
 register's next state within its 470 ps. There is no false or multicycle path
 inside the clock.
+
+9.1 SRAM clock lead
+-------------------
+
+Each SRAM's clock pin is clocked ahead of the registers that drive its
+address, data and enables, by a lead measured at SS against the median clock
+arrival of those registers. For the grade the window is 40 to 60 ps, with a
+target of 50 ps, as at 1.0 GHz, because neither of its edges moves with the
+period.
+
+The lower edge is set by the macro's 50 ps hold at FF. The tap path holds
+more wire than the register tree, and wire does not speed up at FF, so the
+lead at FF is only about half to two thirds of that at SS (24.3 to 32.9 ps
+for 47.5 to 62.6 ps after the tree, 28.0 to 32.9 ps for 47.3 to 51.2 ps
+routed). With a register's clock-to-output and the inverter ahead of the
+macro pin (about 45 to 90 ps at FF), 8 ps of uncertainty and about 8 ps of
+common-path credit, a lead of 40 ps at SS leaves hold met with few buffers,
+within the flow's 12 ps margin. Without the lead, hold at FF would be short
+by up to about 15 ps, and most of the 592 macro inputs would need buffers.
+
+The upper edge is set by the macro's own clock gate, which sits ahead of the
+lead and is clocked some 25 ps earlier still, so that its enable from the
+step logic loses every ps of lead from its 833 ps. Every other path gains
+from the lead or keeps a wide margin. The margins after the tree in the
+grade's layout, at leads of 47.5 to 62.6 ps, are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Worst slack (ps)
+   * - step logic to an SRAM's clock gate enable
+     - setup, SS
+     - 81.3
+   * - registers to address, data and enables
+     - setup, SS
+     - 203.1
+   * - registers to address, data and enables
+     - hold, FF
+     - 15.5
+   * - read data (240 ps with the 10% derate) to the read registers
+     - setup, SS
+     - 550.7
+   * - read data to the read registers
+     - hold, FF
+     - 132.2
+
+A lead of 60 ps keeps the gate enables over 75 ps, and the window leaves
+20 ps for the taps, which lie about 20 ps apart on the tree. The flow's
+target (``SRAM_CLOCK_LEAD_PS``) and the limits check (``SRAM_LEAD_PS``) hold
+these values.
+
+9.2 Clock tree figures
+----------------------
+
+The clock's insertion delay and skew at the registers are listed in the
+following table, from the clock report of the routed block after the ECO
+stage (Section 7.1), each arrival being the mean of the early and late
+arrival under the OCV derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - SS
+     - 16,286 registers
+     - 282.5
+     - 299.1
+     - 309.8
+     - 27.3
+   * - SS
+     - 8 SRAMs
+     - 242.4
+     - 248.0
+     - 256.4
+     - 14.0
+   * - FF
+     - 16,286 registers
+     - 167.3
+     - 175.8
+     - 184.6
+     - 17.3
+   * - FF
+     - 8 SRAMs
+     - 139.1
+     - 144.4
+     - 147.3
+     - 8.2
+
+The trunk drives the 285 clock gates through 128 buffers, and 1,111 buffers
+lie below the gates. The SRAM leads are 47.3 to 51.2 ps at SS and 28.0 to
+32.9 ps at FF. Of the 277 gated groups, 7 arrive 5.0 to 8.3 ps before their
+neighbours, the earliest being the single flop of the decoder's configuration
+control. The stripe-number flops arrive at 305.4 ps, with the STATS buffer's
+groups at 304.8 to 308.7 ps. The layout is that of the grade's RTL before
+its pipeline cuts, so these figures are remeasured on the frozen RTL.
 
 10. RTL freeze
 ==============

@@ -94,6 +94,7 @@ export CAP_MARGIN  = 20
 export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                                 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Target of the 40 to 60 ps window of the specification, Section 9.1
 export SRAM_CLOCK_LEAD_PS     = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
