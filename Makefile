@@ -555,7 +555,8 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure \
+	  $(BUILD_DIR)/spares_bad
 
 # =============================================================================
 # Own checks

@@ -104,8 +104,9 @@ if {$stage eq "floorplan"} {
   }
   set spare_area [expr {$spare_area * [tcl::mathop::* {*}[setting $config SPARE_GRID]]}]
   set utilization [expr {100.0 * ($used + $spare_area) / ([um [$core dx]] * [um [$core dy]])}]
-  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% of the core after the scan swap, with %.1f um2 of spare cells" $utilization $spare_area]
+  set fits [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}]
+  result utilization $fits [format "%.2f%% of the core after the scan swap, with %.1f um2 of spare cells%s" \
+    $utilization $spare_area [expr {$fits ? "" : "; make outline derives the core for this netlist"}]]
 }
 
 # =============================================================================
