@@ -66,8 +66,10 @@ endef
 SYNTH_INPUTS     = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/check_supply.tcl constraints/func.sdc flow/flow.sdc
-PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/check_constraints.tcl
-CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl constraints/func.sdc flow/flow.sdc
+PLACE_INPUTS     = $(FLOORPLAN_ODB) flow/config.mk flow/scan_stitch.tcl flow/global_place_finish.tcl \
+                   flow/spare_cells.tcl flow/check_constraints.tcl
+CTS_INPUTS       = $(PLACED_ODB) flow/config.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_groups.tcl \
+                   constraints/func.sdc flow/flow.sdc
 ROUTE_INPUTS     = $(CTS_ODB) flow/config.mk
 FINAL_INPUTS     = $(ROUTE_ODB) flow/config.mk flow/final_prepare.tcl flow/check_supply.tcl
 
@@ -98,6 +100,29 @@ $(NETLIST): $(STAMP_DIR)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	$(call run_synth,$(DESIGN_JSON),constraints/func.sdc,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# =============================================================================
+# Outline and scan chains of a netlist
+# =============================================================================
+# At the RTL freeze both are run on the frozen netlist, and their figures go
+# into flow/config.mk (CORE_SIZE_UM, SPARE_GRID) and rtl/tnr_pkg.sv (SCAN_CHAINS).
+OUTLINE_NETLIST ?= $(NETLIST)
+SCAN_SPARE_PCT  := 10
+
+.PHONY: outline scan-chains
+
+outline: $(OUTLINE_NETLIST)
+	mkdir -p $(BUILD_DIR)
+	OUTLINE_NETLIST=$< PLACE_SITE=$(call flow_setting,PLACE_SITE) CORE_ASPECT=$(call flow_setting,CORE_ASPECT) \
+	  CORE_UTILIZATION_TARGET=$(call flow_setting,CORE_UTILIZATION_TARGET) \
+	  CORE_MARGIN_UM=$(call flow_setting,CORE_MARGIN_UM) CORE_SIZE_UM='$(call flow_setting,CORE_SIZE_UM)' \
+	  SPARE_CELLS='$(call flow_setting,SPARE_CELLS)' SPARE_SHARE_PCT=$(call flow_setting,SPARE_SHARE_PCT) \
+	  $(call run_pnr,scripts/derive_outline.tcl) > $(BUILD_DIR)/outline.log 2>&1 || { tail -20 $(BUILD_DIR)/outline.log; exit 1; }
+	sed -n '/^Outline: cells/,$$p' $(BUILD_DIR)/outline.log
+
+scan-chains: $(OUTLINE_NETLIST)
+	python3 scripts/scan_chains.py $< --max-length $(call flow_setting,SCAN_CHAINS_MAX_FLOPS) \
+	  --spare-pct $(SCAN_SPARE_PCT) --package rtl/tnr_pkg.sv
 
 # =============================================================================
 # Floorplan, taps and power grid
@@ -174,7 +199,7 @@ $(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
 	grep "Overflow of the first routes" $@.log
 	sed -n '/Final congestion report/,/^Total/p' $@.log
 
-$(BUILD_DIR)/clock_cts.txt: $(CTS_ODB)
+$(BUILD_DIR)/clock_cts.txt: $(CTS_ODB) scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$< CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 # =============================================================================
@@ -207,7 +232,7 @@ $(BUILD_DIR)/timing_final.log: $(FINAL_ODB)
 	STAGE_ODB=$< STAGE_SDC=constraints/func.sdc STAGE_SPEF=$(RESULTS_DIR)/6_final.spef \
 	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
 
-$(BUILD_DIR)/clock_final.txt: $(FINAL_ODB)
+$(BUILD_DIR)/clock_final.txt: $(FINAL_ODB) scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$< STAGE_SPEF=$(RESULTS_DIR)/6_final.spef CLOCK_TABLE=$@ \
 	  $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
@@ -249,7 +274,7 @@ ECO_SETTINGS = DONT_USE_CELLS='$(call flow_setting,DONT_USE_CELLS)' \
 
 eco: $(ECO_GDS) $(ECO_NETLIST) $(BUILD_DIR)/timing_eco.log $(ECO_DIR)/layout.png $(ECO_DIR)/clock.txt
 
-$(ECO_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl
+$(ECO_DIR)/clock.txt: %/clock.txt: %/6_final.odb %/6_final.spef scripts/clock_report.tcl flow/clock_groups.tcl
 	STAGE_ODB=$*/6_final.odb STAGE_SPEF=$*/6_final.spef CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
 
 $(ECO_DIR)/layout.png: $(ECO_DEF)
@@ -257,10 +282,11 @@ $(ECO_DIR)/layout.png: $(ECO_DEF)
 	  -rd width=800 > $@.log 2>&1
 	test -s $@
 
-$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl \
-    flow/check_supply.tcl flow/config.mk constraints/func.sdc
+$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl flow/clock_groups.tcl \
+    flow/check_supply.tcl flow/config.mk constraints/func.sdc flow/flow.sdc
 	mkdir -p $(ECO_DIR)
-	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=constraints/func.sdc ECO_DIR=$(ECO_DIR) \
+	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=flow/flow.sdc PROJECT_SDC=constraints/func.sdc \
+	  ECO_DIR=$(ECO_DIR) \
 	  THREADS=$(THREADS) $(ECO_SETTINGS) $(call run_pnr,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	grep "^eco: .* \(cells added or resized\|nets rerouted\)" $(ECO_DIR)/eco.log
@@ -284,7 +310,7 @@ $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \
              $(VIEWS_DIR)/rideau_tnr_fast.lib $(VIEWS_DIR)/rideau_tnr.spef $(VIEWS_DIR)/rideau_tnr_func.sdc \
              $(VIEWS_DIR)/rideau_tnr_shift.sdc $(VIEWS_DIR)/rideau_tnr.v $(VIEWS_DIR)/rideau_tnr.gds \
-             $(VIEWS_DIR)/rideau_tnr_scan.txt
+             $(VIEWS_DIR)/rideau_tnr_scan.txt $(VIEWS_DIR)/rideau_tnr_spares.txt
 VIEW_FILES += $(foreach run,workload preview idle,$(VIEWS_DIR)/rideau_tnr_power_$(run).rpt)
 
 views: $(VIEW_FILES)
@@ -321,6 +347,12 @@ $(VIEWS_DIR)/rideau_tnr.v: $(BLOCK_NETLIST)
 $(VIEWS_DIR)/rideau_tnr_scan.txt: $(BLOCK_NETLIST) scripts/check_scan.py
 	mkdir -p $(@D)
 	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT)
+
+# Spare cells of the routed block, checked as they are listed
+$(VIEWS_DIR)/rideau_tnr_spares.txt: $(BLOCK_DEF) scripts/check_spares.tcl
+	mkdir -p $(@D)
+	CHECK_DEF=$< SPARES_LIST=$@ CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl \
+	  > $@.log 2>&1 || { grep -E "^(PASS|FAIL)" $@.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/rideau_tnr.gds: $(BLOCK_GDS)
 	mkdir -p $(@D)
@@ -395,7 +427,8 @@ block-checks: views check-floorplan check-keepout test-check-keepout own-checks 
               test-power-reports check-limits test-check-limits test-closure test-top-trial
 
 # Power of each run against its target, one instance at TT, and the lead of
-# every SRAM clock over its registers at the slow corner
+# every SRAM clock over its registers at the slow corner, whose window is
+# derived for 833 ps in the specification, Section 9.1
 POWER_TARGET_MW.workload := 74.8
 POWER_TARGET_MW.preview  := 22.9
 POWER_TARGET_MW.idle     := 3.46
@@ -441,6 +474,28 @@ test-check-floorplan:
 	! CHECK_DEF=tests/cases/macros_bad.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_macros_bad.log 2>&1
 	grep -q "^FAIL macros: 1 overlapping pairs" $(BUILD_DIR)/check_macros_bad.log
 
+# Spare cells: groups, ties and spread on the placed block
+CHECK_SPARES = CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl
+SPARES_BAD_DIR = $(BUILD_DIR)/spares_bad
+
+.PHONY: check-spares test-check-spares
+
+check-spares: $(PLACED_DEF)
+	CHECK_DEF=$< $(CHECK_SPARES) > $(BUILD_DIR)/check_spares.log 2>&1 || \
+	  { grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_spares.log; exit 1; }
+	sed -n '/^kind /,$$p' $(BUILD_DIR)/check_spares.log
+
+# The placed block without group (4, 3) and with one NAND input of group
+# (2, 2) off its tie net must fail on both.
+test-check-spares: $(PLACED_DEF)
+	mkdir -p $(SPARES_BAD_DIR)
+	awk -f tests/cases/spares_removed.awk $< > $(SPARES_BAD_DIR)/placed.def
+	! CHECK_DEF=$(SPARES_BAD_DIR)/placed.def $(CHECK_SPARES) > $(SPARES_BAD_DIR)/check.log 2>&1
+	grep -qE "^FAIL spares: ([0-9]+) of ([0-9]+) groups" $(SPARES_BAD_DIR)/check.log
+	grep -q "^FAIL spares: 1 regions with room hold no group (4, 3)$$" $(SPARES_BAD_DIR)/check.log
+	grep -q "^FAIL spares: 1 inputs not on their group's tie cell spare_2_2_nand_0/A$$" $(SPARES_BAD_DIR)/check.log
+	grep "^FAIL" $(SPARES_BAD_DIR)/check.log
+
 # The floorplan with one tap's supply pin taken off must fail.
 test-check-supply: $(FLOORPLAN_ODB)
 	! STAGE_ODB=$(FLOORPLAN_ODB) $(call run_pnr,tests/cases/supply_open.tcl) > $(BUILD_DIR)/check_supply_bad.log 2>&1
@@ -471,8 +526,9 @@ early: $(PLACED_DEF)
 equiv: $(PLACED_NETLIST) $(NETLIST)
 	$(call run_equiv,$(realpath $(BUILD_DIR))/equiv,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(RTL_FILES),$(NETLIST))
 
-ci-flow: place check-floorplan test-check-floorplan test-check-supply test-check-keepout early equiv \
-         check-sram-clock test-check-sram-clock test-bench-exit check-flow-control test-check-flow-control
+ci-flow: place check-floorplan test-check-floorplan check-spares test-check-spares test-check-supply \
+         test-check-keepout early equiv check-sram-clock test-check-sram-clock test-bench-exit check-flow-control \
+         test-check-flow-control
 
 # =============================================================================
 # Continuous integration
@@ -500,7 +556,8 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure \
+	  $(BUILD_DIR)/spares_bad
 
 # =============================================================================
 # Own checks

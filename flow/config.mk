@@ -35,13 +35,18 @@ export PLACE_SITE           = asap7sc7p5t
 export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT          = 1.5
 export CORE_MARGIN_UM       = 2.16
-# Core of the RTL freeze (54% of the scan netlist then), kept through later RTL
-export CORE_SIZE_UM         = 207.198 138.24
+# Core of the RTL freeze, from make outline on the frozen netlist
+export CORE_SIZE_UM         = 209.466 139.32
 export KEEPOUT_UM           = 20
 export MACRO_CHANNEL_MIN_UM = 14
 export OUTPUT_KEEPOUT_GAP_UM = 10
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
+
+# Spare cells: one group of these masters in each region of the grid
+export SPARE_CELLS          = INVx2_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+export SPARE_SHARE_PCT      = 1
+export SPARE_GRID           = 10 7
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
@@ -64,7 +69,7 @@ export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 1
 export SCAN_CHAINS_MAX_FLOPS    = 700
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/check_constraints.tcl
+export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/global_place_finish.tcl
 
 # =============================================================================
 # Timing corners
@@ -86,10 +91,10 @@ export CAP_MARGIN  = 20
 # =============================================================================
 # Clock tree
 # =============================================================================
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 24
-export CTS_CLUSTER_DIAMETER   = 40
+export CTS_ARGS               = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                                -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
+# Target of the 40 to 60 ps window of the specification, Section 9.1
 export SRAM_CLOCK_LEAD_PS     = 50
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
