@@ -36,7 +36,7 @@ export CORE_UTILIZATION_TARGET = 54
 export CORE_ASPECT          = 1.5
 export CORE_MARGIN_UM       = 2.16
 # Core of the RTL freeze, from make outline on the frozen netlist
-export CORE_SIZE_UM         = 209.466 139.32
+export CORE_SIZE_UM         = 214.758 143.640
 export KEEPOUT_UM           = 20
 export MACRO_CHANNEL_MIN_UM = 14
 export OUTPUT_KEEPOUT_GAP_UM = 10
@@ -46,7 +46,7 @@ export MACRO_ROWS_HALO_Y    = 2
 # Spare cells: one group of these masters in each region of the grid
 export SPARE_CELLS          = INVx2_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
 export SPARE_SHARE_PCT      = 1
-export SPARE_GRID           = 10 7
+export SPARE_GRID           = 11 7
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
