@@ -282,6 +282,15 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - 16,699 (58%)
+   * - 030
+     - 2285d3e (joined cuts), THREADS=4
+     - RTL cuts by class, after the tree on the release 1.0 outline
+     - -35.4
+     - -837
+     - +7.0
+     - n/a
+     - n/a
+     - 17,580 (61%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
