@@ -416,8 +416,8 @@ test-closure:
 signoff: final eco proofs
 	$(MAKE) --no-print-directory signoff-block
 
-proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search prove-aligner-pair \
-        prove-sram-access
+proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-buffer-mutant prove-row-search \
+        prove-aligner-pair prove-sram-access
 
 signoff-block: block-checks
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
@@ -541,8 +541,8 @@ ci-signoff:
 
 # The short proofs, each with its failing variant
 ci-proofs:
-	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-row-search \
-	  prove-aligner-pair
+	$(MAKE) --no-print-directory prove-stripe-number test-prove-stripe-number prove-equivalent-mutant \
+	  prove-buffer-mutant prove-row-search prove-aligner-pair
 
 # A second mutant draw keeps the survivors that the bench answers answered.
 ci-draw2:
@@ -1020,13 +1020,16 @@ test-prove-stripe-number:
 # Equivalent mutant
 # $(call mutant_copy,case) patches a copy of the line control with
 # tests/cases/case.patch, and $(call prove_mutant,case) proves it against the RTL.
+# $(call mutant_copy,case,unit) and $(call prove_mutant,case,unit) do the same
+# for another unit of rtl/.
 define mutant_copy
 	rm -rf $(PROOF_DIR)/$(1) && mkdir -p $(PROOF_DIR)/$(1)/rtl
-	cp rtl/tnr_line_control.sv $(PROOF_DIR)/$(1)/rtl/
+	cp rtl/$(or $(2),tnr_line_control).sv $(PROOF_DIR)/$(1)/rtl/
 	patch -s -d $(PROOF_DIR)/$(1) -p1 < tests/cases/$(1).patch
 endef
 
-prove_mutant = MUTANT_ORIGINAL=rtl/tnr_line_control.sv MUTANT_COPY=$(PROOF_DIR)/$(1)/rtl/tnr_line_control.sv \
+prove_mutant = MUTANT_UNIT=$(or $(2),tnr_line_control) MUTANT_ORIGINAL=rtl/$(or $(2),tnr_line_control).sv \
+                 MUTANT_COPY=$(PROOF_DIR)/$(1)/rtl/$(or $(2),tnr_line_control).sv \
                  yosys -c scripts/prove_equivalent_mutant.tcl > $(PROOF_DIR)/$(1)/proof.log 2>&1
 
 # Bit 5 of row_next stuck at 0 in the first comparison of row_in_stripe, as
@@ -1044,6 +1047,23 @@ prove-equivalent-mutant:
 	grep -q "^Found a total of 1 unproven" $(PROOF_DIR)/line_control_sign_bit/proof.log
 	grep -F 'Unproven $$equiv' $(PROOF_DIR)/line_control_sign_bit/proof.log | \
 	  grep -F '\row_in_stripe_gold \row_in_stripe_gate'
+
+# Bit 0 of the input buffer's count stuck at 1 in the head's select, as the
+# sign-off command drew it, must be equal, since count >= 2 reads bit 1
+# alone. Bit 1 stuck at 1 in the same place must leave the head unproven.
+.PHONY: prove-buffer-mutant
+
+prove-buffer-mutant:
+	$(call mutant_copy,skid_buffer_count0,tnr_skid_buffer)
+	$(call prove_mutant,skid_buffer_count0,tnr_skid_buffer) || \
+	  { grep -E "ERROR|Unproven" $(PROOF_DIR)/skid_buffer_count0/proof.log; exit 1; }
+	grep -q "Equivalence successfully proven" $(PROOF_DIR)/skid_buffer_count0/proof.log
+	grep -A1 "^Found [0-9]* .equiv cells in equiv" $(PROOF_DIR)/skid_buffer_count0/proof.log
+
+	$(call mutant_copy,skid_buffer_count1,tnr_skid_buffer)
+	! $(call prove_mutant,skid_buffer_count1,tnr_skid_buffer)
+	grep -q "^Found a total of [1-9][0-9]* unproven" $(PROOF_DIR)/skid_buffer_count1/proof.log
+	grep -F 'Unproven $$equiv' $(PROOF_DIR)/skid_buffer_count1/proof.log | grep -F 'out_data'
 
 # Row search flag set at reset
 # $(call row_search_copy,case) makes the line control of tests/cases/case.patch

@@ -330,9 +330,11 @@ module flow_control_tb;
     $display("3 stripes, %0d output words checked in %0d edges", out_count, edge_number);
     if (failures > 0) begin
       $display("FAIL flow-control: %0d errors", failures);
+      $display("BENCH FAIL");
       $fatal(1, "flow control test failed");
     end
     $display("PASS flow-control");
+    $display("BENCH PASS");
     $finish;
   end
 
