@@ -181,7 +181,7 @@ CLASSES = CLASS_SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) CLASS_LOOP_CHECK_PS=50 STAGE_
           $(call run_pnr,scripts/path_classes.tcl)
 CLASS_SLACK_MAX_PS := 833
 
-.PHONY: classes
+.PHONY: classes classes-routed
 
 classes: $(BUILD_DIR)/classes_place.txt $(BUILD_DIR)/classes_cts.txt
 
@@ -192,6 +192,15 @@ $(BUILD_DIR)/classes_place.txt: $(PLACED_ODB) scripts/path_classes.tcl constrain
 $(BUILD_DIR)/classes_cts.txt: $(CTS_ODB) scripts/path_classes.tcl constraints/func.sdc
 	STAGE_ODB=$< STAGE_TREE=1 CLASS_REPORT=$@ $(CLASSES) > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
 	cat $@
+
+# The routed block after the ECO stage, on sign-off's extraction at SS when
+# CLASSES_SPEF names it, else on the stage's own
+CLASSES_SPEF ?= $(ECO_SPEF)
+
+classes-routed: $(ECO_ODB) $(CLASSES_SPEF) scripts/path_classes.tcl constraints/func.sdc
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(CLASSES_SPEF) CLASS_REPORT=$(BUILD_DIR)/classes_routed.txt $(CLASSES) \
+	  > $(BUILD_DIR)/classes_routed.log 2>&1 || { tail -5 $(BUILD_DIR)/classes_routed.log; exit 1; }
+	cat $(BUILD_DIR)/classes_routed.txt
 
 $(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
 	STAGE_ODB=$< CONGESTION_REPORT=$@ THREADS=$(THREADS) $(ECO_SETTINGS) \

@@ -7,13 +7,17 @@ source [file join [file dirname [info script]] .. flow read_corners.tcl]
 
 read_db $::env(STAGE_ODB)
 
-set ::clock_tree_built [info exists ::env(STAGE_TREE)]
+set ::clock_tree_built [expr {[info exists ::env(STAGE_TREE)] || [info exists ::env(STAGE_SPEF)]}]
 read_sdc $::env(STAGE_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # =============================================================================
 # Class rules
