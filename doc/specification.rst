@@ -7,8 +7,9 @@ Rideau-TNR specification
 
 Rideau-TNR is a temporal noise reduction engine for raw Bayer data. It filters
 512-pixel-wide stripes of 12-bit pixels against the previous output frame, at
-one 2x2 quad per clock, so one instance at 1.0 GHz carries 4 Gpixel/s. The
-processor holds two instances, one for each sensor stream. The block is
+one 2x2 quad per clock, so one instance carries 4.8 Gpixel/s at 1.2 GHz, the
+grade of release 2.0, and 4 Gpixel/s at 1.0 GHz, the grade of releases 1.0 to
+1.2. The processor holds two instances, one for each sensor stream. The block is
 implemented flat in ASAP7 as one level, ``rideau_tnr``, with eight
 ``fakeram_256x64`` macros. Ports, packets, registers and ordering rules are
 given in the interface document. This document gives the function bit for bit
@@ -736,8 +737,13 @@ filled evenly. The count follows the flops as listed in the following table.
    * - 17,819 to 18,454
      - 29
      - 637
+   * - 18,455 to 19,090
+     - 30
+     - 637
 
-The current netlist's 16,216 flops give 26 chains of at most 624 flops.
+The trial's netlist had 16,216 flops, for 26 chains of at most 624 flops. The
+RTL after the cuts has 18,651 flops, which give 30 chains of at most 622
+flops.
 ``make scan-chains`` prints the count from the synthesized netlist and
 compares it with ``SCAN_CHAINS`` in ``tnr_pkg``, from which the scan ports,
 the stitch and the scan and floorplan checks all take the count. At the RTL
@@ -840,8 +846,8 @@ the floorplan. The spare cells are whole groups of Section 8.5 on a grid of
 the core's aspect, as many as come nearest 1% of the cell area. The core
 height is a whole number of row pairs (0.54 um), so that the lowest and the
 highest rail are both VSS, and the width a whole number of sites (0.054 um).
-A margin of 2.16 um is added on every side. The derivation for the grade's
-current netlist is given in the following table.
+A margin of 2.16 um is added on every side. The derivation for the netlist of
+the grade's frozen RTL (Section 10) is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -849,21 +855,21 @@ current netlist is given in the following table.
    * - Item
      - Value
    * - Standard cells after the scan swap
-     - 10,039.0 um2
-   * - Spare cells, 10 x 7 groups of 1.458 um2
-     - 102.1 um2
+     - 10,929.6 um2
+   * - Spare cells, 11 x 7 groups of 1.458 um2
+     - 112.3 um2 (1.03%)
    * - Macros, 8 x 16.72 x 42.0 um
      - 5,617.9 um2
    * - Core at 54%
-     - 29,183 um2
+     - 30,851 um2
    * - Core, height rounded to row pairs
-     - 209.466 x 139.320 um
+     - 214.758 x 143.640 um
    * - Die
-     - 213.786 x 143.640 um, 30,708 um2
+     - 219.078 x 147.960 um, 32,415 um2
 
 The die goal of the grade is 34,000 um2. At 54% and 3:2 it holds up to about
-11,790 um2 of standard and spare cells with the macros fixed, 1,650 um2 more
-than the current netlist.
+11,790 um2 of standard and spare cells with the macros fixed, about 750 um2
+more than the frozen netlist.
 
 ``make outline`` prints the derivation for a netlist (``OUTLINE_NETLIST``,
 by default the synthesized one), with the core and the spare grid as flow
@@ -871,8 +877,8 @@ settings. The floorplan step runs the same derivation and reports the
 utilization that the netlist gives in the fixed core. At the RTL freeze the
 outline is derived from the frozen netlist and fixed in the flow's settings
 (``CORE_SIZE_UM``, ``SPARE_GRID``), so that later changes keep the floorplan
-and its pins. The current settings hold the outline above, derived from the
-RTL as it stands before the pipeline cuts of the grade.
+and its pins. Before the cuts, the trial's netlist gave a core of 209.466 x
+139.320 um.
 
 8.2 Macros
 ----------
@@ -1152,25 +1158,34 @@ its pipeline cuts, so these figures are remeasured on the frozen RTL.
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 183b18a, the RTL that the first full sign-off run
-was made on. From then on an RTL change needs a reason from a report, a review
-or a failing test, and is recorded in the run table with that reason.
+The RTL of the 1.2 GHz grade is frozen at commit 2285d3e. Its cuts and the
+reasons for them are recorded in runs 029 and 030, and the two mutant draws
+on it in run 031. At that freeze the 54% starting utilization gives a core of
+214.758 x 143.640 um and a die of 219.078 x 147.960 um, 32,415 um2 (Section
+8.1), which the flow's settings keep. From then on an RTL change of the grade
+needs a reason from a report, a review or a failing test, and is recorded in
+the run table with that reason.
+
+The 1.0 GHz grade's RTL was frozen at commit 183b18a, the RTL that its first
+full sign-off run was made on, under the same rule.
 
 The one change since, for release 1.1, is the SRAM clock gate of Section 2.3.
 Its reason is the power report of release 1.0 at idle: 24.2 mW for one
 instance, of which 21.5 mW was the SRAMs' clock energy, drawn whether or not
 a macro was accessed.
 
-At freeze the 54% starting utilization gives a core of 207.198 x 138.24 um and
-a die of 211.518 x 142.56 um, 30,154 um2 (run 005). The core is fixed at that
+At the 1.0 GHz grade's freeze the 54% starting utilization gave a core of
+207.198 x 138.24 um and a die of 211.518 x 142.56 um, 30,154 um2 (run 005). The core is fixed at that
 size in the flow's settings, so the smaller netlist of release 1.1 keeps the
 outline, the pins and the floorplan, at 53.9% starting utilization.
 
 11. Release 1.2
 ===============
 
-Release 1.2 adds the stripe number of Section 5.6 to the STATS header. It is
-made as a functional ECO on release 1.1's routed block (commit 641e0ea), whose
+Release 1.2 adds the stripe number of Section 5.6 to the STATS header. This
+section describes release 1.2 at its own commit (203f49b). From release 2.0
+on, the stripe number is part of the RTL and the testbench, and its patches
+and ECO stage are no longer built. Release 1.2 was made as a functional ECO on release 1.1's routed block (commit 641e0ea), whose
 RTL, bench and scripts stay as released: the RTL and the bench change through
 patches that the build applies to a copy, and the layout change is a scripted
 stage on release 1.1's final database.
@@ -1198,3 +1213,30 @@ The wrap of the stripe number is proved, not simulated: a proof on the patched
 ``tnr_tile_stats`` shows that the register's next state is 0 after a reset,
 its value plus one modulo 2^16 when the header enters the buffer, and its value
 otherwise. The proof is seen to fail on a copy whose counter stops at 65,535.
+
+12. Release 2.0
+===============
+
+Release 2.0 is a second grade of the block at 1.2 GHz (833 ps), with release
+1.2's function bit for bit at one quad a cycle. Every requirement holds as
+written except the functional period, and the port budgets stay absolute in
+ns. The grade's changes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Section
+   * - Output buffer of three entries behind a port register of
+       ``out_ready``; input port registers; reset and stall copies
+     - 5.1, 5.5, 5.7
+   * - Block-match pair sum ahead of the block-sum loop; one search window
+       per reference row; vector latency 9, aligner lag 13
+     - 5.3, 5.4
+   * - Stripe-start copies of the configuration in the noise models and the
+       blender; blender of 13 stages; latency 23 steps from the aligner
+     - 5.4
+   * - 30 scan chains; outline of 214.758 x 143.640 um; spare cells
+     - 6.1, 8.1, 8.5
+   * - Clock tree with gated groups balanced; SRAM clock lead
+     - 7.1, 9.1

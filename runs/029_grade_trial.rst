@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 029: trial of release 1.2 at 833 ps
-=====================================
+=======================================
 
 Release 1.2's RTL, folded into ``rtl/`` (commit 1808fd1), was synthesized,
 placed and given its clock tree at 833 ps with the grade's constraints

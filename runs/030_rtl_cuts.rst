@@ -16,33 +16,54 @@ Each change and the path that called for it are listed below. Slack is the
 worst of the class after the tree at SS, before and after the unit's cut, in
 the unit's own build.
 
-=====================  ==========================================  ===============  =================
-Class                  Change                                      Trial            After the cut
-=====================  ==========================================  ===============  =================
-Loops                  block-match pair sum registered ahead of    -68.2 (64 ends)  +19.8
-                       the block-sum loop, a two-input add; vector
-                       latency 9, aligner lag 13
-Feed-forward           one search window per reference row with    -16.7            +41.9 (search)
-                       rounded means, split adds; aligner selects
-                       from the registered shift
-Quasi-static operands  transform and table registers copied into   -55.8 (23 ends)  +26.6
-                       each noise model and the blender at stripe
-                       start, with derived slopes, mask, half and
-                       three times the scale
-Feed-forward           blender of 13 stages with its products      -35.2 (53 ends)  +3.0 (blender)
-                       split; noise-model scale products from
-                       multiples of the scale, one more root stage
-Port to gate enable    output buffer of three entries, out_ready   -30.4            none left
-                       only in its port register and the output
-                       registers' hold multiplexer (G1)
-Port to register       cur_valid and ref_valid registered before   +5.8             +4.4 to +40.8
-                       the push, three-entry input buffers (G1)
-Reset                  reset register copied for each of 13 units  +90.9            +90.8 to +151.5
-                       and macro rows, each sampling rst_n (G2)
-Stall                  stall register copied for each stepping     +75.8            +47.8
-                       unit, its next state from registers alone;
-                       stall register to any gate enable                            +152.4
-=====================  ==========================================  ===============  =================
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change
+     - Trial
+     - After the cut
+   * - Loops
+     - block-match pair sum registered ahead of the block-sum loop, a
+       two-input add; vector latency 9, aligner lag 13
+     - -68.2 (64 ends)
+     - +19.8
+   * - Feed-forward
+     - one search window per reference row with rounded means, split
+       adds; aligner selects from the registered shift
+     - -16.7
+     - +41.9 (search)
+   * - Quasi-static operands
+     - transform and table registers copied into each noise model and the
+       blender at stripe start, with derived slopes, mask, half and three
+       times the scale
+     - -55.8 (23 ends)
+     - +26.6
+   * - Feed-forward
+     - blender of 13 stages with its products split; noise-model scale
+       products from multiples of the scale, one more root stage
+     - -35.2 (53 ends)
+     - +3.0 (blender)
+   * - Port to gate enable
+     - output buffer of three entries, out_ready only in its port
+       register and the output registers' hold multiplexer (G1)
+     - -30.4
+     - none left
+   * - Port to register
+     - cur_valid and ref_valid registered before the push, three-entry
+       input buffers (G1)
+     - +5.8
+     - +4.4 to +40.8
+   * - Reset
+     - reset register copied for each of 13 units and macro rows, each
+       sampling rst_n (G2)
+     - +90.9
+     - +90.8 to +151.5
+   * - Stall
+     - stall register copied for each stepping unit, its next state from
+       registers alone; stall register to any gate enable +152.4
+     - +75.8
+     - +47.8
 
 The stall copies were made although the class stayed above 42 ps, because
 the single stall register had moved to the east edge with the new output
