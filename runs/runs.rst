@@ -291,6 +291,15 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - 17,580 (61%)
+   * - 031
+     - 2285d3e and 80e02ca, RTL only
+     - mutant draws on the cut RTL, the sign-off draw and seed 2, with and without the flow-control test
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
