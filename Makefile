@@ -433,6 +433,7 @@ signoff-block: block-checks
 	$(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 
 block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
+              test-check-power-ratios \
               test-power-reports check-limits test-check-limits test-closure test-top-trial
 
 # Power of each run against its target, one instance at TT, and the lead of
@@ -827,12 +828,23 @@ POWER_SOURCES = rtl/tnr_pkg.sv $(POWER_DIR)/models/cells.v tb/models/fakeram_256
 POWER_REPORT = POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_FLOOR_PCT=$(POWER_FLOOR_PCT) \
                $(call run_pnr,scripts/power_report.tcl)
 
-.PHONY: check-power test-check-power test-power-reports
+.PHONY: check-power test-check-power test-check-power-ratios test-power-reports
 .PRECIOUS: $(POWER_DIR)/%.vcd
 
 check-power: $(POWER_DIR)/workload.json $(POWER_DIR)/preview.json $(POWER_DIR)/idle.json
 	tclsh scripts/power_ratios.tcl $(POWER_DIR)/ratios.txt $(POWER_DIR)/workload.json \
 	  $(foreach run,preview idle,$(run):$(POWER_LIMIT.$(run)):$(POWER_DIR)/$(run).json)
+
+# The preview run held to the idle limit, and the full-load run taken as an
+# idle run, must both fail, so that the ratios are judged and not passed.
+test-check-power-ratios: $(POWER_DIR)/workload.json $(POWER_DIR)/preview.json
+	mkdir -p $(POWER_DIR)/ratios_bad
+	! tclsh scripts/power_ratios.tcl $(POWER_DIR)/ratios_bad/ratios.txt $(POWER_DIR)/workload.json \
+	  preview:$(POWER_LIMIT.idle):$(POWER_DIR)/preview.json idle:$(POWER_LIMIT.idle):$(POWER_DIR)/workload.json \
+	  > $(POWER_DIR)/ratios_bad/check.log
+	grep -qE "^FAIL power_preview: [0-9.]+% of full load \(limit $(POWER_LIMIT.idle)%\)" $(POWER_DIR)/ratios_bad/check.log
+	grep -qx "FAIL power_idle: 100.0% of full load (limit $(POWER_LIMIT.idle)%)" $(POWER_DIR)/ratios_bad/check.log
+	grep "^FAIL" $(POWER_DIR)/ratios_bad/check.log
 
 $(POWER_DIR)/models/cells.v: $(POWER_NETLIST) scripts/power_models.tcl
 	tclsh scripts/power_models.tcl $(POWER_NETLIST) $(POWER_KIT) $@

@@ -232,10 +232,11 @@ stripe number was folded into the sources.
        registers, the count and the stall take a port register of
        ``out_ready``, and the output buffer has a third entry. ``cur_valid``
        and ``ref_valid`` are registered before the push logic.
-     - port-to-gate-enable class in the trial (run 029) and after the cuts;
-       the testbench's stall and random runs bit-exact and the workload at
-       1000 quads per kcycle on the cut RTL; sign-off port budgets at 833 ps
-       in the first full pass
+     - port-to-gate-enable class: two paths failing in the trial (run 029),
+       none after the cuts (runs 030 and 032); the testbench's stall and
+       random runs bit-exact and the workload at 1000 quads per kcycle on the
+       cut RTL; sign-off port budgets at 833 ps met in the first full pass
+       (run 032); the flow-control test (``make check-flow-control``)
    * - G2
      - medium
      - A second reset stage leaves control in reset at F + 1, so the first
@@ -244,8 +245,10 @@ stripe number was folded into the sources.
      - The reset register is copied for each unit, each copy sampling
        ``rst_n`` directly. The gain-write handshake is a loop, restructured
        and never cut.
-     - the locked testbench's reset, packets and stall runs on the cut RTL;
-       the reset class at placement and after the tree
+     - the locked testbench's reset, packets and stall runs on the cut RTL
+       (GAINS words at most 2 cycles apart, a current word taken at F + 2);
+       the reset class at placement and after the tree (runs 030 and 032,
+       +220.2 ps routed)
    * - G3
      - medium
      - Rewritten loops draw new mutants, and the draw of seed 2 stands at
@@ -255,7 +258,7 @@ stripe number was folded into the sources.
        changes no output gets a proof with a failing variant, any other is
        listed as a miss of the locked testbench with its cause.
      - the sign-off draw and the draw of seed 2 on the cut RTL, with every
-       survivor and its answer in the run record
+       survivor and its answer (run 031); ``make prove-buffer-mutant``
    * - G4
      - medium
      - A die of release 1.2 plus 10% holds 16% more cell area, since the
@@ -264,5 +267,5 @@ stripe number was folded into the sources.
        hold.
      - The die budget is 34,000 um2, a goal in the grade's configuration.
        The chain count is derived again with 10% spare.
-     - outline at the freeze at 54% within 34,000 um2; the scan check, at
-       most 700 flops a chain with the new count
+     - outline at the freeze at 54%, 32,415 um2 within 34,000 (sign-off
+       goals, run 032); the scan check with 30 chains of at most 622 flops

@@ -300,6 +300,15 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - n/a
+   * - 032
+     - 2285d3e (RTL), f91d2af (outline), 80e02ca (sign-off), THREADS=8
+     - first full pass: routed, GDS, whole sign-off, 28 checks passed, record missing
+     - +12.9
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 17,626 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved

@@ -4,58 +4,67 @@ Rideau-TNR is the raw Bayer temporal noise reduction engine of a phone
 camera ISP. It filters 512-pixel-wide stripes of 12-bit Bayer data against the
 previous output frame, one 2x2 quad per cycle, with a motion search over
 3 x 7 offsets, a per-plane aligner, a variance-stabilized blend and per-tile
-statistics. It is a flat ASAP7 hard macro (one level, `rideau_tnr`) with
-eight 256x64 SRAMs, clock gating on every pipeline stage and scan chains. The
-processor carries two instances.
+statistics. It is a flat ASAP7 hard macro, one level (`rideau_tnr`), with
+eight 256x64 SRAMs, clock gating on every pipeline stage, 30 scan chains and
+spare cells. The processor carries two instances.
 
-<img src="doc/images/layout.png" width="480" alt="Routed layout of release 1.2">
+<img src="doc/images/layout.png" width="480" alt="Routed layout of the 1.2 GHz grade">
 
-The picture is the routed layout of release 1.2 from run 025 (commit
-203f49b), drawn by `flow/picture.py`. The 1.2 GHz grade has no routed
-layout yet.
+The picture is the routed layout of the 1.2 GHz grade from run 032 (RTL of
+commit 2285d3e, outline of commit f91d2af), drawn by `flow/picture.py`:
+flops coloured by unit, SRAMs in tan, spare cells in black and the monitor
+keep-out in red.
 
 ## Status
 
-**Release 2.0, a 1.2 GHz grade (833 ps), is in progress at the head.** Its
-function is release 1.2's, bit for bit, at one quad per cycle, so one
-instance carries 4.8 Gpixel/s. The stripe number of release 1.2 is folded
-into `rtl/` and `tb/`, the testbench is locked as release 1.2's, and the
-grade is signed off by `signoff/rideau_tnr_1200.toml`. It is not signed off.
+**Release 2.0, a 1.2 GHz grade (833 ps), is in progress. It is not signed
+off.** Its function is release 1.2's, bit for bit, at one quad per cycle, so
+one instance carries 4.8 Gpixel/s. The grade is signed off by
+`signoff/rideau_tnr_1200.toml`, with release 1.2's testbench locked.
+
+- Closed: the trial of release 1.2's RTL at 833 ps by path class (run 029),
+  the RTL cuts by class (run 030), both mutant draws on the cut RTL with
+  every survivor answered or listed (run 031), and the **RTL freeze of the
+  grade at commit 2285d3e**, whose outline at 54% is a core of 214.758 x
+  143.640 um and a die of 219.078 x 147.960 um (32,415 um2).
+- First full pass (run 032): the frozen RTL routed to GDS and the whole
+  sign-off command run once. 28 checks passed; the record failed, because
+  the grade has none yet. Of the project's own checks, idle power missed its
+  goal (3.70 against 3.46 mW). Both stand in `signoff/pending`.
+- Open: idle power, the grade's record, and closure to SIGNOFF PASS and the
+  release bars.
 
 Releases 1.0 (dc563b3), 1.1 (641e0ea) and 1.2 (203f49b) are the 1.0 GHz
 grade, signed off and rebuilt from their own commits. Their changes, power
 and rebuild steps are in the release notes, `doc/release_notes.rst`.
 
-Closed at the head:
-
-- The folded sources pass the lock and the locked testbench at 833 ps
-  (twelve runs, 1000 quads per kcycle).
-- Trial of release 1.2's RTL at 833 ps, with the paths by class (run 029):
-  -68.2 ps after the tree, in the block-match loop, the blender and noise
-  model datapath, their quasi-static operands and `out_ready` into the
-  output buffer's gate enables.
-
-Open: the RTL cuts, the mutant draws on the cut RTL, the grade's floorplan,
-spare cells, scan chains and clock tree, the first routed pass and its
-sign-off run, and the RTL freeze.
-
 ## Targets and results
 
-Figures are from run 029 (commit 2a001b8) unless the row names another run.
+Figures are from run 032 unless the row names another run. The SRAM has a
+typical view only, so its paths and power are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, functional mode | 833 ps at SS, 0.63 V, 100 C | -68.2 ps after the tree (trial) | run 029 |
-| Hold | FF, 8 ps uncertainty | +2.1 ps after the tree (trial) | run 029 |
+| Clock, functional mode | 833 ps at SS, 0.63 V, 100 C | setup +12.9 ps | sign-off slack |
+| Hold | FF, 8 ps uncertainty | +2.9 ps | sign-off slack |
+| Scan shift mode | 100 MHz | setup +6,646 ps, hold met | sign-off slack |
+| Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 32.3 ps | sign-off clocks |
+| SRAM clock lead | 40 to 60 ps | 48.2 to 55.6 ps | `make check-limits` |
 | Throughput | 1000 quads per kcycle | 1000 | testbench run `workload` |
-| Cells | about 48,000 | 57,564 synthesized | run 029 |
-| SLVT share | at most 32% of cells | 10.05% placed, 8.9% after the tree | run 029 |
-| Flops behind clock gates | at least 90% | 99.61% of 16,216 placed | run 029 |
-| Die area, goal | at most 34,000 um2 | not yet sized for the grade | |
-| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | not measured | |
-| Sign-off power, goal | at most 90.0 mW | not measured | |
-| Power ratios | idle 15%, quarter load 40% of full load | not measured | |
-| Scan chains | at most 700 flops | not derived for the grade | |
+| Cells | about 48,000 (55,000 at H = 3, specification) | 60,696 synthesized, 72,152 placed | sign-off size |
+| Die area, goal | at most 34,000 um2 | 32,415 um2 | sign-off goals |
+| Monitor keep-out | nothing on M1 to M5 in 20 x 20 um | clear, monitor routed at the top | `make check-keepout`, `make top-trial` |
+| SLVT share | at most 32% of cells | 4.92% | `make check-gating` |
+| Flops behind clock gates | at least 90% | 99.10% of 18,728 | `make check-gating` |
+| Scan chains | at most 700 flops | 30 chains, 622 at most | `make check-scan` |
+| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | **3.70**, 22.58, 73.03 mW | `make check-limits` |
+| Sign-off power, goal | at most 90.0 mW | 82.0 mW | sign-off goals |
+| Power ratios | idle 15%, quarter load 40% of full load | 5.3%, 32.2% | `make check-power` |
+| Static IR drop | at most 3% per rail | 0.84% | sign-off ir |
+| Routing, DRC, LVS | no violation | 0, pass, pass | sign-off |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| Mutants, draw of seed 2 | the same bars | 30 of 30, 14 of 20 (13 by the testbench alone) | run 031, in CI |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off coverage |
 
 ## Building and testing
 
@@ -67,13 +76,13 @@ Point `build/` at a scratch folder first, for example
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks of the grade's configuration, the mutant draw of seed 2, the proofs
 with their failing variants, and the flow to legalized placement with the
-floorplan, keep-out, equivalence, SRAM clock and testbench exit-status
-checks and their failing cases.
+floorplan, spare cell, keep-out, equivalence, SRAM clock, testbench
+exit-status and flow-control checks and their failing cases.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
 own checks and then the whole sign-off command. `make final eco views`,
-`make classes`, `make own-checks` and `make closure` build parts of it.
-`BUILD_DIR` moves a whole build.
+`make classes`, `make outline`, `make scan-chains`, `make own-checks` and
+`make closure` build parts of it. `BUILD_DIR` moves a whole build.
 
 ## Tools
 
@@ -85,22 +94,32 @@ equivalence tools, their versions and which one runs each step are listed in
 
 ## Open items
 
-- The grade's RTL cuts, floorplan and first routed pass (above).
+- Idle power is 3.70 mW against 3.46 mW. The clock buffers above the gates
+  draw 1.83 mW at idle, the input port registers 0.14 mW and the spare flops
+  on the ungated trunk 0.12 mW (run 032).
+- The sign-off record of the grade is not written yet.
+- The testbench is locked, so mutant survivors that change an output are
+  listed as its misses (run 031): the sign-off draw's no. 93 and seed 2's
+  nos. 91, 93, 96, 99 and 109. No. 96 is caught by the project's
+  flow-control test, which the sign-off command counts as an extra bench but
+  not at a release, where seed 2's control draw stands at 13 of 20.
 - The sign-off command counts the survivors that the project proves equal as
-  survivors, so seed 2's control draw stood at 14 of 20, exactly its bar, on
-  release 1.2's RTL.
-- Six mutants of release 1.2's draws have neither a test nor a proof (run
-  027): seed 1 no. 106 and seed 2 no. 97 change only latencies that the
-  interface leaves free; seed 2 nos. 91 and 107 let the step run on through
-  the STATS packet with no port change seen; seed 2 no. 93 (`ref_mem3`'s
-  access register set at reset) and seed 4 no. 96 (a gain write repeated
-  after a reset) have no proof.
+  survivors (seed 2 nos. 102 and 106).
+- The testbench is built without the RTL's assertions, so the units' own
+  assertions run only in builds made by hand.
+- The layout flow's constraints give `scan_en` the shift mode's time by a
+  multicycle path, which the sign-off constraints do not hold
+  (specification, Section 7.2).
+- The hold margin at FF is +2.9 ps in func, on scan inputs into their
+  chains' first flops.
 - The proof for `cur_mem1` assumes that S is 2 or more and constant while a
   stripe runs, properties of the packet decoder that it does not prove.
 - The control run sends stripe numbers up to 64. Header bits 23 to 31 rest
   on the proof of the header field.
 - The top-level trial has no timing, power grid or DRC at the top, and its
   monitor is a stand-in with the monitor's pins (run 013).
+- The integration notes' clock, port, power and IR sections still give
+  release 1.1's figures except where run 032 is named.
 
 ## Documents
 
