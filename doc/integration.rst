@@ -2,25 +2,18 @@
 Rideau-TNR integration notes
 ==============================
 
-Rideau-TNR is a flat ASAP7 hard macro of 211.518 x 142.56 um that runs at
-1.0 GHz. The processor holds two instances of ``rideau_tnr``, one for each
-concurrent sensor stream, and the instances share nothing.
+Rideau-TNR is a flat ASAP7 hard macro. The head of this repository builds
+the 1.2 GHz grade (release 2.0, in progress and not signed off), a macro of
+219.078 x 147.96 um that runs at 833 ps. Releases 1.0 to 1.2, the 1.0 GHz
+grade, are built from their own commits (release notes). The processor holds
+two instances of ``rideau_tnr``, one for each concurrent sensor stream, and
+the instances share nothing.
 
-Every figure in this document is of release 1.1 and comes from run 021, the
-release build from a clean checkout, unless a section names another source.
-Release 1.2 changes the STATS header and adds 99 cells, and Section 10 gives
-what that changes in the views.
-``python3 scripts/view_summary.py`` prints the figures of Sections 2, 3, 7
-and 8 that come from the views and the routed DEF, so that the tables can be
-refreshed from a later run.
-
-The head of the repository builds the 1.2 GHz grade, whose outline is
-derived from its own netlist (specification, Section 8.1) and fixed at its
-RTL freeze. Sections 2, 6, 7, 8 (the supply pins), 9.1 and 11 give the
-grade's figures for the outline, pins, keep-out, scan chains and spare
-cells, from the routed layout of its current RTL, before the pipeline cuts
-and not signed off. The outline is 213.786 x 143.64 um. Those figures will
-move with the outline that the frozen RTL gives.
+Figures of the grade come from run 032, the first full pass of its frozen
+RTL, where a section names that run. Every other figure is of release 1.1
+from run 021 and is marked as such. ``python3 scripts/view_summary.py``
+prints the figures of Sections 2, 3, 7 and 8 that come from the views and
+the routed DEF, so that the tables can be refreshed from a later run.
 
 1. Views
 ========
@@ -49,7 +42,7 @@ move with the outline that the frozen RTL gives.
      - one extraction, used at every corner
    * - Constraints
      - ``rideau_tnr_func.sdc``, ``rideau_tnr_shift.sdc``
-     - ``func`` at 1.0 GHz, ``shift`` at 100 MHz
+     - ``func`` at 1.2 GHz, ``shift`` at 100 MHz
    * - Timing model
      - ``rideau_tnr_slow.lib``
      - SS, 0.63 V, 100 C
@@ -82,9 +75,10 @@ The hand-off views include three power reports at TT (0.70 V, 25 C), one for
 each testbench run that the power ratios are taken from:
 ``rideau_tnr_power_workload.rpt`` (one quad every cycle),
 ``rideau_tnr_power_preview.rpt`` (one quad every fourth cycle) and
-``rideau_tnr_power_idle.rpt`` (input idle). For one instance of release 1.1
-they give 56.70 mW, 17.33 mW and 2.62 mW, of which the SRAMs draw 19.20 mW,
-5.50 mW and 1.03 mW. Each SRAM is clocked only in a cycle in which it is read
+``rideau_tnr_power_idle.rpt`` (input idle). For one instance of the grade
+(run 032) they give 73.03 mW, 22.58 mW and 3.70 mW, against 56.70 mW,
+17.33 mW and 2.62 mW for release 1.1 at 1.0 GHz, and the SRAMs draw 1.03 mW
+of the idle figure. Each SRAM is clocked only in a cycle in which it is read
 or written, so at idle the SRAMs draw only their leakage, where the idle
 block of release 1.0 drew 24.16 mW. Each report begins with its activity
 source, that is the bench test and its time window in ns, together with the
@@ -157,7 +151,7 @@ Section 8.
 block's tree as a minimum and a maximum clock tree path from the ``clk`` pin.
 The figures in the following table are the rising-edge values of those tables
 at a clock slew of 20 ps at the pin. The mean arrival at the registers and the
-port skew are the sign-off figures of release 1.1 (run 021).
+port skew are the sign-off figures of the grade (run 032).
 
 .. list-table::
    :header-rows: 1
@@ -169,27 +163,27 @@ port skew are the sign-off figures of release 1.1 (run 021).
      - Mean arrival at the registers (ps)
      - Port skew (ps)
    * - SS
-     - 207.6
-     - 295.4
-     - 274.6
-     - 17.1
+     - 247.5
+     - 357.5
+     - 317.6
+     - 32.3
    * - TT
-     - 153.7
-     - 221.6
-     - 203.3
-     - 14.3
+     - 183.0
+     - 263.1
+     - 233.5
+     - 23.8
    * - FF
-     - 121.5
-     - 180.2
-     - 162.6
-     - 12.8
+     - 145.0
+     - 209.7
+     - 185.4
+     - 19.1
 
 The minimum comes from the SRAM clock pins, which the tree clocks ahead of
 the registers through each SRAM's own clock gate, and the maximum from the latest register. The top's tree must
 treat each instance's ``clk`` pin as a sink with the mean arrival as its
 insertion delay, because the port budgets of Section 4 count from that mean.
 The pin is then reached earlier than the top's registers that exchange data
-with the block, by 274.6 ps at SS, and both see the edge together.
+with the block, by 317.6 ps at SS, and both see the edge together.
 
 4. Port budgets
 ===============
@@ -225,7 +219,8 @@ In the ``shift`` mode every port has 3,000 ps each way at a period of 10 ns.
 The minimum delays are 0 ps on every port in both modes. The block was closed
 with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF on every
 output. The clock reaches the registers next to the ports within the port
-skew of Section 3 from the mean arrival, against a sign-off limit of 50 ps.
+skew of Section 3 from the mean arrival, against a sign-off limit of 5% of
+the period, 41.65 ps.
 
 5. Streams
 ==========
@@ -315,14 +310,14 @@ only on a mesh of its own phase.
 -----------
 
 Two instances side by side keep one M9 mesh when their origins differ by a
-multiple of 21.6 um. The outline is 213.786 um wide, and the gap between them
-must therefore be 2.214 um plus a multiple of 21.6 um. A gap of 23.814 um is
-recommended, which keeps the origins 237.6 um apart as in release 1.1. It holds one VDD and VSS pair of the top's M9 mesh over the rows
-of the gap, which supplies the top's own cells there. The gap carries the
+multiple of 21.6 um. The grade's outline is 219.078 um wide, and the gap
+between them must therefore be 18.522 um plus a multiple of 21.6 um. A gap
+of 18.522 um is recommended, which keeps the origins 237.6 um apart as in
+release 1.1. It holds one VDD and VSS pair of the top's M9 mesh over the
+rows of the gap, which supplies the top's own cells there. The gap carries the
 wiring of the 52 pins on the east edge of one instance, of the 102 stream pins
 on the west edge of the other, and of the first instance's monitor, which
-can leave the keep-out through its east edge. A gap of 2.214 um keeps the
-pitch but holds no strap of the top's mesh.
+can leave the keep-out through its east edge.
 
 The top-level trial (run 013, ``make top-trial``) placed the two instances at
 R0 with origins 237.6 um apart, which is the recommended gap, put a stand-in
@@ -456,20 +451,21 @@ table. Signals use M1 to M7.
      - x 2.16 to 211.626
 
 The top feeds the block on the M9 pins and keeps its own M8 outside the
-outline. The static drop inside the block of release 1.1 was 0.87% (6.10 mV) on VDD and 0.80%
-(5.63 mV) on VSS, with ideal supplies at the 10 M9 pin shapes of each net. The
-analysis ran at TT, 0.70 V, with the 68.2 mW of the workload bench run, and
-each SRAM carried 4.6 mW, which includes the 2.5 mW that the specification
-sets for each SRAM. Of the 3% limit per rail, the top's grid therefore has 2.13%
-on VDD and 2.20% on VSS, measured to the M9 pin shapes. The SRAM power is an
+outline. The static drop inside the grade's block (run 032) is 0.84%
+(5.89 mV) on VDD and 0.76% (5.30 mV) on VSS, with ideal supplies at the 10
+M9 pin shapes of each net, at TT, 0.70 V, with the 82.0 mW of the workload
+bench run and at least the 2.5 mW that the specification sets for each SRAM.
+Of the 3% limit per rail, the top's grid therefore has 2.16% on VDD and
+2.24% on VSS, measured to the M9 pin shapes. The SRAM power is an
 estimate, since its view is typical only.
 
 9. Reset and test
 =================
 
-In the functional mode ``clk`` runs at 1.0 GHz with ``scan_en`` low. In scan
-shift it runs at 100 MHz with ``scan_en`` high. ``rst_n`` is synchronous and is
-sampled by one register at the south edge, so it needs no synchronizer in the
+In the functional mode ``clk`` runs at 1.2 GHz in the grade (1.0 GHz in
+releases 1.0 to 1.2) with ``scan_en`` low. In scan shift it runs at 100 MHz
+with ``scan_en`` high. ``rst_n`` is synchronous and is sampled directly by 13
+reset registers, one beside each unit, so it needs no synchronizer in the
 block. The source of ``rst_n`` must be synchronous to ``clk``.
 
 Each SRAM is clocked through a gate of its own, only in a cycle in which it is
@@ -550,11 +546,11 @@ Software can match each statistics packet to its stripe by the number and
 see a lost packet as a gap. A reset of the block restarts the count, so the
 driver must restart its own count with the reset. Nothing else changes at the
 ports, and the streams, flow control and packet lengths are as in release
-1.1.
+1.1. The 1.2 GHz grade carries the stripe number in its own RTL.
 
 The change was made as an ECO on release 1.1's routed block. Every cell of
 release 1.1 keeps its place, and 99 cells were added beside the STATS buffer
-(specification, Section 11). The views of release 1.2 are written by
+(specification, Section 11). At release 1.2's commit its views are written by
 ``make views-eco1`` to ``build/flow/eco1/views/``, with the same names as
 those of Section 1. They differ from release 1.1's as the following table
 gives, from the views of run 025.
