@@ -159,5 +159,3 @@ spare flops' clock, the trunk's buffers and the wire above the gates.
   random cycles, not on a proof.
 - Paths through the SRAMs rest on a typical-only view, so they and the
   SRAMs' power are estimates.
-- The integration notes' sections on clocks, ports, power and IR drop still
-  give release 1.1's figures, except where this run is named.

@@ -118,8 +118,6 @@ equivalence tools, their versions and which one runs each step are listed in
   on the proof of the header field.
 - The top-level trial has no timing, power grid or DRC at the top, and its
   monitor is a stand-in with the monitor's pins (run 013).
-- The integration notes' clock, port, power and IR sections still give
-  release 1.1's figures except where run 032 is named.
 
 ## Documents
 
