@@ -905,12 +905,14 @@ between the rows. The noise-model instances and the blender are placed in the
 eastern third, and the statistics and the output buffer next to ``tile_mem``.
 
 The units are placed by the timing-driven placer without region hints. In
-the grade's layout they land as planned, and the forty worst setup paths
-after the tree (3.5 to 20.1 ps of slack at SS) run between registers 5 to
-27 um apart, one of them 53 um apart inside the blender. The decoder's
-quasi-static operands sit 10 to 20 um from the blender and noise-model lanes
-that use them. No region hint is therefore set. The check is repeated on the
-cut RTL, whose new stages can move a unit's best place.
+the layout of the frozen RTL (run 032) they land as planned. The forty worst
+setup endpoints on sign-off's extraction at SS (12.8 to 24.0 ps of slack,
+``make classes-routed``) run between registers 2.4 to 24.0 um apart, and
+from ``out_ready`` and ``ref_valid`` to their port registers 23 to 35 um
+from the pins. The blender's and noise models' stripe copies of the
+configuration sit 2 to 8 um from the lanes that read them. No region hint is
+therefore set. Before the cuts, the trial's worst paths ran 5 to 27 um
+apart, one of them 53 um inside the blender.
 
 8.3 Keep-out and pins
 ---------------------

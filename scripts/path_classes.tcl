@@ -149,5 +149,37 @@ foreach class $classes {
                   $tns($class) $example($class)]
 }
 puts $report "endpoints within $::env(CLASS_SLACK_MAX_PS) ps: $total"
+
+# Worst paths with the distance between their start and end
+# The placement of the units is judged by how far apart the ends of the
+# worst paths sit, so a unit that a cut moved shows as a long path.
+proc pin_location {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} {
+    set term [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    return [lrange [$term getFirstPinLocation] 1 2]
+  }
+  return [lrange [$db_pin getAvgXY] 1 2]
+}
+
+set worst_count 40
+set sorted [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]]
+set units_per_um [[ord::get_db_block] getDbUnitsPerMicron]
+puts $report ""
+puts $report "$worst_count worst endpoints, with the distance from start to end"
+puts $report [format "%9s %9s  %s" "Slack ps" "Apart um" "Start -> end"]
+set distances {}
+foreach item [lrange $sorted 0 [expr {$worst_count - 1}]] {
+  lassign $item slack path
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  lassign [pin_location $start] start_x start_y
+  lassign [pin_location $end] end_x end_y
+  set apart [expr {(abs($start_x - $end_x) + abs($start_y - $end_y)) / double($units_per_um)}]
+  lappend distances $apart
+  puts $report [format "%9.1f %9.1f  %s -> %s" $slack $apart [get_full_name $start] [get_full_name $end]]
+}
+puts $report [format "apart: %.1f to %.1f um over the %d worst endpoints" \
+                [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances] [llength $distances]]
 close $report
 puts "path_classes: $total endpoints sorted"
