@@ -485,8 +485,8 @@ Every flop is a mux-scan flop. The flops are stitched into NC chains, chain
 ``i`` running from ``scan_in[i]`` to ``scan_out[i]``, and shift at 100 MHz
 with ``scan_en`` high. NC is set at the RTL freeze from the flop count, with
 10% room on chains of at most 700 flops (specification, Section 6.1). The
-grade's current netlist has 16,216 flops in 26 chains, 8 of 623 flops and 18
-of 624. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
+grade's frozen RTL has 18,651 flops in 30 chains, 9 of 621 flops and 21 of
+622 (run 032), with ``scan_in[29:0]`` and ``scan_out[29:0]``. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
 repair may place inverters on the scan path. The inversions of each chain are
 therefore given with its order.
 
@@ -591,8 +591,9 @@ multiplexer with one inverter on its select), two buffers, one scan flop and
 the tie cell that holds every input low. Every output is open. The flop's
 clock pin is on the clock tree, so a change can use it without a new clock
 wire, and its scan pins are tied low, so it is on no chain and not in the
-scan description. The grade's current layout holds the cells in the following
-table, 102.1 um2 in all, 0.94% of the other standard cells.
+scan description. The layout of the grade's frozen RTL (run 032) holds the
+cells in the following table, 112.3 um2 in all, 1.01% of the other standard
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -602,31 +603,30 @@ table, 102.1 um2 in all, 0.94% of the other standard cells.
      - Count
      - Instances
    * - ``INVx2_ASAP7_75t_L``
-     - 280
+     - 308
      - ``spare_C_R_inverter_0`` to ``_3``
    * - ``NAND2x1_ASAP7_75t_L``
-     - 140
+     - 154
      - ``spare_C_R_nand_0``, ``_1``
    * - ``NOR2x1_ASAP7_75t_L``
-     - 140
+     - 154
      - ``spare_C_R_nor_0``, ``_1``
    * - ``AO22x1_ASAP7_75t_L``
-     - 140
+     - 154
      - ``spare_C_R_mux_0``, ``_1``
    * - ``BUFx4_ASAP7_75t_L``
-     - 140
+     - 154
      - ``spare_C_R_buffer_0``, ``_1``
    * - ``SDFHx1_ASAP7_75t_L``
-     - 70
+     - 77
      - ``spare_C_R_flop_0``
    * - ``TIELOx1_ASAP7_75t_L``
-     - 70
+     - 77
      - ``spare_C_R_tie_0``, driving the net ``spare_C_R_low``
 
-C and R are the column and row of the group's region in a grid of 10 x 7
-regions over the core, each about 20.9 x 19.9 um, counted from the
+C and R are the column and row of the group's region in a grid of 11 x 7
+regions over the core, each about 19.5 x 20.5 um, counted from the
 south-west corner. Every region holds one group near its centre, except the
-16 regions that the SRAM pairs cover (columns 1 and 5, rows 0, 1, 5 and 6).
-Their groups lie in the channels west of the pairs, in columns 0 and 4, so
-those regions hold two groups each. ``rideau_tnr_spares.txt`` among the views
+regions that the SRAM pairs cover, whose groups lie in the nearest channel,
+so that a region holds at most two groups. ``rideau_tnr_spares.txt`` among the views
 lists every spare cell with its group, master and place.

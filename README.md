@@ -77,7 +77,9 @@ It runs the sign-off command's lock, design, bench, mutants and coverage
 checks of the grade's configuration, the mutant draw of seed 2, the proofs
 with their failing variants, and the flow to legalized placement with the
 floorplan, spare cell, keep-out, equivalence, SRAM clock, testbench
-exit-status and flow-control checks and their failing cases.
+exit-status and flow-control checks and their failing cases. It took 12
+minutes on 15 cores for commit d26260e, from a clean clone with an empty
+home and build folder.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
 own checks and then the whole sign-off command. `make final eco views`,
