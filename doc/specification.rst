@@ -1066,8 +1066,8 @@ period.
 The lower edge is set by the macro's 50 ps hold at FF. The tap path holds
 more wire than the register tree, and wire does not speed up at FF, so the
 lead at FF is only about half to two thirds of that at SS (24.3 to 32.9 ps
-for 47.5 to 62.6 ps after the tree, 28.0 to 32.9 ps for 47.3 to 51.2 ps
-routed). With a register's clock-to-output and the inverter ahead of the
+for 47.5 to 62.6 ps after the tree, and 21.1 to 34.9 ps for 48.2 to 55.6 ps
+routed in run 032). With a register's clock-to-output and the inverter ahead of the
 macro pin (about 45 to 90 ps at FF), 8 ps of uncertainty and about 8 ps of
 common-path credit, a lead of 40 ps at SS leaves hold met with few buffers,
 within the flow's 12 ps margin. Without the lead, hold at FF would be short
@@ -1111,9 +1111,9 @@ these values.
 ----------------------
 
 The clock's insertion delay and skew at the registers are listed in the
-following table, from the clock report of the routed block after the ECO
-stage (Section 7.1), each arrival being the mean of the early and late
-arrival under the OCV derates.
+following table, from the clock report of the routed block of the frozen RTL
+after the ECO stage (run 032, Section 7.1), each arrival being the mean of
+the early and late arrival under the OCV derates.
 
 .. list-table::
    :header-rows: 1
@@ -1125,37 +1125,40 @@ arrival under the OCV derates.
      - Latest (ps)
      - Spread (ps)
    * - SS
-     - 16,286 registers
-     - 282.5
-     - 299.1
-     - 309.8
-     - 27.3
+     - 18,728 registers
+     - 292.5
+     - 317.2
+     - 352.3
+     - 59.9
    * - SS
      - 8 SRAMs
-     - 242.4
-     - 248.0
-     - 256.4
-     - 14.0
+     - 252.1
+     - 266.8
+     - 295.1
+     - 42.9
    * - FF
-     - 16,286 registers
-     - 167.3
-     - 175.8
-     - 184.6
-     - 17.3
+     - 18,728 registers
+     - 169.9
+     - 184.7
+     - 205.2
+     - 35.2
    * - FF
      - 8 SRAMs
-     - 139.1
-     - 144.4
-     - 147.3
-     - 8.2
+     - 146.0
+     - 155.1
+     - 173.9
+     - 27.9
 
-The trunk drives the 285 clock gates through 128 buffers, and 1,111 buffers
-lie below the gates. The SRAM leads are 47.3 to 51.2 ps at SS and 28.0 to
-32.9 ps at FF. Of the 277 gated groups, 7 arrive 5.0 to 8.3 ps before their
-neighbours, the earliest being the single flop of the decoder's configuration
-control. The stripe-number flops arrive at 305.4 ps, with the STATS buffer's
-groups at 304.8 to 308.7 ps. The layout is that of the grade's RTL before
-its pipeline cuts, so these figures are remeasured on the frozen RTL.
+The trunk drives the 349 clock gates through 189 buffers, and 1,379
+buffers lie below the gates. The SRAM leads are 48.2 to 55.6 ps at SS and
+21.1 to 34.9 ps at FF. Of the 341 gated groups, 31 arrive more than 5 ps
+before the flops within 20 um of them, by at most 8.3 ps (a blender stage).
+The 16 stripe-number flops arrive at 343.9 ps on sign-off's extraction, with
+the STATS buffer's registers at 332.7 ps on average, so they are no longer
+clocked ahead of their neighbours. Before the cuts, the grade's layout had a
+register spread of 27.3 ps at SS. The wider spread of the frozen RTL's
+layout lies within the sign-off limits (clock skew 60.0 ps, port skew 32.3
+ps against 41.65 ps).
 
 10. RTL freeze
 ==============
