@@ -1077,8 +1077,9 @@ The upper edge is set by the macro's own clock gate, which sits ahead of the
 lead and is clocked some 25 ps earlier still, so that its enable from the
 step logic loses every ps of lead from its 833 ps. Every other path gains
 from the lead or keeps a wide margin. The margins after the tree in the
-grade's layout, at leads of 47.5 to 62.6 ps, are listed in the following
-table.
+grade's layout before the cuts, at leads of 47.5 to 62.6 ps, are listed in
+the following table. In run 032 the SRAM gates' enables kept 137.8 ps or
+more at SS.
 
 .. list-table::
    :header-rows: 1
