@@ -120,7 +120,7 @@ Power, preview window, TT              at most 22.9 mW         22.58 mW
 Power, idle window, TT                 at most 3.46 mW         **3.70 mW, FAIL**
 Idle and quarter load, share of full   15%, 40%                5.3%, 32.2%
 Flops behind clock gates               at least 90%            99.10% of 18,728
-SLVT share                             at most 32% of cells    4.92% of 72,152
+SLVT share, placed and routed          at most 32% of cells    6.71%, 4.92% of 72,152
 Scan chains                            at most 700 flops       30, longest 622
 Starting utilization                   54%                     54.01%
 Monitor keep-out, M1 to M5             clear                   clear
