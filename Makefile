@@ -428,9 +428,14 @@ signoff: final eco proofs
 proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-buffer-mutant prove-row-search \
         prove-aligner-pair prove-sram-access
 
-signoff-block: block-checks
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS)
-	$(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+# An own check that fails does not stop the sign-off command: every check
+# runs, and the target fails at the end if any of them failed.
+signoff-block:
+	checks=0 && { $(MAKE) --no-print-directory -k block-checks || checks=$$?; } && \
+	  verdict=0 && { signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) || verdict=$$?; } && \
+	  $(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics && \
+	  echo "signoff: own checks exit $$checks, sign-off command exit $$verdict" && \
+	  test $$checks -eq 0 && test $$verdict -eq 0
 
 block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
               test-check-power-ratios \

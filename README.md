@@ -82,7 +82,8 @@ minutes on 15 cores for commit d26260e, from a clean clone with an empty
 home and build folder.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
-own checks and then the whole sign-off command. `make final eco views`,
+own checks and then the whole sign-off command, which runs even where an own
+check failed; the target then fails at its end. `make final eco views`,
 `make classes`, `make outline`, `make scan-chains`, `make own-checks` and
 `make closure` build parts of it. `BUILD_DIR` moves a whole build.
 
