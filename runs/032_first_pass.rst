@@ -52,9 +52,18 @@ which has no row for the grade yet. The verdict lines are given below.
    SIGNOFF FAIL rideau_tnr_1200 (not signed off): 28 passed; failed: record;
                 not applicable: frozen, antenna, rebuilt, levels, faults
 
-With the two rows of ``signoff/pending`` (the record and the idle power of
-Section 3) the same run would end in SIGNOFF OPEN. The main figures of the
-run are listed in the following table.
+The sign-off command ran a second time on the same build at commit e993e77,
+with the two rows of ``signoff/pending`` (the record and the idle power of
+Section 3) in place (28 minutes). It gave the same items and figures and
+ended as follows.
+
+.. code-block:: text
+
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN rideau_tnr_1200 (not signed off): 28 passed; open: record;
+                not applicable: frozen, antenna, rebuilt, levels, faults
+
+The main figures of the run are listed in the following table.
 
 =====================================  =====================================
 Figure                                 Run 032

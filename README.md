@@ -28,9 +28,10 @@ one instance carries 4.8 Gpixel/s. The grade is signed off by
   grade at commit 2285d3e**, whose outline at 54% is a core of 214.758 x
   143.640 um and a die of 219.078 x 147.960 um (32,415 um2).
 - First full pass (run 032): the frozen RTL routed to GDS and the whole
-  sign-off command run once. 28 checks passed; the record failed, because
+  sign-off command run on it. 28 checks passed; the record failed, because
   the grade has none yet. Of the project's own checks, idle power missed its
-  goal (3.70 against 3.46 mW). Both stand in `signoff/pending`.
+  goal (3.70 against 3.46 mW). Both stand in `signoff/pending`, with which
+  the same run ends in SIGNOFF OPEN.
 - Open: idle power, the grade's record, and closure to SIGNOFF PASS and the
   release bars.
 
@@ -79,7 +80,7 @@ with their failing variants, and the flow to legalized placement with the
 floorplan, spare cell, keep-out, equivalence, SRAM clock, testbench
 exit-status and flow-control checks and their failing cases. It took 12
 minutes on 15 cores for commit d26260e, from a clean clone with an empty
-home and build folder.
+home and build folder, and passed again for commit e993e77.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
 own checks and then the whole sign-off command, which runs even where an own
