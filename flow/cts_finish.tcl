@@ -73,10 +73,14 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   }
 }
 
+# The port's own net is no tap. It carries the top's driver, so a long
+# wire there slows every branch of the tree.
 set taps {}
 foreach net $tree_nets driver $tree_drivers {
-  set arrival [expr {$driver eq "" ? 0.0 : [rise_arrival [get_pins "$driver/Y"] slow]}]
-  lappend taps [list $net $arrival]
+  if {$driver eq ""} {
+    continue
+  }
+  lappend taps [list $net [rise_arrival [get_pins "$driver/Y"] slow]]
 }
 
 # =============================================================================
