@@ -500,8 +500,9 @@ check-spares: $(PLACED_DEF)
 	  { grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_spares.log; exit 1; }
 	sed -n '/^kind /,$$p' $(BUILD_DIR)/check_spares.log
 
-# The placed block without group (4, 3) and with one NAND input of group
-# (2, 2) off its tie net must fail on both.
+# The placed block without group (4, 3), with one NAND input of group (2, 2)
+# off its tie net and with the flop of group (5, 3) on the ungated clock must
+# fail on all three.
 test-check-spares: $(PLACED_DEF)
 	mkdir -p $(SPARES_BAD_DIR)
 	awk -f tests/cases/spares_removed.awk $< > $(SPARES_BAD_DIR)/placed.def
@@ -509,6 +510,7 @@ test-check-spares: $(PLACED_DEF)
 	grep -qE "^FAIL spares: ([0-9]+) of ([0-9]+) groups" $(SPARES_BAD_DIR)/check.log
 	grep -q "^FAIL spares: 1 regions with room hold no group (4, 3)$$" $(SPARES_BAD_DIR)/check.log
 	grep -q "^FAIL spares: 1 inputs not on their group's tie cell spare_2_2_nand_0/A$$" $(SPARES_BAD_DIR)/check.log
+	grep -q "^FAIL spares: 1 flops not clocked from clk through one gate spare_5_3_flop_0/CLK$$" $(SPARES_BAD_DIR)/check.log
 	grep "^FAIL" $(SPARES_BAD_DIR)/check.log
 
 # The floorplan with one tap's supply pin taken off must fail.

@@ -100,8 +100,49 @@ set region_width [expr {[$core dx] / $columns}]
 set region_height [expr {[$core dy] / $rows}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set step [expr {10 * $site_width}]
-set clock_net [[$block findBTerm clk] getNet]
 set cell_rows [$block getRows]
+
+# =============================================================================
+# Gated clocks
+# =============================================================================
+
+# Each placed flop behind a clock gate, with its clock net. A spare flop
+# joins the gated clock of the nearest such flop, so that it stays quiet
+# while that unit idles and adds no sink to the trunk.
+set gated_flops {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      lassign [$inst getLocation] flop_x flop_y
+      lappend gated_flops [list $flop_x $flop_y $net]
+      break
+    }
+  }
+}
+if {![llength $gated_flops]} {
+  error "spare_cells: no flop behind a clock gate"
+}
+
+proc nearest_gated_clock {gated_flops x y} {
+  set best "NULL"
+  set best_distance 0
+  foreach flop $gated_flops {
+    lassign $flop flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 
 set groups 0
 set moved 0
@@ -122,9 +163,10 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     lassign $best x y orient
 
-    # Inputs go to the group's own tie cell. The flop takes the clock, so
-    # that a change can use it without a new clock wire.
+    # Inputs go to the group's own tie cell. The flop takes a gated clock,
+    # so that a change can use it without a new clock wire.
     set prefix "spare_${column}_${row}"
+    set clock_net [nearest_gated_clock $gated_flops [expr {$x + $group_width / 2}] $y]
     set low_net [odb::dbNet_create $block "${prefix}_low"]
     foreach {kind master count} $members {
       for {set index 0} {$index < $count} {incr index} {

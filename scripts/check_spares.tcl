@@ -110,13 +110,14 @@ result [expr {$share >= $share_min && $share <= $share_max}] \
 # =============================================================================
 
 # Every input is on the group's own tie net, but the flop's clock, which
-# must reach the clock port through the tree's buffers. A cell whose output
-# drives a load is in use, which a later change may do.
-proc clock_port {net} {
+# must reach the clock port through one clock gate and the tree's buffers.
+# A cell whose output drives a load is in use, which a later change may do.
+proc gated_from_port {net} {
+  set gates 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "clk"} {
-        return 1
+        return [expr {$gates == 1}]
       }
     }
     set driver "NULL"
@@ -125,10 +126,18 @@ proc clock_port {net} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       return 0
     }
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr gates
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 0
+    }
   }
   return 0
 }
@@ -155,7 +164,7 @@ dict for {place insts} $groups {
           lappend in_use $pin
         }
       } elseif {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
-        if {![clock_port [$term getNet]]} {
+        if {![gated_from_port [$term getNet]]} {
           lappend unclocked $pin
         }
       } elseif {[$term isInputSignal]} {
@@ -167,7 +176,7 @@ dict for {place insts} $groups {
   }
 }
 result [expr {[llength $untied] == 0}] "[llength $untied] inputs not on their group's tie cell [lrange $untied 0 3]"
-result [expr {[llength $unclocked] == 0}] "[llength $unclocked] flops not clocked from clk [lrange $unclocked 0 3]"
+result [expr {[llength $unclocked] == 0}] "[llength $unclocked] flops not clocked from clk through one gate [lrange $unclocked 0 3]"
 puts "spares in use: [llength $in_use] outputs drive a load [lrange $in_use 0 3]"
 
 # =============================================================================
@@ -270,7 +279,7 @@ if {[info exists ::env(SPARES_LIST)]} {
   set out [open $::env(SPARES_LIST) w]
   puts $out "# rideau_tnr spare cells, from [file tail $::env(CHECK_DEF)]"
   puts $out "# [dict size $groups] groups on a $columns x $rows grid over the core, [llength [lindex [dict values $groups] 0]] cells each."
-  puts $out "# Every input is tied low by the group's tie cell, and the flop's clock is on the tree of clk."
+  puts $out "# Every input is tied low by the group's tie cell, and the flop takes the gated clock of the flops nearest it."
   puts $out "# Outputs are open. Places are lower-left corners in um, R0."
   puts $out [format "# %-8s %-26s %-22s %9s %9s" group instance master x y]
   foreach place [lsort -dictionary [dict keys $groups]] {
