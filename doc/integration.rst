@@ -9,8 +9,8 @@ grade, are built from their own commits (release notes). The processor holds
 two instances of ``rideau_tnr``, one for each concurrent sensor stream, and
 the instances share nothing.
 
-Figures of the grade come from run 032, the first full pass of its frozen
-RTL, where a section names that run. Every other figure is of release 1.1
+Figures of the grade come from run 033, a full pass of its frozen RTL with
+the spare flops on gated clocks, where a section names that run. Every other figure is of release 1.1
 from run 021 and is marked as such. ``python3 scripts/view_summary.py``
 prints the figures of Sections 2, 3, 7 and 8 that come from the views and
 the routed DEF, so that the tables can be refreshed from a later run.
@@ -76,7 +76,7 @@ each testbench run that the power ratios are taken from:
 ``rideau_tnr_power_workload.rpt`` (one quad every cycle),
 ``rideau_tnr_power_preview.rpt`` (one quad every fourth cycle) and
 ``rideau_tnr_power_idle.rpt`` (input idle). For one instance of the grade
-(run 032) they give 73.03 mW, 22.58 mW and 3.70 mW, against 56.70 mW,
+(run 033) they give 72.73 mW, 22.06 mW and 3.12 mW, against 56.70 mW,
 17.33 mW and 2.62 mW for release 1.1 at 1.0 GHz, and the SRAMs draw 1.03 mW
 of the idle figure. Each SRAM is clocked only in a cycle in which it is read
 or written, so at idle the SRAMs draw only their leakage, where the idle
@@ -151,7 +151,7 @@ Section 8.
 block's tree as a minimum and a maximum clock tree path from the ``clk`` pin.
 The figures in the following table are the rising-edge values of those tables
 at a clock slew of 20 ps at the pin. The mean arrival at the registers and the
-port skew are the sign-off figures of the grade (run 032).
+port skew are the sign-off figures of the grade (run 033).
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +163,27 @@ port skew are the sign-off figures of the grade (run 032).
      - Mean arrival at the registers (ps)
      - Port skew (ps)
    * - SS
-     - 247.5
-     - 357.5
-     - 317.6
-     - 32.3
+     - 233.1
+     - 334.8
+     - 298.9
+     - 29.5
    * - TT
-     - 183.0
-     - 263.1
-     - 233.5
-     - 23.8
+     - 171.5
+     - 251.8
+     - 221.0
+     - 16.6
    * - FF
-     - 145.0
-     - 209.7
-     - 185.4
-     - 19.1
+     - 136.1
+     - 203.3
+     - 176.7
+     - 11.1
 
 The minimum comes from the SRAM clock pins, which the tree clocks ahead of
 the registers through each SRAM's own clock gate, and the maximum from the latest register. The top's tree must
 treat each instance's ``clk`` pin as a sink with the mean arrival as its
 insertion delay, because the port budgets of Section 4 count from that mean.
 The pin is then reached earlier than the top's registers that exchange data
-with the block, by 317.6 ps at SS, and both see the edge together.
+with the block, by 298.9 ps at SS, and both see the edge together.
 
 4. Port budgets
 ===============
@@ -451,11 +451,11 @@ table. Signals use M1 to M7.
      - x 2.16 to 211.626
 
 The top feeds the block on the M9 pins and keeps its own M8 outside the
-outline. The static drop inside the grade's block (run 032) is 0.84%
-(5.89 mV) on VDD and 0.76% (5.30 mV) on VSS, with ideal supplies at the 10
-M9 pin shapes of each net, at TT, 0.70 V, with the 82.0 mW of the workload
+outline. The static drop inside the grade's block (run 033) is 0.87%
+(6.05 mV) on VDD and 0.76% (5.30 mV) on VSS, with ideal supplies at the 10
+M9 pin shapes of each net, at TT, 0.70 V, with the 81.7 mW of the workload
 bench run and at least the 2.5 mW that the specification sets for each SRAM.
-Of the 3% limit per rail, the top's grid therefore has 2.16% on VDD and
+Of the 3% limit per rail, the top's grid therefore has 2.13% on VDD and
 2.24% on VSS, measured to the M9 pin shapes. The SRAM power is an
 estimate, since its view is typical only.
 
@@ -486,7 +486,7 @@ Every flop is a mux-scan flop. The flops are stitched into NC chains, chain
 with ``scan_en`` high. NC is set at the RTL freeze from the flop count, with
 10% room on chains of at most 700 flops (specification, Section 6.1). The
 grade's frozen RTL has 18,651 flops in 30 chains, 9 of 621 flops and 21 of
-622 (run 032), with ``scan_in[29:0]`` and ``scan_out[29:0]``. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
+622 (run 033), with ``scan_in[29:0]`` and ``scan_out[29:0]``. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
 repair may place inverters on the scan path. The inversions of each chain are
 therefore given with its order.
 
@@ -589,9 +589,9 @@ change can be made in the metal layers alone. Each group lies in one row and
 holds four inverters, two NAND and two NOR gates, two AO22 gates (a
 multiplexer with one inverter on its select), two buffers, one scan flop and
 the tie cell that holds every input low. Every output is open. The flop's
-clock pin is on the clock tree, so a change can use it without a new clock
-wire, and its scan pins are tied low, so it is on no chain and not in the
-scan description. The layout of the grade's frozen RTL (run 032) holds the
+clock pin is on the gated clock of the flops nearest it, so a change can use
+it without a new clock wire, and its scan pins are tied low, so it is on no chain and not in the
+scan description. The layout of the grade's frozen RTL (run 033) holds the
 cells in the following table, 112.3 um2 in all, 1.01% of the other standard
 cells.
 

@@ -804,8 +804,9 @@ them.
 
 Each SRAM's own clock gate is taken off the register tree before the tree is
 built, placed beside the macro's clock pin, and hung back on the tree through
-a buffer of its own at the point that gives the lead of Section 9.1. The tap
-is chosen on estimated wires, before the group balance, timing repair and
+a buffer of its own at the point that gives the lead of Section 9.1. The
+port's own net is never the tap, because its driver is the top's and a long
+wire there slows every branch. The tap is chosen on estimated wires, before the group balance, timing repair and
 routing, which moved the lead by up to 20 ps in release 1.0 and by up to
 80 ps for one SRAM in the first build of release 1.1. The ECO stage therefore
 sizes each SRAM's gate (ICGx4 to ICGx8DC) and the buffer ahead of it again on
@@ -813,8 +814,10 @@ the extracted block, towards the target lead and within 75 ps of slew at the
 macro's clock pin at the slow corner, and the clock report of the ECO stage
 lists the lead of each SRAM at SS and at FF.
 
-The spare flops of Section 8.5 take the clock from the trunk, so that a
-later change can use them without a new clock wire.
+Each spare flop of Section 8.5 takes the gated clock of the flop nearest
+it. It adds no sink to the trunk and is quiet while that unit idles, and a
+later change can still use it without a new clock wire. A change that needs
+another enable moves the flop's clock pin to another gated net in metal.
 
 7.2 Scan enable in the layout flow
 ----------------------------------
@@ -985,13 +988,13 @@ tie cell and every output open.
      - buffer
    * - ``SDFHx1_ASAP7_75t_L``
      - 1
-     - scan flop, clocked from the trunk
+     - scan flop, on the gated clock of its nearest flops
    * - ``TIELOx1_ASAP7_75t_L``
      - 1
      - tie cell
 
 A group is 5.4 um wide and 1.458 um2. The core is divided into a grid of
-regions (10 x 7 for the current netlist, Section 8.1), and each region gets
+regions (11 x 7 for the frozen netlist, Section 8.1), and each region gets
 one group at the free place nearest its centre. A region that the SRAMs
 cover leaves its group in the nearest channel or along the edge of the macro
 row, so no region holds more than two. Instances are named
@@ -1006,7 +1009,7 @@ the tree builder stops on a clock sink that it may not touch.
 
 ``make check-spares`` reads the placed block and fails on a missing or
 unknown cell, an input off its group's tie cell, a flop not clocked from
-``clk``, a spare area outside 0.5% to 2% of the other cells, a region with
+``clk`` through exactly one clock gate, a spare area outside 0.5% to 2% of the other cells, a region with
 room and no group, or a region with more than two.
 
 9. Timing
@@ -1113,7 +1116,7 @@ these values.
 
 The clock's insertion delay and skew at the registers are listed in the
 following table, from the clock report of the routed block of the frozen RTL
-after the ECO stage (run 032, Section 7.1), each arrival being the mean of
+after the ECO stage (run 033, Section 7.1), each arrival being the mean of
 the early and late arrival under the OCV derates.
 
 .. list-table::
@@ -1127,39 +1130,40 @@ the early and late arrival under the OCV derates.
      - Spread (ps)
    * - SS
      - 18,728 registers
-     - 292.5
-     - 317.2
-     - 352.3
-     - 59.9
+     - 271.5
+     - 295.7
+     - 330.3
+     - 58.8
    * - SS
      - 8 SRAMs
-     - 252.1
-     - 266.8
-     - 295.1
-     - 42.9
+     - 239.4
+     - 247.4
+     - 255.2
+     - 15.8
    * - FF
      - 18,728 registers
-     - 169.9
-     - 184.7
-     - 205.2
-     - 35.2
+     - 163.0
+     - 174.4
+     - 198.5
+     - 35.5
    * - FF
      - 8 SRAMs
-     - 146.0
-     - 155.1
-     - 173.9
-     - 27.9
+     - 137.3
+     - 141.8
+     - 148.1
+     - 10.7
 
-The trunk drives the 349 clock gates through 189 buffers, and 1,379
-buffers lie below the gates. The SRAM leads are 48.2 to 55.6 ps at SS and
-21.1 to 34.9 ps at FF. Of the 341 gated groups, 31 arrive more than 5 ps
-before the flops within 20 um of them, by at most 8.3 ps (a blender stage).
-The 16 stripe-number flops arrive at 343.9 ps on sign-off's extraction, with
-the STATS buffer's registers at 332.7 ps on average, so they are no longer
-clocked ahead of their neighbours. Before the cuts, the grade's layout had a
-register spread of 27.3 ps at SS. The wider spread of the frozen RTL's
-layout lies within the sign-off limits (clock skew 60.0 ps, port skew 32.3
-ps against 41.65 ps).
+The trunk drives the 349 clock gates and 92 ungated flops through 113
+buffers, and 1,373 buffers lie below the gates. Before the spare flops took
+gated clocks (run 032), the trunk had 189 buffers. The SRAM leads are 48.1
+to 51.6 ps at SS and 27.4 to 37.6 ps at FF. Of the 341 gated groups, 7
+arrive more than 5 ps before the flops within 20 um of them, by at most
+6.1 ps (a stage of the reference noise model). The 16 stripe-number flops
+arrive at 293.6 ps on sign-off's extraction, with the STATS buffer's
+registers at 294.5 ps on average, so they are not clocked ahead of their
+neighbours. Before the cuts, the grade's layout had a register spread of
+27.3 ps at SS. The wider spread of the frozen RTL's layout lies within the
+sign-off limits (clock skew 58.7 ps, port skew 29.5 ps against 41.65 ps).
 
 10. RTL freeze
 ==============
@@ -1244,5 +1248,6 @@ ns. The grade's changes are listed in the following table.
      - 5.4
    * - 30 scan chains; outline of 214.758 x 143.640 um; spare cells
      - 6.1, 8.1, 8.5
-   * - Clock tree with gated groups balanced; SRAM clock lead
+   * - Clock tree with gated groups balanced; spare flops on gated clocks;
+       SRAM clock lead
      - 7.1, 9.1

@@ -309,6 +309,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 17,626 (57%)
+   * - 033
+     - 2285d3e (RTL), c67db6f (layout scripts), THREADS=8
+     - spare flops on gated clocks: routed, GDS, whole sign-off, 28 checks passed, record missing
+     - +16.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 17,580 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved

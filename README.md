@@ -10,8 +10,8 @@ spare cells. The processor carries two instances.
 
 <img src="doc/images/layout.png" width="480" alt="Routed layout of the 1.2 GHz grade">
 
-The picture is the routed layout of the 1.2 GHz grade from run 032 (RTL of
-commit 2285d3e, outline of commit f91d2af), drawn by `flow/picture.py`:
+The picture is the routed layout of the 1.2 GHz grade from run 033 (RTL of
+commit 2285d3e, layout scripts of commit c67db6f), drawn by `flow/picture.py`:
 flops coloured by unit, SRAMs in tan, spare cells in black and the monitor
 keep-out in red.
 
@@ -28,12 +28,16 @@ one instance carries 4.8 Gpixel/s. The grade is signed off by
   grade at commit 2285d3e**, whose outline at 54% is a core of 214.758 x
   143.640 um and a die of 219.078 x 147.960 um (32,415 um2).
 - First full pass (run 032): the frozen RTL routed to GDS and the whole
-  sign-off command run on it. 28 checks passed; the record failed, because
-  the grade has none yet. Of the project's own checks, idle power missed its
-  goal (3.70 against 3.46 mW). Both stand in `signoff/pending`, with which
-  the same run ends in SIGNOFF OPEN.
-- Open: idle power, the grade's record, and closure to SIGNOFF PASS and the
-  release bars.
+  sign-off command run on it, with idle power over its goal (3.70 against
+  3.46 mW).
+- Idle power (run 033): the spare flops take gated clocks, so the trunk
+  above the clock gates shrank from 189 to 113 buffers and idle power fell
+  to 3.12 mW. Every check of the sign-off command and every own check
+  passes but the record, since no record of the grade is written yet. The
+  record stands in `signoff/pending`, with which the run ends in SIGNOFF
+  OPEN.
+- Open: the grade's record, and closure to SIGNOFF PASS and the release
+  bars.
 
 Releases 1.0 (dc563b3), 1.1 (641e0ea) and 1.2 (203f49b) are the 1.0 GHz
 grade, signed off and rebuilt from their own commits. Their changes, power
@@ -41,27 +45,27 @@ and rebuild steps are in the release notes, `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures are from run 032 unless the row names another run. The SRAM has a
+Figures are from run 033 unless the row names another run. The SRAM has a
 typical view only, so its paths and power are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Clock, functional mode | 833 ps at SS, 0.63 V, 100 C | setup +12.9 ps | sign-off slack |
-| Hold | FF, 8 ps uncertainty | +2.9 ps | sign-off slack |
-| Scan shift mode | 100 MHz | setup +6,646 ps, hold met | sign-off slack |
-| Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 32.3 ps | sign-off clocks |
-| SRAM clock lead | 40 to 60 ps | 48.2 to 55.6 ps | `make check-limits` |
+| Clock, functional mode | 833 ps at SS, 0.63 V, 100 C | setup +16.2 ps | sign-off slack |
+| Hold | FF, 8 ps uncertainty | +3.5 ps | sign-off slack |
+| Scan shift mode | 100 MHz | setup +6,649 ps, hold met | sign-off slack |
+| Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 29.5 ps | sign-off clocks |
+| SRAM clock lead | 40 to 60 ps | 48.1 to 51.6 ps | `make check-limits` |
 | Throughput | 1000 quads per kcycle | 1000 | testbench run `workload` |
-| Cells | about 48,000 (55,000 at H = 3, specification) | 60,696 synthesized, 72,152 placed | sign-off size |
+| Cells | about 48,000 (55,000 at H = 3, specification) | 60,696 synthesized, 71,438 placed | sign-off size |
 | Die area, goal | at most 34,000 um2 | 32,415 um2 | sign-off goals |
 | Monitor keep-out | nothing on M1 to M5 in 20 x 20 um | clear, monitor routed at the top | `make check-keepout`, `make top-trial` |
-| SLVT share | at most 32% of cells | 4.92% | `make check-gating` |
-| Flops behind clock gates | at least 90% | 99.10% of 18,728 | `make check-gating` |
+| SLVT share | at most 32% of cells | 5.44% | `make check-gating` |
+| Flops behind clock gates | at least 90% | 99.51% of 18,728 | `make check-gating` |
 | Scan chains | at most 700 flops | 30 chains, 622 at most | `make check-scan` |
-| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | **3.70**, 22.58, 73.03 mW | `make check-limits` |
-| Sign-off power, goal | at most 90.0 mW | 82.0 mW | sign-off goals |
-| Power ratios | idle 15%, quarter load 40% of full load | 5.3%, 32.2% | `make check-power` |
-| Static IR drop | at most 3% per rail | 0.84% | sign-off ir |
+| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | 3.12, 22.06, 72.73 mW | `make check-limits` |
+| Sign-off power, goal | at most 90.0 mW | 81.7 mW | sign-off goals |
+| Power ratios | idle 15%, quarter load 40% of full load | 4.2%, 31.4% | `make check-power` |
+| Static IR drop | at most 3% per rail | 0.87% | sign-off ir |
 | Routing, DRC, LVS | no violation | 0, pass, pass | sign-off |
 | Mutants, sign-off draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | Mutants, draw of seed 2 | the same bars | 30 of 30, 14 of 20 (13 by the testbench alone) | run 031, in CI |
@@ -98,9 +102,6 @@ equivalence tools, their versions and which one runs each step are listed in
 
 ## Open items
 
-- Idle power is 3.70 mW against 3.46 mW. The clock buffers above the gates
-  draw 1.83 mW at idle, the input port registers 0.14 mW and the spare flops
-  on the ungated trunk 0.12 mW (run 032).
 - The sign-off record of the grade is not written yet.
 - The testbench is locked, so mutant survivors that change an output are
   listed as its misses (run 031): the sign-off draw's no. 93 and seed 2's
@@ -114,8 +115,8 @@ equivalence tools, their versions and which one runs each step are listed in
 - The layout flow's constraints give `scan_en` the shift mode's time by a
   multicycle path, which the sign-off constraints do not hold
   (specification, Section 7.2).
-- The hold margin at FF is +2.9 ps in func, on scan inputs into their
-  chains' first flops.
+- The hold margin at FF is +3.5 ps in func, on a scan input into its
+  chain's first flop (run 033).
 - The proof for `cur_mem1` assumes that S is 2 or more and constant while a
   stripe runs, properties of the packet decoder that it does not prove.
 - The control run sends stripe numbers up to 64. Header bits 23 to 31 rest
