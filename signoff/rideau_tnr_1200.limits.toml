@@ -75,3 +75,9 @@ load_ff   = 10
 [[goal]]
 figure = "bench_quads_per_kcycle"
 min    = 1000
+
+# Outline at the grade's RTL freeze: die 219.078 x 147.960 um at 54%
+# starting utilization (32,414.78 um2, rounded up)
+[[goal]]
+figure = "die_area_um2"
+max    = 32415

@@ -25,11 +25,6 @@ gds   = "$flow/eco/6_final.gds"
 figure = "power_mw"
 max    = 90.0
 
-# Release 1.2's die plus about 13%, for the pipeline flops and spare cells
-[[goal]]
-figure = "die_area_um2"
-max    = 34000
-
 # =============================================================================
 # Directed tests beside the testbench
 # =============================================================================
