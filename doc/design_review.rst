@@ -265,7 +265,8 @@ stripe number was folded into the sources.
        SRAMs stay fixed, against about 2,000 pipeline flops, delay mapping
        and spare cells. The extra flops pass the 18,200 that 26 chains of 700
        hold.
-     - The die budget is 34,000 um2, a goal in the grade's configuration.
-       The chain count is derived again with 10% spare.
-     - outline at the freeze at 54%, 32,415 um2 within 34,000 (sign-off
-       goals, run 032); the scan check with 30 chains of at most 622 flops
+     - The die budget was 34,000 um2 until the freeze. The outline at the
+       freeze, 32,415 um2, is now the grade's die goal. The chain count is
+       derived again with 10% spare.
+     - outline at the freeze at 54%, 32,415 um2 (sign-off goals, runs 032
+       and 033); the scan check with 30 chains of at most 622 flops

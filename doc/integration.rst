@@ -140,7 +140,7 @@ from the south-west corner in R0.
      - 52
 
 The output pins end 77 um below the keep-out. The scan ports follow the chain
-count of Section 9.1, one ``scan_in`` and one ``scan_out`` for each chain, so
+count of Section 9.2, one ``scan_in`` and one ``scan_out`` for each chain, so
 their count and span change if the frozen RTL gives another count. The supply pins are given in
 Section 8.
 
@@ -184,6 +184,70 @@ treat each instance's ``clk`` pin as a sink with the mean arrival as its
 insertion delay, because the port budgets of Section 4 count from that mean.
 The pin is then reached earlier than the top's registers that exchange data
 with the block, by 298.9 ps at SS, and both see the edge together.
+
+3.1 SRAM clock lead
+-------------------
+
+Each SRAM's clock pin is reached ahead of the registers that drive its
+address, data and enables, through a clock gate of its own beside the macro.
+The lead is measured at SS against the median clock arrival of those
+registers and must lie in 40 to 60 ps (specification, Section 9.1). The
+lower edge keeps the macro's 50 ps hold at FF met, and the upper edge keeps
+the setup margin of the SRAM gates' enables. The leads of the grade (run
+033) are listed in the following table, from the ECO stage's clock report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Registers' median arrival, SS (ps)
+     - Clock pin, SS (ps)
+     - Lead, SS (ps)
+     - Lead, FF (ps)
+   * - ``cur_mem0``
+     - 288.0
+     - 239.4
+     - 48.7
+     - 33.5
+   * - ``cur_mem1``
+     - 290.3
+     - 240.3
+     - 50.0
+     - 37.2
+   * - ``ref_mem0``
+     - 303.8
+     - 253.6
+     - 50.2
+     - 27.4
+   * - ``ref_mem1``
+     - 306.8
+     - 255.2
+     - 51.6
+     - 34.7
+   * - ``ref_mem2``
+     - 292.6
+     - 243.9
+     - 48.7
+     - 32.2
+   * - ``ref_mem3``
+     - 300.7
+     - 251.6
+     - 49.1
+     - 31.5
+   * - ``ref_mem4``
+     - 300.2
+     - 252.1
+     - 48.1
+     - 37.6
+   * - ``u_tile_stats.tile_mem``
+     - 291.5
+     - 242.8
+     - 48.7
+     - 30.8
+
+The lead lies wholly inside the block and needs nothing from the top. It is
+the reason for the minimum clock tree path of the timing models (Section 3),
+which is an SRAM clock pin and not a register.
 
 4. Port budgets
 ===============
@@ -478,7 +542,28 @@ SRAMs' outputs as unknown until they have been read in capture, and their
 contents as unknown after a capture.
 
 
-9.1 Scan chains
+9.1 Scan enable and scan inputs
+-------------------------------
+
+``scan_en`` must be settled before the first functional capture edge after a
+shift. The layout flow times the paths from ``scan_en`` into the clock gates'
+enables and the flops' scan selects with 9 functional cycles (7.497 ns at
+833 ps, from a 400 ps input delay), as the specification gives in Section
+7.2. The top must therefore change ``scan_en`` at least 9 cycles of ``clk``
+before the first functional edge that is to capture. One period of the
+shift clock (10 ns) is longer than that. The sign-off constraints hold
+``scan_en`` constant in each mode, so this settling time is an assumption of
+the flow that the sign-off timing does not check.
+
+The functional mode's hold margin is smallest at a scan input: +3.5 ps at FF
+from ``scan_in[14]`` into the first flop of its chain (run 033). It assumes a
+minimum input delay of 0 ps after the mean clock arrival of Section 3, as on
+every port, and 8 ps of hold uncertainty. A top whose scan inputs can
+change earlier than the clock edge at the block's registers must add delay
+on them. The shift mode's hold margin at FF is the same +3.5 ps, on the
+same path.
+
+9.2 Scan chains
 ---------------
 
 Every flop is a mux-scan flop. The flops are stitched into NC chains, chain
@@ -486,7 +571,8 @@ Every flop is a mux-scan flop. The flops are stitched into NC chains, chain
 with ``scan_en`` high. NC is set at the RTL freeze from the flop count, with
 10% room on chains of at most 700 flops (specification, Section 6.1). The
 grade's frozen RTL has 18,651 flops in 30 chains, 9 of 621 flops and 21 of
-622 (run 033), with ``scan_in[29:0]`` and ``scan_out[29:0]``. The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
+622 (run 033), with ``scan_in[29:0]`` and ``scan_out[29:0]`` on the south
+edge (Section 2). The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
 repair may place inverters on the scan path. The inversions of each chain are
 therefore given with its order.
 

@@ -744,6 +744,41 @@ filled evenly. The count follows the flops as listed in the following table.
 The trial's netlist had 16,216 flops, for 26 chains of at most 624 flops. The
 RTL after the cuts has 18,651 flops, which give 30 chains of at most 622
 flops.
+
+The grade's planned size is taken from its frozen RTL at H = 3, beside the
+original estimate and the size corrected after the first synthesis, as the
+following table gives. The cuts of the grade (run 030) added 3,132 cells and
+2,435 registers to the trial's netlist. The placed count adds the clock
+tree, timing repair, the spare cells and the taps. The grade's size limit
+stays at 96,000 cells, twice the original estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Cells
+     - Registers
+     - Source
+   * - Original plan (H = 5)
+     - about 48,000
+     - not planned
+     - requirements
+   * - Corrected at H = 3, 1.0 GHz
+     - 55,000
+     - 16,016
+     - first synthesis, Section 6
+   * - Trial of the grade, release 1.2's RTL at 833 ps
+     - 57,564
+     - 16,216
+     - run 029
+   * - Grade's frozen RTL, H = 3, synthesized
+     - 60,696
+     - 18,651
+     - runs 030 and 033
+   * - Grade's frozen RTL, placed with repair and spares
+     - 71,438
+     - 18,728
+     - run 033
 ``make scan-chains`` prints the count from the synthesized netlist and
 compares it with ``SCAN_CHAINS`` in ``tnr_pkg``, from which the scan ports,
 the stitch and the scan and floorplan checks all take the count. At the RTL
@@ -870,9 +905,9 @@ the grade's frozen RTL (Section 10) is given in the following table.
    * - Die
      - 219.078 x 147.960 um, 32,415 um2
 
-The die goal of the grade is 34,000 um2. At 54% and 3:2 it holds up to about
-11,790 um2 of standard and spare cells with the macros fixed, about 750 um2
-more than the frozen netlist.
+The grade's die goal is this outline, at most 32,415 um2 (rounded up). It
+replaces the earlier budget of 34,000 um2, which held up to about 11,790 um2
+of standard and spare cells at 54% and 3:2 with the macros fixed.
 
 ``make outline`` prints the derivation for a netlist (``OUTLINE_NETLIST``,
 by default the synthesized one), with the core and the spare grid as flow
