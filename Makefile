@@ -415,6 +415,67 @@ test-closure:
 	test ! -e $(CLOSURE_DIR)/bad/setup.txt
 
 # =============================================================================
+# Port timing of the views
+# =============================================================================
+VIEW_PORTS_DIR     ?= $(BUILD_DIR)/view_ports
+VIEW_PORTS_TABLE   ?= $(VIEWS_DIR)/rideau_tnr_ports.txt
+VIEW_PORTS_SIGNOFF ?= $(SIGNOFF_OUT)
+VIEW_PORTS_CORNERS := slow typ fast
+VIEW_PORTS_TAG.slow := SS
+VIEW_PORTS_TAG.typ  := TT
+VIEW_PORTS_TAG.fast := FF
+
+# A good view lies up to 11.2 ps from sign-off (run 033, scan_in hold at SS,
+# where the view lumps each long net into its pin capacitance and comes from
+# the ECO stage's extraction), so 15 ps passes it and fails an arc 20 ps off.
+VIEW_PORTS_TOLERANCE_PS := 15
+
+# The block is timed with sign-off's extraction of each corner and its
+# netlist where the sign-off run holds this block's DEF, and with the ECO
+# stage's own extraction otherwise.
+view_ports_signed = $(shell test -s $(VIEW_PORTS_SIGNOFF)/layout/final.def && \
+                      cmp -s $(VIEW_PORTS_SIGNOFF)/layout/final.def $(BLOCK_DEF) && echo yes)
+view_ports_netlist = $(if $(view_ports_signed),$(VIEW_PORTS_SIGNOFF)/layout/final.v,$(BLOCK_NETLIST))
+view_ports_spef    = $(if $(view_ports_signed),$(VIEW_PORTS_SIGNOFF)/parasitics/$(VIEW_PORTS_TAG.$(1)).spef,$(BLOCK_SPEF))
+view_ports_source  = $(if $(view_ports_signed),$(VIEW_PORTS_SIGNOFF)/layout/final.v with sign-off's extraction,$(BLOCK_NETLIST) \
+                       with the ECO stage's own extraction)
+
+# $(call view_ports_model,corner,liberty,sdc,result) times one view in the wrapper.
+view_ports_model = PORTS_WAY=model PORTS_CORNER=$(1) PORTS_LIB=$(2) PORTS_SDC=$(3) \
+                   PORTS_WRAPPER=tests/cases/view_ports_top.v PORTS_RESULT=$(4) THREADS=$(THREADS) \
+                   $(call run_pnr,scripts/view_ports.tcl) > $(4:.tsv=.log) 2>&1 || \
+                   { grep -m1 -E "^(\[ERROR|Error)" $(4:.tsv=.log); exit 1; }
+
+# $(call view_ports_table,table,corner arguments)
+view_ports_table = python3 scripts/view_ports.py --tolerance $(VIEW_PORTS_TOLERANCE_PS) --views $(VIEWS_DIR) \
+                     --block "$(view_ports_source)" --table $(1) $(2)
+
+view_ports_corner = --corner $(1) $(VIEW_PORTS_DIR)/block_$(1).tsv $(VIEW_PORTS_DIR)/view_$(1).tsv \
+                      $(VIEW_PORTS_DIR)/undriven_$(1).tsv
+
+.PHONY: view-ports
+
+# The views and the block are read as they stand and never rebuilt, so that
+# the check cannot start the flow.
+$(VIEW_PORTS_DIR)/block_%.tsv: FORCE
+	mkdir -p $(@D)
+	PORTS_WAY=block PORTS_CORNER=$* PORTS_NETLIST=$(view_ports_netlist) PORTS_SPEF=$(call view_ports_spef,$*) \
+	  PORTS_SDC=constraints/func.sdc PORTS_RESULT=$@ THREADS=$(THREADS) $(call run_pnr,scripts/view_ports.tcl) \
+	  > $(@:.tsv=.log) 2>&1 || { grep -m1 -E "^(\[ERROR|Error)" $(@:.tsv=.log); exit 1; }
+
+$(VIEW_PORTS_DIR)/view_%.tsv: FORCE
+	mkdir -p $(@D)
+	$(call view_ports_model,$*,$(VIEWS_DIR)/rideau_tnr_$*.lib,constraints/func.sdc,$@)
+
+$(VIEW_PORTS_DIR)/undriven_%.tsv: FORCE
+	mkdir -p $(@D)
+	$(call view_ports_model,$*,$(VIEWS_DIR)/rideau_tnr_$*.lib,$(VIEWS_DIR)/func_undriven.sdc,$@)
+
+view-ports: $(foreach corner,$(VIEW_PORTS_CORNERS),$(addprefix $(VIEW_PORTS_DIR)/,block_$(corner).tsv \
+              view_$(corner).tsv undriven_$(corner).tsv))
+	$(call view_ports_table,$(VIEW_PORTS_TABLE),$(foreach corner,$(VIEW_PORTS_CORNERS),$(call view_ports_corner,$(corner))))
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The layout is signed off after its ECO stage, with the project's own checks
@@ -439,7 +500,7 @@ signoff-block:
 
 block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
               test-check-power-ratios \
-              test-power-reports check-limits test-check-limits test-closure test-top-trial
+              test-power-reports check-limits test-check-limits test-closure test-top-trial view-ports
 
 # Power of each run against its target, one instance at TT, and the lead of
 # every SRAM clock over its registers at the slow corner, whose window is
@@ -574,7 +635,7 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
 	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure \
-	  $(BUILD_DIR)/spares_bad
+	  $(BUILD_DIR)/spares_bad $(BUILD_DIR)/view_ports
 
 # =============================================================================
 # Own checks
