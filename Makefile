@@ -418,6 +418,7 @@ test-closure:
 # Port timing of the views
 # =============================================================================
 VIEW_PORTS_DIR     ?= $(BUILD_DIR)/view_ports
+VIEW_PORTS_BAD_DIR ?= $(BUILD_DIR)/view_ports_bad
 VIEW_PORTS_TABLE   ?= $(VIEWS_DIR)/rideau_tnr_ports.txt
 VIEW_PORTS_SIGNOFF ?= $(SIGNOFF_OUT)
 VIEW_PORTS_CORNERS := slow typ fast
@@ -453,7 +454,7 @@ view_ports_table = python3 scripts/view_ports.py --tolerance $(VIEW_PORTS_TOLERA
 view_ports_corner = --corner $(1) $(VIEW_PORTS_DIR)/block_$(1).tsv $(VIEW_PORTS_DIR)/view_$(1).tsv \
                       $(VIEW_PORTS_DIR)/undriven_$(1).tsv
 
-.PHONY: view-ports
+.PHONY: view-ports test-view-ports
 
 # The views and the block are read as they stand and never rebuilt, so that
 # the check cannot start the flow.
@@ -474,6 +475,36 @@ $(VIEW_PORTS_DIR)/undriven_%.tsv: FORCE
 view-ports: $(foreach corner,$(VIEW_PORTS_CORNERS),$(addprefix $(VIEW_PORTS_DIR)/,block_$(corner).tsv \
               view_$(corner).tsv undriven_$(corner).tsv))
 	$(call view_ports_table,$(VIEW_PORTS_TABLE),$(foreach corner,$(VIEW_PORTS_CORNERS),$(call view_ports_corner,$(corner))))
+
+# $(call view_ports_bad,case,edit) edits the slow view as tests/cases/view_ports_edit.awk
+# is told, times it both ways in the wrapper and must fail against the block.
+define view_ports_bad
+	mkdir -p $(VIEW_PORTS_BAD_DIR)/$(1)
+	awk $(2) -f tests/cases/view_ports_edit.awk $(VIEWS_DIR)/rideau_tnr_slow.lib > $(VIEW_PORTS_BAD_DIR)/$(1)/slow.lib
+	$(call view_ports_model,slow,$(VIEW_PORTS_BAD_DIR)/$(1)/slow.lib,constraints/func.sdc,$(VIEW_PORTS_BAD_DIR)/$(1)/view.tsv)
+	$(call view_ports_model,slow,$(VIEW_PORTS_BAD_DIR)/$(1)/slow.lib,$(VIEWS_DIR)/func_undriven.sdc,$(VIEW_PORTS_BAD_DIR)/$(1)/undriven.tsv)
+	! $(call view_ports_table,$(VIEW_PORTS_BAD_DIR)/$(1)/ports.txt,--corner slow $(VIEW_PORTS_DIR)/block_slow.tsv \
+	  $(VIEW_PORTS_BAD_DIR)/$(1)/view.tsv $(VIEW_PORTS_BAD_DIR)/$(1)/undriven.tsv) > /dev/null
+endef
+
+# Each bad view is judged against the block's own run and must fail on its
+# edited port alone.
+test-view-ports: $(VIEW_PORTS_DIR)/block_slow.tsv
+	rm -rf $(VIEW_PORTS_BAD_DIR)
+
+# Clock-to-output of out_valid 20 ps late
+	$(call view_ports_bad,late,-v port=out_valid -v shift_ps=20)
+	grep -E "^FAIL view-ports: out_valid setup at SS: .* -[0-9.]+ ps apart" $(VIEW_PORTS_BAD_DIR)/late/ports.txt
+	grep -E "^FAIL view-ports: out_valid hold at SS: .* \+[0-9.]+ ps apart" $(VIEW_PORTS_BAD_DIR)/late/ports.txt
+	! grep "^FAIL" $(VIEW_PORTS_BAD_DIR)/late/ports.txt | grep -v "^FAIL view-ports: out_valid "
+
+# Arcs of out_ready removed
+	$(call view_ports_bad,bare,-v port=out_ready -v drop=1)
+	grep -x "FAIL view-ports: out_ready setup at SS: no path for out_ready in the view" \
+	  $(VIEW_PORTS_BAD_DIR)/bare/ports.txt
+	grep -x "FAIL view-ports: out_ready hold at SS: no path for out_ready in the view" \
+	  $(VIEW_PORTS_BAD_DIR)/bare/ports.txt
+	! grep "^FAIL" $(VIEW_PORTS_BAD_DIR)/bare/ports.txt | grep -v "^FAIL view-ports: out_ready "
 
 # =============================================================================
 # Sign-off
@@ -500,7 +531,7 @@ signoff-block:
 
 block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
               test-check-power-ratios \
-              test-power-reports check-limits test-check-limits test-closure test-top-trial view-ports
+              test-power-reports check-limits test-check-limits test-closure test-top-trial view-ports test-view-ports
 
 # Power of each run against its target, one instance at TT, and the lead of
 # every SRAM clock over its registers at the slow corner, whose window is
@@ -635,7 +666,7 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
 	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure \
-	  $(BUILD_DIR)/spares_bad $(BUILD_DIR)/view_ports
+	  $(BUILD_DIR)/spares_bad $(BUILD_DIR)/view_ports $(BUILD_DIR)/view_ports_bad
 
 # =============================================================================
 # Own checks
