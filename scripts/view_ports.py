@@ -6,6 +6,7 @@
 import argparse
 import csv
 import sys
+import textwrap
 
 CORNER_TAGS = {"slow": "SS", "typ": "TT", "fast": "FF"}
 CHECKS = ("setup", "hold")
@@ -112,7 +113,8 @@ def compare_corner(corner, paths, tolerance):
 def format_corner(tag, view, reference, rows):
     register, early, late = reference
     lines = [f"{tag}, {view}",
-             f"The budgets count from {register}, reached at {early:.2f} ps early and {late:.2f} ps late.",
+             f"The budgets count from {register},",
+             f"which the clock reaches at {early:.2f} ps early and {late:.2f} ps late.",
              ""]
     header = (f"{'Group':<10} {'Setup (a)':>10} {'Setup (b)':>10} {'Diff':>7} "
               f"{'Hold (a)':>10} {'Hold (b)':>10} {'Diff':>7} {'Drivers, setup':>15} {'Drivers, hold':>14}")
@@ -153,22 +155,20 @@ def main():
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
 
-    lines = [
-        "Port timing of the Liberty views against the routed block, functional mode",
-        "",
-        f"Slack is in ps. (a) is the view of each corner in {args.views}, instantiated alone",
-        f"in tests/cases/view_ports_top.v. (b) is the routed block, {args.block}.",
-        "Diff is (a) minus (b), so a negative difference is a pessimistic view.",
-        "",
-        "Both ways read constraints/func.sdc as it stands, with its driving cell on every",
-        "input (clk included) and its output loads. The views are written without the",
-        "drivers, so the input slew and the driver delay are left to the top. The driver",
-        "columns give how far they move (a), against the same view timed with the constraints",
-        "that the views were written from. The view holds no register to count the budgets",
-        "from, so (a) is counted from the block's reference register and takes the block's",
-        "reconvergence credit on each port.",
-        "",
+    paragraphs = [
+        f"Slack is in ps. (a) is the view of each corner in {args.views}, instantiated alone in "
+        f"tests/cases/view_ports_top.v. (b) is the routed block, {args.block}. Diff is (a) minus (b), "
+        "so a negative difference is a pessimistic view.",
+        "Both ways read constraints/func.sdc as it stands, with its driving cell on every input "
+        "(clk included) and its output loads. The views are written without the drivers, so the "
+        "input slew and the driver delay are left to the top. The driver columns give how far they "
+        "move (a), against the same view timed with the constraints that the views were written "
+        "from. The view holds no register to count the budgets from, so (a) is counted from the "
+        "block's reference register and takes the block's reconvergence credit on each port.",
     ]
+    lines = ["Port timing of the Liberty views against the routed block, functional mode", ""]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, width=88) + [""]
 
     faults = []
     corners = []
