@@ -426,10 +426,10 @@ VIEW_PORTS_TAG.slow := SS
 VIEW_PORTS_TAG.typ  := TT
 VIEW_PORTS_TAG.fast := FF
 
-# A good view lies up to 11.2 ps from sign-off (run 033, scan_in hold at SS,
-# where the view lumps each long net into its pin capacitance and comes from
-# the ECO stage's extraction), so 15 ps passes it and fails an arc 20 ps off.
-VIEW_PORTS_TOLERANCE_PS := 15
+# A good view lies within 13.6 ps of sign-off on every port (run 033, scan_in
+# at SS, whose long nets the view lumps into its pin capacitance), and an arc
+# 20 ps off moves a slack by 18 ps or more after derating, so 16 ps parts them.
+VIEW_PORTS_TOLERANCE_PS := 16
 
 # The block is timed with sign-off's extraction of each corner and its
 # netlist where the sign-off run holds this block's DEF, and with the ECO

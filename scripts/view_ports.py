@@ -81,7 +81,7 @@ def compare_corner(corner, paths, tolerance):
 
     rows = []
     for group, checks in states.items():
-        row = {"group": group, "constant": True}
+        row = {"group": group, "constant": True, "widest": None}
         for check in CHECKS:
             worst = {}
             for port, found in checks.get(check, {}).items():
@@ -95,17 +95,20 @@ def compare_corner(corner, paths, tolerance):
                         faults.append(f"{group} {check} at {tag}: {what} for {port} in the {way}")
                     elif way not in worst or state < worst[way]:
                         worst[way] = state
+
+                # Every port is held to the tolerance, which holds the group's worst to it too.
+                if not any(isinstance(state, str) for state in found.values()):
+                    difference = found["view"] - found["block"]
+                    if row["widest"] is None or abs(difference) > abs(row["widest"]):
+                        row["widest"] = difference
+                    if abs(difference) > tolerance:
+                        faults.append(f"{group} {check} at {tag}: {port} {found['view']:.2f} ps by the view, "
+                                      f"{found['block']:.2f} ps by the block, {difference:+.2f} ps apart, "
+                                      f"more than {tolerance:g} ps")
             if check not in checks:
                 row["constant"] = False
                 faults.append(f"{group} {check} at {tag}: no port")
             row[check] = worst
-
-            if len(worst) == len(WAYS):
-                difference = worst["view"] - worst["block"]
-                if abs(difference) > tolerance:
-                    faults.append(f"{group} {check} at {tag}: {worst['view']:.2f} ps by the view, "
-                                  f"{worst['block']:.2f} ps by the block, {difference:+.2f} ps apart, "
-                                  f"more than {tolerance:g} ps")
         rows.append(row)
     return tag, reference, rows, faults
 
@@ -117,7 +120,8 @@ def format_corner(tag, view, reference, rows):
              f"which the clock reaches at {early:.2f} ps early and {late:.2f} ps late.",
              ""]
     header = (f"{'Group':<10} {'Setup (a)':>10} {'Setup (b)':>10} {'Diff':>7} "
-              f"{'Hold (a)':>10} {'Hold (b)':>10} {'Diff':>7} {'Drivers, setup':>15} {'Drivers, hold':>14}")
+              f"{'Hold (a)':>10} {'Hold (b)':>10} {'Diff':>7} {'Port diff':>10} "
+              f"{'Drivers, setup':>15} {'Drivers, hold':>14}")
     lines += [header, "-" * len(header)]
 
     for row in rows:
@@ -132,6 +136,7 @@ def format_corner(tag, view, reference, rows):
                           f"{worst['view'] - worst['block']:>7.2f}"]
             else:
                 cells += [f"{'missing':>10}", f"{'missing':>10}", f"{'':>7}"]
+        cells.append(f"{row['widest']:>10.2f}" if row["widest"] is not None else f"{'':>10}")
         for check, width in (("setup", 15), ("hold", 14)):
             worst = row[check]
             if len(worst) == len(WAYS):
@@ -158,7 +163,8 @@ def main():
     paragraphs = [
         f"Slack is in ps. (a) is the view of each corner in {args.views}, instantiated alone in "
         f"tests/cases/view_ports_top.v. (b) is the routed block, {args.block}. Diff is (a) minus (b), "
-        "so a negative difference is a pessimistic view.",
+        "so a negative difference is a pessimistic view. Port diff is the largest difference "
+        "of any one port of the group, setup or hold, and every port is held to the tolerance.",
         "Both ways read constraints/func.sdc as it stands, with its driving cell on every input "
         "(clk included) and its output loads. The views are written without the drivers, so the "
         "input slew and the driver delay are left to the top. The driver columns give how far they "
@@ -189,7 +195,7 @@ def main():
     if faults:
         lines += [f"FAIL view-ports: {fault}" for fault in faults]
     else:
-        lines.append(f"PASS view-ports: every group at {', '.join(corners)} within {args.tolerance:g} ps")
+        lines.append(f"PASS view-ports: every port at {', '.join(corners)} within {args.tolerance:g} ps")
 
     with open(args.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
