@@ -521,17 +521,20 @@ proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant pro
         prove-aligner-pair prove-sram-access
 
 # An own check that fails does not stop the sign-off command: every check
-# runs, and the target fails at the end if any of them failed.
+# runs, and the target fails at the end if any of them failed. The views'
+# port timing follows the sign-off run, so that it reads that run's
+# extraction of the same block.
 signoff-block:
 	checks=0 && { $(MAKE) --no-print-directory -k block-checks || checks=$$?; } && \
 	  verdict=0 && { signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD_DIR) --out $(SIGNOFF_OUT) -j $(THREADS) || verdict=$$?; } && \
 	  $(MAKE) --no-print-directory closure CLOSURE_SPEF_DIR=$(SIGNOFF_OUT)/parasitics && \
-	  echo "signoff: own checks exit $$checks, sign-off command exit $$verdict" && \
-	  test $$checks -eq 0 && test $$verdict -eq 0
+	  ports=0 && { $(MAKE) --no-print-directory -k view-ports test-view-ports || ports=$$?; } && \
+	  echo "signoff: own checks exit $$checks, sign-off command exit $$verdict, view ports exit $$ports" && \
+	  test $$checks -eq 0 && test $$verdict -eq 0 && test $$ports -eq 0
 
 block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
               test-check-power-ratios \
-              test-power-reports check-limits test-check-limits test-closure test-top-trial view-ports test-view-ports
+              test-power-reports check-limits test-check-limits test-closure test-top-trial
 
 # Power of each run against its target, one instance at TT, and the lead of
 # every SRAM clock over its registers at the slow corner, whose window is
