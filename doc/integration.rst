@@ -71,6 +71,48 @@ of the routed tree and need no helper script. Because the SRAM has a typical
 view only, every arc that passes through an SRAM and the SRAM share of the
 power reports are estimates.
 
+``make view-ports`` times each corner's timing model alone in a wrapper
+and the routed block with sign-off's extraction, both under the functional
+constraints, and compares the worst setup and hold slack of every port. It
+fails when one port's two slacks lie more than 16 ps apart or when a port
+has a path one way only, and it is seen to fail on a model with one
+clock-to-output arc made 20 ps late and on one with a port's arcs removed.
+The largest differences on run 033's views are listed in the following
+table. A positive difference means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Hold, FF (ps)
+   * - ``scan_in``
+     - +1.8
+     - +11.2
+     - +7.4
+   * - ``cur_valid``
+     - -6.1
+     - +5.4
+     - +3.7
+   * - ``out_ready``
+     - -6.0
+     - +4.9
+     - +2.7
+   * - every other group
+     - within 3.5
+     - within 3.7
+     - within 3.6
+
+The models lump each long ``scan_in`` net (up to 23 fF) into its pin
+capacitance, which slows the top's driver more than the real wire does, so
+they give the scan inputs up to 11 ps more hold margin than the block has.
+The top must time the scan inputs' hold against the figure of Section 9.1,
+not against the models. The models are written from the ECO stage's own
+extraction, not sign-off's. Timed by hand against the ECO stage's
+extraction on run 033's build, every group but ``scan_in`` agreed within
+0.8 ps, so that extraction accounts for most of the other differences.
+
 The hand-off views include three power reports at TT (0.70 V, 25 C), one for
 each testbench run that the power ratios are taken from:
 ``rideau_tnr_power_workload.rpt`` (one quad every cycle),
