@@ -757,17 +757,19 @@ test-bench-exit:
 # Flow control behind a waiting output word
 FLOW_CONTROL_DIR   = $(CHECK_DIR)/flow_control
 FLOW_CONTROL_BAD   = $(CHECK_DIR)/flow_control_bad
-FLOW_CONTROL_BENCH = tb/tnr_model_pkg.sv tb/tnr_stimulus_pkg.sv tests/flow/flow_control_monitor.sv \
-                     tests/flow/flow_control_tb.sv
+FLOW_CONTROL_RUN  := $(shell python3 -c 'import json, sys; print(next(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+                       if a.split()[0] == "+test=stall"))' $(DESIGN_JSON)) +period_ns=$(CLOCK_PERIOD_NS)
 
 .PHONY: check-flow-control test-check-flow-control
 
+# Cases a, b and c run at the end of the bench's stall run.
 check-flow-control:
 	rm -rf $(FLOW_CONTROL_DIR) && mkdir -p $(FLOW_CONTROL_DIR)
-	$(call run_sim,flow_control_tb,$(RTL_FILES) $(MACRO_MODELS) $(FLOW_CONTROL_BENCH)) \
+	$(call run_sim,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(FLOW_CONTROL_RUN)) \
 	  > $(FLOW_CONTROL_DIR)/rtl.log 2>&1 || { tail -20 $(FLOW_CONTROL_DIR)/rtl.log; exit 1; }
-	grep "^case " $(FLOW_CONTROL_DIR)/rtl.log
-	grep -H "^PASS flow-control" $(FLOW_CONTROL_DIR)/rtl.log
+	test $$(grep -cE "^case [abc]: out_ready low" $(FLOW_CONTROL_DIR)/rtl.log) -eq 3
+	tail -1 $(FLOW_CONTROL_DIR)/rtl.log | grep -qx "BENCH PASS"
+	grep -H "^case " $(FLOW_CONTROL_DIR)/rtl.log
 
 # The copy stalls only on full spares and drops quads outside a stripe under
 # a stall, as the RTL did before a refused word stalled the block. Cases a and
@@ -776,15 +778,16 @@ test-check-flow-control:
 	rm -rf $(FLOW_CONTROL_BAD) && mkdir -p $(FLOW_CONTROL_BAD)
 	cp -r rtl $(FLOW_CONTROL_BAD)/
 	patch -s -d $(FLOW_CONTROL_BAD) -p1 < tests/cases/flow_control_no_refused.patch
-	! $(call run_sim,flow_control_tb,$(addprefix $(FLOW_CONTROL_BAD)/,$(RTL_FILES)) $(MACRO_MODELS) \
-	  $(FLOW_CONTROL_BENCH)) > $(FLOW_CONTROL_BAD)/rtl.log 2>&1
+	! $(call run_sim,$(BENCH_TOP),$(addprefix $(FLOW_CONTROL_BAD)/,$(RTL_FILES)) $(MACRO_MODELS) $(BENCH_FILES) \
+	  $(FLOW_CONTROL_RUN)) > $(FLOW_CONTROL_BAD)/rtl.log 2>&1
 	grep -qE "case a: [0-9]+ reference and [0-9]+ current quads taken while an output word waited, limit 16" \
 	  $(FLOW_CONTROL_BAD)/rtl.log
 	grep -qE "case b: [0-9]+ reference and [0-9]+ current quads taken while an output word waited, limit 16" \
 	  $(FLOW_CONTROL_BAD)/rtl.log
+	grep -qE "^case c: out_ready low for 200 cycles" $(FLOW_CONTROL_BAD)/rtl.log
 	! grep -qE "case c: .*limit 16" $(FLOW_CONTROL_BAD)/rtl.log
-	grep -qx "FAIL flow-control: 2 errors" $(FLOW_CONTROL_BAD)/rtl.log
-	grep "^case " $(FLOW_CONTROL_BAD)/rtl.log
+	grep -qx "BENCH FAIL" $(FLOW_CONTROL_BAD)/rtl.log
+	grep -E "^case |case [ab]: .*limit 16" $(FLOW_CONTROL_BAD)/rtl.log
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)

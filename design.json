@@ -37,6 +37,7 @@
     "files": [
       "tb/tnr_model_pkg.sv",
       "tb/tnr_stimulus_pkg.sv",
+      "tb/flow_control_monitor.sv",
       "tb/tb_rideau_tnr.sv"
     ],
     "inc": [],

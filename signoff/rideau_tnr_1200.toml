@@ -26,17 +26,6 @@ figure = "power_mw"
 max    = 90.0
 
 # =============================================================================
-# Directed tests beside the testbench
-# =============================================================================
-# The output's flow control with out_ready held low behind STATS words and in
-# mid-stripe, which no run of the testbench reaches
-[[extra_bench]]
-top      = "flow_control_tb"
-files    = ["tb/tnr_model_pkg.sv", "tb/tnr_stimulus_pkg.sv", "tests/flow/flow_control_monitor.sv",
-            "tests/flow/flow_control_tb.sv"]
-plusargs = [""]
-
-# =============================================================================
 # Modes
 # =============================================================================
 [[mode]]

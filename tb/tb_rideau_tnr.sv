@@ -97,6 +97,24 @@ module tb_rideau_tnr;
     .scan_out   (scan_out)
   );
 
+  // Watches the ports through the flow-control holds of the stall run
+  bit flow_armed = 1'b0;
+
+  flow_control_monitor flow_monitor (
+    .clk        (clk),
+    .armed      (flow_armed),
+    .cur_valid  (cur_valid),
+    .cur_ready  (cur_ready),
+    .cur_packet (cur_packet),
+    .ref_valid  (ref_valid),
+    .ref_ready  (ref_ready),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .out_data   (out_data),
+    .out_packet (out_packet),
+    .out_last   (out_last)
+  );
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
@@ -690,6 +708,88 @@ module tb_rideau_tnr;
   endtask
 
   // ===========================================================================
+  // Flow-control holds
+  // ===========================================================================
+  localparam int STATS_HOLD  = 600;
+  localparam int STRIPE_HOLD = 200;
+  localparam int STRAY_QUADS = 1200;
+
+  function automatic int stripe_word_count(int rows);
+    return rows * ROW_QUADS + 1 + stats_words(rows);
+  endfunction
+
+  // Holds out_ready low from the offer of a given output word until that word
+  // has waited the given number of edges. The ready mode is set at the rising
+  // edge and the monitor is read at the falling edge, to avoid racing the
+  // drivers and the monitor.
+  task automatic hold_output(string name, string where, int index, int word, int cycles);
+    do @(posedge clk); while (compare_stripe < index || compare_stripe == index && compare_word + received.size() < word);
+    if (compare_stripe != index || compare_word + received.size() != word) begin
+      fail($sformatf("case %s: output word %0d of stripe %0d taken before its hold", name, word, index));
+      return;
+    end
+
+    // out_ready held low
+    ready_mode  = READY_RANDOM;
+    ready_value = 0;
+    @(negedge clk);
+    flow_monitor.clear();
+    do @(negedge clk); while (flow_monitor.waiting_edges < cycles - 1);
+    @(posedge clk);
+    ready_mode = READY_ALWAYS;
+    @(negedge clk);
+
+    $display("case %s: out_ready low for %0d cycles at %s, %0d reference and %0d current quads taken while a word waited, last at cycle %0d",
+             name, flow_monitor.waiting_edges, where, flow_monitor.ref_quads, flow_monitor.cur_quads,
+             flow_monitor.last_quad_at);
+    if (flow_monitor.waiting_edges != cycles) begin
+      fail($sformatf("case %s: a word waited at %0d of %0d held edges", name, flow_monitor.waiting_edges, cycles));
+    end
+    if (flow_monitor.ref_quads > STALL_INPUT_LIMIT || flow_monitor.cur_quads > STALL_INPUT_LIMIT) begin
+      fail($sformatf("case %s: %0d reference and %0d current quads taken while an output word waited, limit %0d",
+                     name, flow_monitor.ref_quads, flow_monitor.cur_quads, STALL_INPUT_LIMIT));
+    end
+  endtask
+
+  // Stripes A and B back to back, quads outside a stripe, then stripe C. The
+  // hold of case b meets the stray quads, whose drop must wait for the stall.
+  task automatic stall_flow_control();
+    word_t words[$];
+    int    first;
+    int    length;
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    ready_mode   = READY_ALWAYS;
+    first        = stripes.size();
+    length       = stripe_word_count(2);
+
+    realistic_config_words(0, words);
+    push_config(words);
+    push_frame(SCENE_NATURAL, 2, 1'b1, 0, seed + 11);
+    push_frame(SCENE_NATURAL, 2, 1'b1, 0, seed + 12);
+    for (int i = 0; i < STRAY_QUADS; i++) stage_cur.push_back('{make_quad(100 + i % 50, 200, 300, 400), 1'b0, 1'b0});
+    push_frame(SCENE_NATURAL, 8, 1'b1, 0, seed + 13);
+    flow_armed = 1'b1;
+    send();
+
+    // Last STATS word of stripe A waits while stripe B and its reference arrive
+    hold_output("a", "the last STATS word of stripe A, stripe B and its reference offered",
+                first, length - 1, STATS_HOLD);
+
+    // Last STATS word of stripe B waits while quads outside a stripe arrive
+    hold_output("b", "the last STATS word of stripe B, quads outside a stripe offered",
+                first + 1, length - 1, STATS_HOLD);
+
+    // Filtered quad in the middle of stripe C
+    hold_output("c", "quad row 2 column 88 of stripe C, both inputs mid-stripe",
+                first + 2, 2 * ROW_QUADS + 88, STRIPE_HOLD);
+
+    wait_done();
+    flow_armed = 1'b0;
+    if (flow_monitor.hold_errors > 0) fail($sformatf("%0d held output words changed before they were taken", flow_monitor.hold_errors));
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
   task automatic test_workload();
@@ -827,6 +927,7 @@ module tb_rideau_tnr;
     push_frame(SCENE_NATURAL, 2, 1'b1, 1, seed + 3);
     send();
     wait_done();
+    stall_flow_control();
   endtask
 
   // Every packet type and every malformed case, one group of errors per stripe
