@@ -70,6 +70,15 @@ SIM_TOOL := poppy
 # zero delays. It exits non-zero on $error or a failed assertion.
 run_sim = $(SIM_TOOL) sim --top $(1) -nospecify --threads $(THREADS) $(2)
 
+# $(call run_sim_assertions,top,files and plusargs) runs with the RTL's
+# concurrent assertions in force. The simulator keeps them on unless
+# --no-assert is given, and a failed one sets the exit status.
+run_sim_assertions = $(call run_sim,$(1),$(2))
+
+# $(call sim_error_scopes,log) counts the $error reports and failed
+# assertions of a log by scope, one "count scope" line each.
+sim_error_scopes = { grep -A1 "^ERROR: " $(1) || true; } | sed -n 's/^ *Time: .* Scope: //p' | sort | uniq -c
+
 # =============================================================================
 # Netlist simulation for power
 # =============================================================================
