@@ -568,7 +568,8 @@ ci-draw2:
 # The sign-off checks, the flow and the longest proof share nothing, so they
 # run side by side.
 ci:
-	$(MAKE) --no-print-directory -j5 ci-signoff ci-proofs ci-flow ci-draw2 prove-sram-access
+	$(MAKE) --no-print-directory -j5 ci-signoff ci-proofs ci-flow ci-draw2 prove-sram-access bench-assertions \
+	  test-bench-assertions
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
@@ -788,6 +789,55 @@ test-check-flow-control:
 	! grep -qE "case c: .*limit 16" $(FLOW_CONTROL_BAD)/rtl.log
 	grep -qx "BENCH FAIL" $(FLOW_CONTROL_BAD)/rtl.log
 	grep -E "^case |case [ab]: .*limit 16" $(FLOW_CONTROL_BAD)/rtl.log
+
+# Testbench with the RTL's assertions
+BENCH_ASSERT_RTL  ?=
+BENCH_ASSERT_DIR  ?= $(CHECK_DIR)/bench_assertions
+BENCH_ASSERT_BAD   = $(CHECK_DIR)/bench_assertions_bad
+BENCH_RUNS         = python3 -c 'import json, sys; print("\n".join(",".join(word.lstrip("+") for word in entry.split()) + " " + entry \
+                       for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)
+BENCH_RUN_COUNT   := $(shell python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+                       $(DESIGN_JSON))
+
+.PHONY: bench-assertions test-bench-assertions
+
+# Every run of the bench, named as the sign-off command names it, on the RTL
+# under the prefix BENCH_ASSERT_RTL. A run passes only with exit status 0,
+# BENCH PASS as its last line and no $error or failed assertion in its log.
+bench-assertions:
+	rm -rf $(BENCH_ASSERT_DIR) && mkdir -p $(BENCH_ASSERT_DIR)
+	runs=0 && failed=0 && \
+	while read -r name arguments; do \
+	  runs=$$((runs + 1)); status=0; start=$$(date +%s%N); \
+	  $(call run_sim_assertions,$(BENCH_TOP),$(addprefix $(BENCH_ASSERT_RTL),$(RTL_FILES)) $(MACRO_MODELS) \
+	    $(BENCH_FILES) $$arguments +period_ns=$(CLOCK_PERIOD_NS)) > $(BENCH_ASSERT_DIR)/$$name.log 2>&1 || status=$$?; \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
+	  last=$$(tail -1 $(BENCH_ASSERT_DIR)/$$name.log); \
+	  errors=$$($(call sim_error_scopes,$(BENCH_ASSERT_DIR)/$$name.log) | \
+	    awk '{ printf "%s%s (%d)", (NR > 1 ? ", " : ""), $$2, $$1 }'); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$errors" ]; then \
+	    echo "PASS $$name in $$seconds s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$name in $$seconds s: exit status $$status, last line \"$$last\"$${errors:+, errors at $$errors}"; \
+	  fi; \
+	done < <($(BENCH_RUNS)) && \
+	echo "bench-assertions: $$((runs - failed)) of $$runs runs passed" && \
+	test $$runs -eq $(BENCH_RUN_COUNT) && test $$failed -eq 0
+
+# A write strobe on ref_mem0 in steps that do not access it is ignored by the
+# wrapper, so every output stays right, but it breaks a_write_is_access. Every
+# run must then fail on that assertion alone, with BENCH PASS as its last line.
+test-bench-assertions:
+	rm -rf $(BENCH_ASSERT_BAD) && mkdir -p $(BENCH_ASSERT_BAD)/write
+	cp -r rtl $(BENCH_ASSERT_BAD)/write/
+	patch -s -d $(BENCH_ASSERT_BAD)/write -p1 < tests/cases/line_control_write_without_access.patch
+	! $(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(BENCH_ASSERT_BAD)/write/ \
+	  BENCH_ASSERT_DIR=$(BENCH_ASSERT_BAD)/write/runs > $(BENCH_ASSERT_BAD)/write/target.log 2>&1
+	test $$(grep -cE '^FAIL .*: exit status [1-9][0-9]*, last line "BENCH PASS", errors at [a-z_.]+\.a_write_is_access \([0-9]+\)$$' \
+	  $(BENCH_ASSERT_BAD)/write/target.log) -eq $(BENCH_RUN_COUNT)
+	grep -x "bench-assertions: 0 of $(BENCH_RUN_COUNT) runs passed" $(BENCH_ASSERT_BAD)/write/target.log
+	grep -m1 "^FAIL" $(BENCH_ASSERT_BAD)/write/target.log
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)
