@@ -794,6 +794,7 @@ test-check-flow-control:
 BENCH_ASSERT_RTL  ?=
 BENCH_ASSERT_DIR  ?= $(CHECK_DIR)/bench_assertions
 BENCH_ASSERT_BAD   = $(CHECK_DIR)/bench_assertions_bad
+BENCH_CHECKERS     = tb/tnr_stripe_rows_check.sv
 BENCH_RUNS         = python3 -c 'import json, sys; print("\n".join(",".join(word.lstrip("+") for word in entry.split()) + " " + entry \
                        for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)
 BENCH_RUN_COUNT   := $(shell python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
@@ -802,15 +803,17 @@ BENCH_RUN_COUNT   := $(shell python3 -c 'import json, sys; print(len(json.load(o
 .PHONY: bench-assertions test-bench-assertions
 
 # Every run of the bench, named as the sign-off command names it, on the RTL
-# under the prefix BENCH_ASSERT_RTL. A run passes only with exit status 0,
-# BENCH PASS as its last line and no $error or failed assertion in its log.
+# under the prefix BENCH_ASSERT_RTL, with the checkers bound into the units.
+# A run passes only with exit status 0, BENCH PASS as its last line and no
+# $error or failed assertion in its log.
 bench-assertions:
 	rm -rf $(BENCH_ASSERT_DIR) && mkdir -p $(BENCH_ASSERT_DIR)
 	runs=0 && failed=0 && \
 	while read -r name arguments; do \
 	  runs=$$((runs + 1)); status=0; start=$$(date +%s%N); \
 	  $(call run_sim_assertions,$(BENCH_TOP),$(addprefix $(BENCH_ASSERT_RTL),$(RTL_FILES)) $(MACRO_MODELS) \
-	    $(BENCH_FILES) $$arguments +period_ns=$(CLOCK_PERIOD_NS)) > $(BENCH_ASSERT_DIR)/$$name.log 2>&1 || status=$$?; \
+	    $(BENCH_FILES) $(BENCH_CHECKERS) $$arguments +period_ns=$(CLOCK_PERIOD_NS)) > $(BENCH_ASSERT_DIR)/$$name.log 2>&1 \
+	    || status=$$?; \
 	  seconds=$$(awk -v start=$$start -v end=$$(date +%s%N) 'BEGIN { printf "%.1f", (end - start) / 1e9 }'); \
 	  last=$$(tail -1 $(BENCH_ASSERT_DIR)/$$name.log); \
 	  errors=$$($(call sim_error_scopes,$(BENCH_ASSERT_DIR)/$$name.log) | \
@@ -838,6 +841,17 @@ test-bench-assertions:
 	  $(BENCH_ASSERT_BAD)/write/target.log) -eq $(BENCH_RUN_COUNT)
 	grep -x "bench-assertions: 0 of $(BENCH_RUN_COUNT) runs passed" $(BENCH_ASSERT_BAD)/write/target.log
 	grep -m1 "^FAIL" $(BENCH_ASSERT_BAD)/write/target.log
+
+# A decoder that takes a STRIPE header with S zero starts a stripe of no rows
+# in the packets run, which the stripe height check must report.
+	mkdir -p $(BENCH_ASSERT_BAD)/rows
+	cp -r rtl $(BENCH_ASSERT_BAD)/rows/
+	patch -s -d $(BENCH_ASSERT_BAD)/rows -p1 < tests/cases/packet_decoder_rows_zero.patch
+	! $(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(BENCH_ASSERT_BAD)/rows/ \
+	  BENCH_ASSERT_DIR=$(BENCH_ASSERT_BAD)/rows/runs > $(BENCH_ASSERT_BAD)/rows/target.log 2>&1
+	grep -qE '^FAIL test=packets .*errors at .*u_packet_decoder\.u_stripe_rows_check\.a_stripe_rows_steady \([0-9]+\)' \
+	  $(BENCH_ASSERT_BAD)/rows/target.log
+	grep -m1 -E "stripe_rows 0, [0-9]+ one cycle before, while a stripe runs" "$(BENCH_ASSERT_BAD)/rows/runs/test=packets.log"
 
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)
