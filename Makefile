@@ -948,6 +948,20 @@ test-bench-assertions:
 	  $(BENCH_ASSERT_BAD)/rows/target.log
 	grep -m1 -E "stripe_rows 0, [0-9]+ one cycle before, while a stripe runs" "$(BENCH_ASSERT_BAD)/rows/runs/test=packets.log"
 
+# A decoder that reloads S from every quad word changes it while a stripe
+# runs. The check must report a change between two values of 2 or more, so
+# that the steady half is seen to fail on its own.
+	mkdir -p $(BENCH_ASSERT_BAD)/reloaded
+	cp -r rtl $(BENCH_ASSERT_BAD)/reloaded/
+	patch -s -d $(BENCH_ASSERT_BAD)/reloaded -p1 < tests/cases/packet_decoder_rows_reloaded.patch
+	! $(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(BENCH_ASSERT_BAD)/reloaded/ \
+	  BENCH_ASSERT_DIR=$(BENCH_ASSERT_BAD)/reloaded/runs > $(BENCH_ASSERT_BAD)/reloaded/target.log 2>&1
+	grep -qE '^FAIL test=workload .*errors at .*u_packet_decoder\.u_stripe_rows_check\.a_stripe_rows_steady \([0-9]+\)' \
+	  $(BENCH_ASSERT_BAD)/reloaded/target.log
+	awk 'match($$0, /stripe_rows [0-9]+, [0-9]+ one cycle before/) { split(substr($$0, RSTART + 12, RLENGTH - 12), value, /[, ]+/); \
+	  if (value[1] >= 2 && value[2] >= 2 && value[1] != value[2]) { print; found = 1; exit } } END { exit !found }' \
+	  "$(BENCH_ASSERT_BAD)/reloaded/runs/test=workload.log"
+
 # Gated flops and SLVT share
 check-gating: $(GATING_DEF)
 	mkdir -p $(CHECK_DIR)/gating
