@@ -70,6 +70,11 @@ SIM_TOOL := poppy
 # zero delays. It exits non-zero on $error or a failed assertion.
 run_sim = $(SIM_TOOL) sim --top $(1) -nospecify --threads $(THREADS) $(2)
 
+# $(call run_sim_zero,top,files and plusargs) is the same run with every
+# register starting at 0. A copy whose register has lost its reset needs
+# it, since in four states that register stays unknown to the end.
+run_sim_zero = $(SIM_TOOL) sim --top $(1) -nospecify --x-initial 0 --threads $(THREADS) $(2)
+
 # =============================================================================
 # Netlist simulation for power
 # =============================================================================
