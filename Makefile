@@ -1183,3 +1183,41 @@ prove-sram-access:
 	$(call sram_copy,sram_read_early)
 	! $(call prove_sram,sram_read_early)
 	grep -E "failed assertion sram_pair_check\." $(PROOF_DIR)/sram_read_early/proof.log
+
+# =============================================================================
+# Mutant survivors answered by the testbench
+# =============================================================================
+# Each answered survivor of the mutant draws is a patch under tests/cases,
+# with the run that catches it and the error that run must print.
+SURVIVOR_DIR = $(CHECK_DIR)/survivors
+SURVIVORS    = tile_stats_prefetch_no_reset
+
+SURVIVOR_RUN.tile_stats_prefetch_no_reset   = +test=control +seed=6
+SURVIVOR_ERROR.tile_stats_prefetch_no_reset = GAINS words [0-9]+ cycles apart after a reset in the gain prefetch
+
+# The run must pass on the RTL and fail on the copy with its own error, so
+# that a crash or a hang is not taken for a catch. The copy starts from
+# registers at 0, because a register without reset stays unknown in four
+# states and would hang the run before the test is reached.
+define bench_survivor
+	rm -rf $(SURVIVOR_DIR)/$(1) && mkdir -p $(SURVIVOR_DIR)/$(1)/bad
+	$(call run_sim,$(BENCH_TOP),$(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) $(SURVIVOR_RUN.$(1))) \
+	  > $(SURVIVOR_DIR)/$(1)/good.log 2>&1 || { tail -20 $(SURVIVOR_DIR)/$(1)/good.log; exit 1; }
+	tail -1 $(SURVIVOR_DIR)/$(1)/good.log | grep -qx "BENCH PASS"
+
+	cp -r rtl $(SURVIVOR_DIR)/$(1)/bad/
+	patch -s -d $(SURVIVOR_DIR)/$(1)/bad -p1 < tests/cases/$(1).patch
+	status=0 && { $(call run_sim_zero,$(BENCH_TOP),$(addprefix $(SURVIVOR_DIR)/$(1)/bad/,$(RTL_FILES)) \
+	  $(MACRO_MODELS) $(BENCH_FILES) $(SURVIVOR_RUN.$(1))) > $(SURVIVOR_DIR)/$(1)/bad.log 2>&1 || status=$$?; } && \
+	  echo "$(1): status 0 on the RTL, $$status on the copy" && test $$status -ne 0
+	grep -qx "BENCH FAIL" $(SURVIVOR_DIR)/$(1)/bad.log
+	grep -m1 -E "$(SURVIVOR_ERROR.$(1))" $(SURVIVOR_DIR)/$(1)/bad.log
+
+endef
+
+.PHONY: test-bench-survivors
+
+ci-flow: test-bench-survivors
+
+test-bench-survivors:
+	$(foreach survivor,$(SURVIVORS),$(call bench_survivor,$(survivor)))

@@ -1317,11 +1317,58 @@ module tb_rideau_tnr;
     wait_done();
   endtask
 
+  // A reset that cuts the gain prefetch of a stripe start must end it. The
+  // input buffer holds three reference quads, so the fourth is taken only
+  // after the stripe has started to step, early in its 16 prefetch reads.
+  task automatic control_prefetch_reset();
+    word_t  cur[];
+    word_t  reference[];
+    int     gains[TILE_COUNT];
+    int     first;
+    longint gap;
+    longint widest;
+    cur_gap_mode = GAP_NONE;
+    ref_gap_mode = GAP_NONE;
+    ready_mode   = READY_ALWAYS;
+
+    make_scene(SCENE_NATURAL, 2, seed + 300, cur, reference);
+    push_stripe(2, 1'b1, 0);
+    push_quads(cur, 0, 2 * ROW_QUADS);
+    push_reference(reference);
+    first = stripes.size();
+    send();
+    do @(posedge clk); while (stripes.size() == first || ref_log.size() < stripes[first].ref_base + 4);
+
+    // GAINS directly after a reset of one edge
+    $display("reset after reference quad 4 of stripe %0d", first);
+    realistic_gains(random_state, gains);
+    push_gains(gains);
+    packet_edges.delete();
+    watch_packets = 1'b1;
+    reset_block(1);
+    wait_done();
+    watch_packets = 1'b0;
+
+    if (packet_edges.size() != GAINS_LENGTH + 1) begin
+      fail($sformatf("%0d packet words after the prefetch reset, %0d expected", packet_edges.size(), GAINS_LENGTH + 1));
+      return;
+    end
+    widest = 0;
+    for (int i = 2; i <= GAINS_LENGTH; i++) begin
+      gap = packet_edges[i] - packet_edges[i - 1];
+      if (gap > widest) widest = gap;
+    end
+    $display("GAINS after the prefetch reset: words 1 to %0d taken over %0d cycles, widest gap %0d",
+             GAINS_LENGTH, packet_edges[GAINS_LENGTH] - packet_edges[1], widest);
+    if (widest > GAINS_GAP_LIMIT) fail($sformatf("GAINS words %0d cycles apart after a reset in the gain prefetch", widest));
+  endtask
+
   task automatic test_control();
     control_stripes();
     control_decoder();
     control_tiles();
     control_memories();
+    control_prefetch_reset();
   endtask
 
   initial begin
