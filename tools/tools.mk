@@ -79,6 +79,11 @@ run_sim_assertions = $(call run_sim,$(1),$(2))
 # assertions of a log by scope, one "count scope" line each.
 sim_error_scopes = { grep -A1 "^ERROR: " $(1) || true; } | sed -n 's/^ *Time: .* Scope: //p' | sort | uniq -c
 
+# $(call run_sim_zero,top,files and plusargs) is the same run with every
+# register starting at 0. A copy whose register has lost its reset needs
+# it, since in four states that register stays unknown to the end.
+run_sim_zero = $(SIM_TOOL) sim --top $(1) -nospecify --x-initial 0 --threads $(THREADS) $(2)
+
 # =============================================================================
 # Netlist simulation for power
 # =============================================================================
