@@ -318,6 +318,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 17,580 (57%)
+   * - 034
+     - 9d2377f, RTL of 2285d3e, testbench only
+     - testbench additions; sign-off draw 29 of 30 and 20 of 20, seed 2 30 of 30 and 14 of 20, on the testbench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
