@@ -20,6 +20,27 @@ rideau_tnr,setup_slack_ns,0.020134
 rideau_tnr,synth_cells,55674
 rideau_tnr,timed_endpoints,65533
 rideau_tnr,wire_length_um,314192
+rideau_tnr_1200,bench_idle_end_ns,3836
+rideau_tnr_1200,bench_idle_start_ns,504
+rideau_tnr_1200,bench_load_end_ns,7974
+rideau_tnr_1200,bench_load_start_ns,1151
+rideau_tnr_1200,bench_preview_end_ns,9761
+rideau_tnr_1200,bench_preview_start_ns,3692
+rideau_tnr_1200,bench_quads_per_kcycle,1000
+rideau_tnr_1200,bench_tall_end_ns,437882
+rideau_tnr_1200,bench_tall_start_ns,1151
+rideau_tnr_1200,cell_area_um2,11962.6
+rideau_tnr_1200,core_area_um2,30847.8
+rideau_tnr_1200,die_area_um2,32414.8
+rideau_tnr_1200,excepted_endpoints,0
+rideau_tnr_1200,exceptions,2
+rideau_tnr_1200,hold_slack_ns,0.003489
+rideau_tnr_1200,period_ns,0.833
+rideau_tnr_1200,power_mw,81.6817
+rideau_tnr_1200,setup_slack_ns,0.016215
+rideau_tnr_1200,synth_cells,60696
+rideau_tnr_1200,timed_endpoints,75475
+rideau_tnr_1200,wire_length_um,351816
 rideau_tnr_eco1,bench_idle_end_ns,4606
 rideau_tnr_eco1,bench_idle_start_ns,606
 rideau_tnr_eco1,bench_load_end_ns,9568
