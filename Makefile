@@ -181,7 +181,7 @@ CLASSES = CLASS_SLACK_MAX_PS=$(CLASS_SLACK_MAX_PS) CLASS_LOOP_CHECK_PS=50 STAGE_
           $(call run_pnr,scripts/path_classes.tcl)
 CLASS_SLACK_MAX_PS := 833
 
-.PHONY: classes classes-routed
+.PHONY: classes classes-routed classes-routed-hold
 
 classes: $(BUILD_DIR)/classes_place.txt $(BUILD_DIR)/classes_cts.txt
 
@@ -201,6 +201,19 @@ classes-routed: $(ECO_ODB) $(CLASSES_SPEF) scripts/path_classes.tcl constraints/
 	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(CLASSES_SPEF) CLASS_REPORT=$(BUILD_DIR)/classes_routed.txt $(CLASSES) \
 	  > $(BUILD_DIR)/classes_routed.log 2>&1 || { tail -5 $(BUILD_DIR)/classes_routed.log; exit 1; }
 	cat $(BUILD_DIR)/classes_routed.txt
+
+# Hold at FF by class, on sign-off's extraction at FF when CLASSES_SPEF_FAST
+# names it. Only endpoints within 100 ps are sorted, and a loop is found by
+# its register's name alone, since tracing the cone of every endpoint near
+# its hold limit would take hours.
+CLASSES_SPEF_FAST ?= $(ECO_SPEF)
+
+classes-routed-hold: $(ECO_ODB) $(CLASSES_SPEF_FAST) scripts/path_classes.tcl constraints/func.sdc
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(CLASSES_SPEF_FAST) CLASS_CHECK=hold \
+	  CLASS_REPORT=$(BUILD_DIR)/classes_routed_hold.txt CLASS_SLACK_MAX_PS=100 CLASS_LOOP_CHECK_PS=0 \
+	  STAGE_SDC=constraints/func.sdc $(call run_pnr,scripts/path_classes.tcl) \
+	  > $(BUILD_DIR)/classes_routed_hold.log 2>&1 || { tail -5 $(BUILD_DIR)/classes_routed_hold.log; exit 1; }
+	cat $(BUILD_DIR)/classes_routed_hold.txt
 
 $(BUILD_DIR)/congestion.rpt: $(CTS_ODB) scripts/congestion_report.tcl
 	STAGE_ODB=$< CONGESTION_REPORT=$@ THREADS=$(THREADS) $(ECO_SETTINGS) \

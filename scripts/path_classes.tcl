@@ -1,13 +1,19 @@
 # -----------------------------------------------------------------------------
 # path_classes.tcl
-# Setup endpoints at SS sorted into path classes
+# Setup at SS or hold at FF, endpoints by path class
 # -----------------------------------------------------------------------------
-set corners {slow}
+set check   [expr {[info exists ::env(CLASS_CHECK)] ? $::env(CLASS_CHECK) : "setup"}]
+set corners [dict get {setup slow hold fast} $check]
 source [file join [file dirname [info script]] .. flow read_corners.tcl]
 
 read_db $::env(STAGE_ODB)
 
+# The SDC picks its port reference register from the annotated tree, so a
+# routed block's SPEF is read before it as well as after.
 set ::clock_tree_built [expr {[info exists ::env(STAGE_TREE)] || [info exists ::env(STAGE_SPEF)]}]
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+}
 read_sdc $::env(STAGE_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -116,10 +122,10 @@ foreach class $classes {
   set example($class) ""
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-             -slack_max $::env(CLASS_SLACK_MAX_PS)]
+set paths [find_timing_paths -path_delay [dict get {setup max hold min} $check] -group_path_count 100000 \
+             -endpoint_path_count 1 -slack_max $::env(CLASS_SLACK_MAX_PS)]
 if {[llength $paths] == 0} {
-  puts "path_classes: no setup path"
+  puts "path_classes: no $check path"
   exit 1
 }
 
@@ -142,6 +148,10 @@ foreach path $paths {
 }
 
 set report [open $::env(CLASS_REPORT) w]
+if {$check eq "hold"} {
+  puts $report "Hold at [dict get $corner_tags [lindex $corners 0]], endpoints within $::env(CLASS_SLACK_MAX_PS) ps"
+  puts $report ""
+}
 puts $report [format "%-22s %9s %9s %10s %12s  %s" Class Endpoints Failing "Worst ps" "TNS ps" "Worst path"]
 foreach class $classes {
   set worst_text [expr {$worst($class) eq "" ? "n/a" : [format %.1f $worst($class)]}]
