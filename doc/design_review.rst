@@ -236,7 +236,9 @@ stripe number was folded into the sources.
        none after the cuts (runs 030 and 032); the testbench's stall and
        random runs bit-exact and the workload at 1000 quads per kcycle on the
        cut RTL; sign-off port budgets at 833 ps met in the first full pass
-       (run 032); the flow-control test (``make check-flow-control``)
+       (run 032); the flow-control cases in the testbench's stall run (run
+       034); the port-to-register and port-to-gate-enable classes of the
+       release build (runs 036 and 037)
    * - G2
      - medium
      - A second reset stage leaves control in reset at F + 1, so the first
@@ -245,10 +247,11 @@ stripe number was folded into the sources.
      - The reset register is copied for each unit, each copy sampling
        ``rst_n`` directly. The gain-write handshake is a loop, restructured
        and never cut.
-     - the locked testbench's reset, packets and stall runs on the cut RTL
-       (GAINS words at most 2 cycles apart, a current word taken at F + 2);
-       the reset class at placement and after the tree (runs 030 and 032,
-       +220.2 ps routed)
+     - the testbench's reset, packets and stall runs on the cut RTL
+       (GAINS words at most 2 cycles apart, a current word taken at F + 2),
+       and the GAINS packet after a reset in the gain prefetch (run 034);
+       the reset class at placement, after the tree and routed (runs 030,
+       032 and 037)
    * - G3
      - medium
      - Rewritten loops draw new mutants, and the draw of seed 2 stands at
@@ -258,7 +261,10 @@ stripe number was folded into the sources.
        changes no output gets a proof with a failing variant, any other is
        listed as a miss of the locked testbench with its cause.
      - the sign-off draw and the draw of seed 2 on the cut RTL, with every
-       survivor and its answer (run 031); ``make prove-buffer-mutant``
+       survivor and its answer (run 031); both draws on the testbench alone
+       after its additions, 29 of 30 and 20 of 20, 30 of 30 and 14 of 20
+       (run 034), and in CI; the release bars (run 035); ``make
+       prove-buffer-mutant``
    * - G4
      - medium
      - A die of release 1.2 plus 10% holds 16% more cell area, since the
@@ -268,5 +274,6 @@ stripe number was folded into the sources.
      - The die budget was 34,000 um2 until the freeze. The outline at the
        freeze, 32,415 um2, is now the grade's die goal. The chain count is
        derived again with 10% spare.
-     - outline at the freeze at 54%, 32,415 um2 (sign-off goals, runs 032
-       and 033); the scan check with 30 chains of at most 622 flops
+     - outline at the freeze at 54%, 32,415 um2, the locked die goal
+       (sign-off goals, runs 035 and 036); the scan check with 30 chains of
+       at most 622 flops

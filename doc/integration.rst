@@ -3,8 +3,8 @@ Rideau-TNR integration notes
 ==============================
 
 Rideau-TNR is a flat ASAP7 hard macro. The head of this repository builds
-the 1.2 GHz grade (release 2.0, in progress and not signed off), a macro of
-219.078 x 147.96 um that runs at 833 ps. Releases 1.0 to 1.2, the 1.0 GHz
+the 1.2 GHz grade (release 2.0), a macro of 219.078 x 147.96 um that runs
+at 833 ps. Releases 1.0 to 1.2, the 1.0 GHz
 grade, are built from their own commits (release notes). The processor holds
 two instances of ``rideau_tnr``, one for each concurrent sensor stream, and
 the instances share nothing.

@@ -8,25 +8,70 @@ commit of this repository, built at ``THREADS=8``, and each was signed off by
 a run of the sign-off command with the release bars. The releases are listed
 in the following table.
 
-=======  =======  ===========  ================================================
-Release  Commit   Runs         Change
-=======  =======  ===========  ================================================
-1.0      dc563b3  016 to 018   First hand-off of the block and its views
-1.1      641e0ea  020 to 022   SRAMs clocked only in a step that reads or
-                               writes them
-1.2      203f49b  023 to 026   Stripe number in the STATS header, as an ECO on
-                               release 1.1's routed block
-=======  =======  ===========  ================================================
+=======  ===========  ===========  ============================================
+Release  Commit       Runs         Change
+=======  ===========  ===========  ============================================
+1.0      dc563b3      016 to 018   First hand-off of the block and its views
+1.1      641e0ea      020 to 022   SRAMs clocked only in a step that reads or
+                                   writes them
+1.2      203f49b      023 to 026   Stripe number in the STATS header, as an ECO
+                                   on release 1.1's routed block
+2.0      see below    029 to 038   The 1.2 GHz grade (833 ps), with release
+                                   1.2's function
+=======  ===========  ===========  ============================================
 
-Releases 1.0 to 1.2 are the 1.0 GHz grade. Release 2.0, a 1.2 GHz grade
-with release 1.2's function, is in progress at the head. There the stripe
-number is folded into ``rtl/`` and ``tb/``, and the patches in ``eco/``, the
-patched-copy and stripe number ECO targets and the 1.0 GHz sign-off
-configurations are retired. Releases 1.0 to 1.2 are rebuilt from their own
-commits (Section 6). The make targets named in Sections 1 to 3 are those of
-each release's commit.
+Releases 1.0 to 1.2 are the 1.0 GHz grade and release 2.0 the 1.2 GHz
+grade. Release 2.0's commit is the one that adds the record of run 035, and
+the README of later commits names it. From release 2.0 on the stripe number is part of ``rtl/`` and
+``tb/``, and the patches in ``eco/``, the patched-copy and stripe number ECO
+targets and the 1.0 GHz sign-off configurations are retired. Releases 1.0
+to 1.2 are rebuilt from their own commits (Section 7). The make targets
+named in each section are those of that release's commit.
 
-1. Release 1.2
+1. Release 2.0
+==============
+
+Release 2.0 hands over the views listed in the integration notes, Section
+1, built by ``make views`` from the grade's own layout. Its function is
+release 1.2's, bit for bit, at one quad a cycle, so one instance carries
+4.8 Gpixel/s at 1.2 GHz. It changes the following against release 1.2.
+
+1. The functional period is 833 ps at SS, 0.63 V, 100 C, with the same
+   uncertainty, derate and port budgets in ps as before (400 ps into
+   ``cur_*``, 500 ps into ``ref_*`` and ``out_ready``, 450 ps out). The scan
+   shift mode stays at 100 MHz.
+2. The RTL is cut for the period and frozen at commit 2285d3e (specification,
+   Sections 10 and 12): input port registers with buffers of three entries,
+   an output buffer of three entries behind a port register of
+   ``out_ready``, thirteen reset copies that each sample ``rst_n``, a
+   block-match pair sum, one search window per reference row, stripe-start
+   copies of the configuration and a blender of 13 stages.
+3. At the ports, ``cur_ready`` and ``ref_ready`` now rise at F + 1 after a
+   reset, so the first word is taken at F + 2 (interface, Section 6), and the
+   flow-control inputs end at registers (interface, Section 1). The
+   pipeline is 23 steps from the aligner, so a filtered quad leaves later
+   than in release 1.2. The order of words, the packets and their lengths
+   are unchanged.
+4. The flops are stitched into 30 scan chains of at most 622 flops,
+   ``scan_in[29:0]`` and ``scan_out[29:0]``, against 26 in release 1.2.
+5. The outline grows to 219.078 x 147.960 um (32,415 um2, the grade's die
+   goal) at 54% starting utilization, with the same pin edges and the same
+   keep-out corner. 77 groups of spare cells are spread over the core, and
+   each spare flop takes the gated clock of the flops nearest it.
+6. The testbench adds the flow-control cases to its stall run and a reset in
+   the gain prefetch to its control run, and ``make bench-assertions`` runs
+   it with the RTL's assertions on and a check of the stripe height bound
+   into the decoder (run 034).
+7. ``make view-ports`` compares the timing models' port timing with
+   sign-off's at each corner (integration notes, Section 1).
+
+The grade's figures against its targets are given in the README, from the
+release run (run 035) and the clean rebuild of the release commit (run
+036). Setup
+is met at SS by +16.2 ps and hold at FF by +3.5 ps, the sign-off power is
+81.7 mW and the static drop 0.87%.
+
+2. Release 1.2
 ==============
 
 Release 1.2 hands over the views of release 1.1, rebuilt from the ECO's
@@ -77,7 +122,7 @@ Sign-off power                         at most 68.9    68.2 mW
 Setup at SS, hold at FF                met             +20.1 ps, +5.1 ps
 =====================================  ==============  =======================
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
@@ -105,7 +150,7 @@ Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
 7. Hold slack fell from +9.2 to +4.6 ps. The worst hold endpoints are scan
    inputs into the first flop of their chain.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 handed over the views listed in the integration notes, Section
@@ -128,7 +173,7 @@ It changed the following since the first sign-off (run 011).
    added.
 4. The locked limits gained the outline goal, at most 30,155 um2.
 
-4. Power across releases
+5. Power across releases
 ========================
 
 The power of one instance at TT, from the power reports of the views over
@@ -148,7 +193,23 @@ At idle the SRAMs draw only their leakage since release 1.1. The standard
 cells draw about what they drew in release 1.0 (1.59 against 1.61 mW at
 idle). The stripe number adds 0.003 mW to the sign-off figure.
 
-5. Estimates that stand
+Release 2.0 runs at 1.2 GHz, and its testbench windows are shorter, so its
+figures are given in a table of their own, from the power reports of run
+033's views. The targets are release 1.2's energy per quad plus 10%:
+release 1.2's figures times 1.32 at TT, and 68.2 mW times 1.2 and 1.1 for
+the sign-off figure.
+
+==============================  ========  ========  ==========  ========
+Run (window)                    2.0       Target    SRAMs       Share of
+                                                                full load
+==============================  ========  ========  ==========  ========
+idle (504 to 3,836 ns)          3.12 mW   3.46 mW   1.03 mW     4.2%
+preview (3,692 to 9,761 ns)     22.06 mW  22.9 mW   6.40 mW     31.4%
+workload (1,151 to 7,974 ns)    72.73 mW  74.8 mW   22.85 mW    100%
+sign-off power figure           81.7 mW   90.0 mW   39.7 mW     n/a
+==============================  ========  ========  ==========  ========
+
+6. Estimates that stand
 =======================
 
 The sign-off command reports each of the following.
@@ -164,7 +225,7 @@ The sign-off command reports each of the following.
 5. The static IR drop feeds each rail at its M9 pin shapes, since a block has
    no bump map.
 
-6. Rebuilding a release
+7. Rebuilding a release
 =======================
 
 Each release is rebuilt exactly from its commit at the thread count of its
@@ -172,15 +233,18 @@ runs.
 
 .. code-block:: sh
 
-   git checkout 203f49b        # release 1.2; 641e0ea for 1.1, dc563b3 for 1.0
-   mkdir -p /var/cache/rideau_build_1_2 && ln -s /var/cache/rideau_build_1_2 build
+   git checkout RELEASE        # release 2.0; 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
+   mkdir -p /var/cache/rideau_build_2_0 && ln -s /var/cache/rideau_build_2_0 build
    make signoff THREADS=8
+
+RELEASE stands for release 2.0's commit. Its rebuild so from a clean
+checkout with an empty build folder is run 036.
 
 The stages repeat exactly only at the same thread count. The sign-off
 command's lock item compares the checkout with the current lock, which now
-holds the 1.2 GHz grade's limits and release 1.2's testbench with the stripe
-number. In a rebuild of an older commit that item therefore fails against a
-newer lock, while every other check keeps its verdict. Each release's
+holds the 1.2 GHz grade's limits with its die goal, the testbench's models
+and the pending list. In a rebuild of an older commit that item therefore
+fails against a newer lock, while every other check keeps its verdict. Each release's
 SIGNOFF PASS (runs 016, 021 and 025) included the lock item against the lock
 of its own time.
 

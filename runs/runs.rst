@@ -327,6 +327,15 @@ core. A figure that a stage does not give is marked n/a.
      - n/a
      - n/a
      - n/a
+   * - 035
+     - 3b58091 and afd6e59 on the build of run 033
+     - record of the grade, then the release bars: SIGNOFF PASS both times, 28 and 29 checks passed
+     - +16.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 17,580 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
@@ -337,8 +346,7 @@ RTL of release 1.1, in which each SRAM has a clock gate of its own, and runs
 021 and 022 are release 1.1 (commit 641e0ea). Runs 023 to 026 are of release
 1.2, the stripe number ECO on release 1.1's layout. Runs 027 and 028 change
 the testbench only, and run 028 rebuilt both releases' layouts as released.
-Runs from 029 on are of the 1.2 GHz grade (833 ps), release 2.0 in
-progress.
+Runs from 029 on are of the 1.2 GHz grade (833 ps), release 2.0.
 The proofs of the stripe number and of the equivalent mutants have records
 of their own, "Proof: stripe number wrap", "Proof: the surviving mutant of
 run 021" and "Mutant survivors: memory wrapper, blender, aligner and search".

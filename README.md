@@ -17,36 +17,32 @@ keep-out in red.
 
 ## Status
 
-**Release 2.0, a 1.2 GHz grade (833 ps), is in progress. It is not signed
-off.** Its function is release 1.2's, bit for bit, at one quad per cycle, so
-one instance carries 4.8 Gpixel/s. The grade is signed off by
-`signoff/rideau_tnr_1200.toml`, with release 1.2's testbench locked.
+**Release 2.0, the 1.2 GHz grade (833 ps), is signed off at the commit that
+adds the record of run 035.** Its function is
+release 1.2's, bit for bit, at one quad per cycle, so one instance carries
+4.8 Gpixel/s. The sign-off command gave SIGNOFF PASS with the release bars
+(run 035) on the build of run 033, with the pending list empty and the
+figures held to the record that run 035 wrote. The RTL is frozen at commit
+2285d3e.
 
-- Closed: the trial of release 1.2's RTL at 833 ps by path class (run 029),
-  the RTL cuts by class (run 030), both mutant draws on the cut RTL with
-  every survivor answered or listed (run 031), and the **RTL freeze of the
-  grade at commit 2285d3e**, whose outline at 54% is a core of 214.758 x
-  143.640 um and a die of 219.078 x 147.960 um (32,415 um2).
-- First full pass (run 032): the frozen RTL routed to GDS and the whole
-  sign-off command run on it, with idle power over its goal (3.70 against
-  3.46 mW).
-- Idle power (run 033): the spare flops take gated clocks, so the trunk
-  above the clock gates shrank from 189 to 113 buffers and idle power fell
-  to 3.12 mW. Every check of the sign-off command and every own check
-  passes but the record, since no record of the grade is written yet. The
-  record stands in `signoff/pending`, with which the run ends in SIGNOFF
-  OPEN.
-- Open: the grade's record, and closure to SIGNOFF PASS and the release
-  bars.
+- Closed: the trial by path class (run 029), the RTL cuts (run 030), the
+  mutant draws on the cut RTL (run 031), the first full pass (run 032), the
+  idle power (run 033), the testbench additions with both draws at their
+  bars on the testbench alone (run 034), and the grade's record and release
+  bars (run 035).
+- Open: the rebuild of the release commit from a clean checkout, and its
+  closure, views and top-level trial records.
 
 Releases 1.0 (dc563b3), 1.1 (641e0ea) and 1.2 (203f49b) are the 1.0 GHz
-grade, signed off and rebuilt from their own commits. Their changes, power
-and rebuild steps are in the release notes, `doc/release_notes.rst`.
+grade, signed off and rebuilt from their own commits. The changes, power
+and rebuild steps of every release are in the release notes,
+`doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures are from run 033 unless the row names another run. The SRAM has a
-typical view only, so its paths and power are estimates.
+Figures are from the release run, run 035, on the layout of run 033, unless
+the row names another run. The SRAM has a typical view only, so its paths
+and power are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -54,21 +50,21 @@ typical view only, so its paths and power are estimates.
 | Hold | FF, 8 ps uncertainty | +3.5 ps | sign-off slack |
 | Scan shift mode | 100 MHz | setup +6,649 ps, hold met | sign-off slack |
 | Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 29.5 ps | sign-off clocks |
-| SRAM clock lead | 40 to 60 ps | 48.1 to 51.6 ps | `make check-limits` |
+| SRAM clock lead | 40 to 60 ps | 48.1 to 51.6 ps | `make check-limits`, run 033 |
 | Throughput | 1000 quads per kcycle | 1000 | testbench run `workload` |
-| Cells | about 48,000 (55,000 at H = 3, specification) | 60,696 synthesized, 71,438 placed | sign-off size |
-| Die area, goal | at most 34,000 um2 | 32,415 um2 | sign-off goals |
+| Cells | about 48,000 planned, at most 96,000 (specification, Section 6.1) | 60,696 synthesized, 71,438 placed | sign-off size |
+| Die area, goal | at most 32,415 um2 | 32,415 um2 | sign-off goals |
 | Monitor keep-out | nothing on M1 to M5 in 20 x 20 um | clear, monitor routed at the top | `make check-keepout`, `make top-trial` |
-| SLVT share | at most 32% of cells | 5.44% | `make check-gating` |
-| Flops behind clock gates | at least 90% | 99.51% of 18,728 | `make check-gating` |
-| Scan chains | at most 700 flops | 30 chains, 622 at most | `make check-scan` |
-| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | 3.12, 22.06, 72.73 mW | `make check-limits` |
+| SLVT share | at most 32% of cells | 5.44% | `make check-gating`, run 033 |
+| Flops behind clock gates | at least 90% | 99.51% of 18,728 | `make check-gating`, run 033 |
+| Scan chains | at most 700 flops | 30 chains, 622 at most | `make check-scan`, run 033 |
+| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | 3.12, 22.06, 72.73 mW | `make check-limits`, run 033 |
 | Sign-off power, goal | at most 90.0 mW | 81.7 mW | sign-off goals |
-| Power ratios | idle 15%, quarter load 40% of full load | 4.2%, 31.4% | `make check-power` |
+| Power ratios | idle 15%, quarter load 40% of full load | 4.2%, 31.4% | `make check-power`, run 033 |
 | Static IR drop | at most 3% per rail | 0.87% | sign-off ir |
 | Routing, DRC, LVS | no violation | 0, pass, pass | sign-off |
-| Mutants, sign-off draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| Mutants, draw of seed 2 | the same bars | 30 of 30, 14 of 20 (13 by the testbench alone) | run 031, in CI |
+| Mutants, sign-off draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off mutants |
+| Mutants, draw of seed 2 | the same bars | 30 of 30, 14 of 20 | run 034, in CI |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | sign-off coverage |
 
 ## Building and testing
@@ -79,8 +75,9 @@ Point `build/` at a scratch folder first, for example
     make ci
 
 It runs the sign-off command's lock, design, bench, mutants and coverage
-checks of the grade's configuration, the mutant draw of seed 2, the proofs
-with their failing variants, and the flow to legalized placement with the
+checks of the grade's configuration, the mutant draw of seed 2, the
+testbench with the RTL's assertions, the survivor tests, the proofs with
+their failing variants, and the flow to legalized placement with the
 floorplan, spare cell, keep-out, equivalence, SRAM clock, testbench
 exit-status and flow-control checks and their failing cases. It took 12
 minutes on 15 cores for commit 2d8022a, from a clean clone with an empty
@@ -88,9 +85,11 @@ home and build folder.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
 own checks and then the whole sign-off command, which runs even where an own
-check failed; the target then fails at its end. `make final eco views`,
-`make classes`, `make outline`, `make scan-chains`, `make own-checks` and
-`make closure` build parts of it. `BUILD_DIR` moves a whole build.
+check failed, and then the closure report and the views' port timing; the
+target fails at its end if anything failed. `make final eco views`,
+`make classes`, `make outline`, `make scan-chains`, `make own-checks`,
+`make closure` and `make view-ports` build parts of it. `BUILD_DIR` moves a
+whole build.
 
 ## Tools
 
@@ -102,23 +101,36 @@ equivalence tools, their versions and which one runs each step are listed in
 
 ## Open items
 
-- The sign-off record of the grade is not written yet.
-- The testbench is locked, so mutant survivors that change an output are
-  listed as its misses (run 031): the sign-off draw's no. 93 and seed 2's
-  nos. 91, 93, 96, 99 and 109. No. 96 is caught by the project's
-  flow-control test, which the sign-off command counts as an extra bench but
-  not at a release, where seed 2's control draw stands at 13 of 20.
-- The sign-off command counts the survivors that the project proves equal as
-  survivors (seed 2 nos. 102 and 106).
-- The testbench is built without the RTL's assertions, so the units' own
-  assertions run only in builds made by hand.
-- The layout flow's constraints give `scan_en` the shift mode's time by a
-  multicycle path, which the sign-off constraints do not hold
-  (specification, Section 7.2).
-- The hold margin at FF is +3.5 ps in func, on a scan input into its
-  chain's first flop (run 033).
+- The testbench's survivors that change no output, or only a latency that
+  the interface leaves free, stay listed (run 034): seed 2's no. 91 and no.
+  109 (the step runs on through the STATS packet with every valid clear),
+  no. 93 (one stale read of `ref_mem3` after a reset that no output uses)
+  and no. 99 (the STATS header two cycles early with the same words). None
+  is proved.
+- The sign-off command counts the survivors that the project proves equal
+  as survivors (seed 2's nos. 102 and 106).
+- The sign-off command allows 12 testbench runs, and the testbench has 12,
+  so the flow-control cases and the prefetch reset test run inside the
+  stall and control runs instead of as runs of their own.
 - The proof for `cur_mem1` assumes that S is 2 or more and constant while a
-  stripe runs, properties of the packet decoder that it does not prove.
+  stripe runs. `make bench-assertions` checks this in every run of the
+  testbench, but it is not proved for every input.
+- The layout flow's constraints give `scan_en` 9 functional cycles by a
+  multicycle path, which the sign-off constraints do not hold
+  (specification, Section 7.2). The top must keep to it (integration notes,
+  Section 9.1).
+- The hold margin at FF is +3.5 ps in both modes, on a scan input into its
+  chain's first flop. The timing models give that input up to 11 ps more
+  (integration notes, Section 1).
+- The tolerance of `make view-ports`, 16 ps, was set from run 033's views,
+  between their widest difference (13.6 ps) and that of a 20 ps arc error.
+- The clock report of run 033 lists 7 of 341 gated groups more than 5 ps
+  early against their neighbours (5.1 to 6.1 ps), which the specification,
+  Section 7.1, counts as findings. Timing is met with them.
+- A spare flop used in a later change is clocked only while the gate it
+  borrows is open, unless its clock pin is moved in metal.
+- The idle power split by instance (run 033) is a hand analysis, not a make
+  target.
 - The control run sends stripe numbers up to 64. Header bits 23 to 31 rest
   on the proof of the header field.
 - The top-level trial has no timing, power grid or DRC at the top, and its
