@@ -10,7 +10,9 @@ two instances of ``rideau_tnr``, one for each concurrent sensor stream, and
 the instances share nothing.
 
 Figures of the grade come from run 033, a full pass of its frozen RTL with
-the spare flops on gated clocks, where a section names that run. Every other figure is of release 1.1
+the spare flops on gated clocks, where a section names that run. The clean
+rebuild of release 2.0 (run 036) repeated that layout byte for byte, and
+its views are recorded in run 038. Every other figure is of release 1.1
 from run 021 and is marked as such. ``python3 scripts/view_summary.py``
 prints the figures of Sections 2, 3, 7 and 8 that come from the views and
 the routed DEF, so that the tables can be refreshed from a later run.
@@ -425,11 +427,13 @@ wiring of the 52 pins on the east edge of one instance, of the 102 stream pins
 on the west edge of the other, and of the first instance's monitor, which
 can leave the keep-out through its east edge.
 
-The top-level trial (run 013, ``make top-trial``) placed the two instances at
-R0 with origins 237.6 um apart, which is the recommended gap, put a stand-in
-monitor of 15.12 x 15.12 um in each keep-out and routed the monitors' signals
-north through the keep-outs' open edges on M5, from the views alone. It ended
-with no router violation and no open net.
+The top-level trial (``make top-trial``, run 038 on release 2.0's views)
+placed the two instances at R0 with origins 237.6 um apart, which is the
+recommended gap, put a stand-in monitor of 15.12 x 15.12 um in each
+keep-out and routed the monitors' signals north through the keep-outs' open
+edges on M5, from the views alone. It ended with no router violation and no
+open net. It routes the monitors alone and has no timing, power grid or DRC
+at the top.
 
 7. Keep-out
 ===========

@@ -16,13 +16,13 @@ Release  Commit       Runs         Change
                                    writes them
 1.2      203f49b      023 to 026   Stripe number in the STATS header, as an ECO
                                    on release 1.1's routed block
-2.0      see below    029 to 038   The 1.2 GHz grade (833 ps), with release
+2.0      3c73b06      029 to 038   The 1.2 GHz grade (833 ps), with release
                                    1.2's function
 =======  ===========  ===========  ============================================
 
 Releases 1.0 to 1.2 are the 1.0 GHz grade and release 2.0 the 1.2 GHz
-grade. Release 2.0's commit is the one that adds the record of run 035, and
-the README of later commits names it. From release 2.0 on the stripe number is part of ``rtl/`` and
+grade. Release 2.0 is commit 3c73b06, the commit that adds the record of
+run 035. From release 2.0 on the stripe number is part of ``rtl/`` and
 ``tb/``, and the patches in ``eco/``, the patched-copy and stripe number ECO
 targets and the 1.0 GHz sign-off configurations are retired. Releases 1.0
 to 1.2 are rebuilt from their own commits (Section 7). The make targets
@@ -233,12 +233,14 @@ runs.
 
 .. code-block:: sh
 
-   git checkout RELEASE        # release 2.0; 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
+   git checkout 3c73b06        # release 2.0; 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
    mkdir -p /var/cache/rideau_build_2_0 && ln -s /var/cache/rideau_build_2_0 build
    make signoff THREADS=8
 
-RELEASE stands for release 2.0's commit. Its rebuild so from a clean
-checkout with an empty build folder is run 036.
+Release 2.0 was rebuilt so from a clean checkout with an empty build
+folder (run 036). It gave SIGNOFF PASS with every own check and failing
+case passing, and its routed DEF, netlist and extraction came out equal
+byte for byte to those of run 033.
 
 The stages repeat exactly only at the same thread count. The sign-off
 command's lock item compares the checkout with the current lock, which now

@@ -779,6 +779,7 @@ stays at 96,000 cells, twice the original estimate.
      - 71,438
      - 18,728
      - run 033
+
 ``make scan-chains`` prints the count from the synthesized netlist and
 compares it with ``SCAN_CHAINS`` in ``tnr_pkg``, from which the scan ports,
 the stitch and the scan and floorplan checks all take the count. At the RTL

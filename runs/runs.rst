@@ -336,6 +336,33 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 17,580 (57%)
+   * - 036
+     - 3c73b06 (release 2.0), clean checkout, THREADS=8
+     - clean rebuild with make signoff: SIGNOFF PASS, every own check and failing case passed, layout equal to run 033's
+     - +16.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 17,580 (57%)
+   * - 037
+     - build of run 036
+     - closure by path class, setup at SS and hold at FF, on sign-off's extraction
+     - +16.0
+     - 0
+     - +3.8
+     - n/a
+     - n/a
+     - n/a
+   * - 038
+     - build of run 036
+     - hand-off views, their port timing against sign-off, top-level trial with two blocks and monitors
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
