@@ -83,9 +83,9 @@ checks of the grade's configuration, the mutant draw of seed 2, the
 testbench with the RTL's assertions, the survivor tests, the proofs with
 their failing variants, and the flow to legalized placement with the
 floorplan, spare cell, keep-out, equivalence, SRAM clock, testbench
-exit-status and flow-control checks and their failing cases. It took 12
-minutes on 15 cores for commit 2d8022a, from a clean clone with an empty
-home and build folder.
+exit-status and flow-control checks and their failing cases. It took 13
+minutes on 15 cores for commit 3c73b06, release 2.0, from a clean clone
+with an empty home and build folder.
 
 `make signoff THREADS=8` builds the layout, runs the proofs and the project's
 own checks and then the whole sign-off command, which runs even where an own
