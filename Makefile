@@ -264,6 +264,33 @@ $(LAYOUT_PICTURE): $(FINAL_DEF)
 	test -s $@
 
 # =============================================================================
+# Release 2.1 sources
+# =============================================================================
+# The RTL and the bench stay as released in 2.0. The filter bypass comes in
+# as patches, applied to a copy whose design description names the copy.
+ECO2_DIR       := $(BUILD_DIR)/eco2
+ECO2_SRC       := $(ECO2_DIR)/src
+ECO2_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO2_JSON      := $(ECO2_SRC)/design.json
+TB_FILES       := $(sort $(wildcard tb/*.sv tb/models/*.v))
+
+.PHONY: eco2-sources
+
+eco2-sources: $(ECO2_JSON)
+
+$(ECO2_JSON): $(DESIGN_JSON) $(RTL_FILES) $(TB_FILES) $(ECO2_PATCHES)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
+	  text = json.dumps(d, indent=2); \
+	  print(re.sub(r"\"((rtl|tb)/[^\"]*)\"", lambda m: "\"" + sys.argv[2] + "/" + m.group(1) + "\"", text))' \
+	  $(DESIGN_JSON) $(ECO2_SRC) > $@.new
+	mv $@.new $@
+
+# =============================================================================
 # Engineering change on the routed block
 # =============================================================================
 ECO_DIR     := $(BUILD_DIR)/eco
