@@ -354,6 +354,86 @@ $(BUILD_DIR)/timing_eco.log: $(ECO_ODB)
 	  $(call run_pnr,flow/report_timing.tcl) > $@ 2>&1
 
 # =============================================================================
+# Release 2.1 layout: filter bypass in metal on release 2.0's routed block
+# =============================================================================
+ECO2_ODB     := $(ECO2_DIR)/6_final.odb
+ECO2_DEF     := $(ECO2_DIR)/6_final.def
+ECO2_SPEF    := $(ECO2_DIR)/6_final.spef
+ECO2_FINAL_V := $(ECO2_DIR)/6_final.v
+ECO2_GDS     := $(ECO2_DIR)/6_final.gds
+ECO2_USED    := $(ECO2_DIR)/used_spares.txt
+
+.PHONY: eco2-layout
+
+eco2-layout: $(ECO2_GDS) $(ECO2_FINAL_V) $(ECO2_DIR)/layout.png $(ECO2_DIR)/clock.txt
+
+# The stage starts from the database after release 2.0's own ECO stage.
+# Only the rerouted nets are taken from the routed DEF; every other net keeps
+# release 2.0's wiring, and the database is read back from the spliced DEF.
+$(ECO2_ODB) $(ECO2_DEF) $(ECO2_SPEF) $(ECO2_FINAL_V) $(ECO2_USED) &: $(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) \
+    flow/bypass_eco.tcl flow/bypass_eco_finish.tcl scripts/def_splice.py flow/read_corners.tcl flow/config.mk \
+    constraints/func.sdc constraints/shift.sdc
+	rm -rf $(ECO2_DIR)/6_final.* $(ECO2_DIR)/routed_held.def && mkdir -p $(ECO2_DIR)
+	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+	  ECO_DIR=$(ECO2_DIR) THREADS=$(THREADS) $(ECO_SETTINGS) \
+	  $(call run_pnr,flow/bypass_eco.tcl) > $(ECO2_DIR)/eco.log 2>&1 || \
+	  { grep -E "^(bypass_eco|Error)" $(ECO2_DIR)/eco.log | tail -20; exit 1; }
+	python3 scripts/def_splice.py $(ECO_DEF) $(ECO2_DIR)/routed_held.def $(ECO2_DIR)/rerouted_nets.txt $(ECO2_DEF) \
+	  | tee $(ECO2_DIR)/splice.log
+	STAGE_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc ECO_DIR=$(ECO2_DIR) THREADS=$(THREADS) \
+	  $(call run_pnr,flow/bypass_eco_finish.tcl) > $(ECO2_DIR)/finish.log 2>&1 || \
+	  { grep -E "^(bypass_eco|Error)" $(ECO2_DIR)/finish.log | tail -20; exit 1; }
+	grep -E "^bypass_eco: .*(spare cells used|nets rerouted|nets held|chain)" $(ECO2_DIR)/eco.log
+
+$(ECO2_GDS): $(ECO2_DEF)
+	rm -f $(ECO2_DIR)/6_1_merged.gds
+	$(ORFS) FLOW_VARIANT=eco2 RESULTS_DIR=$(abspath $(ECO2_DIR)) OBJECTS_DIR=$(abspath $(ECO2_DIR))/objects \
+	  LOG_DIR=$(abspath $(ECO2_DIR)) do-klayout_tech do-klayout do-gds-merged > $(ECO2_DIR)/merge.log 2>&1 || \
+	  { tail -20 $(ECO2_DIR)/merge.log; exit 1; }
+	mv $(ECO2_DIR)/6_1_merged.gds $@
+
+$(ECO2_DIR)/clock.txt: $(ECO2_ODB) $(ECO2_SPEF) scripts/clock_report.tcl flow/clock_groups.tcl
+	STAGE_ODB=$(ECO2_ODB) STAGE_SPEF=$(ECO2_SPEF) CLOCK_TABLE=$@ $(call run_pnr,scripts/clock_report.tcl) > $@.log 2>&1
+
+# The whole block with the used spares marked
+$(ECO2_DIR)/layout.png: $(ECO2_DEF) $(ECO2_USED) flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) -rd png_file=$(abspath $@) \
+	  -rd marked_file=$(abspath $(ECO2_USED)) -rd width=800 > $@.log 2>&1
+	test -s $@
+
+# Layers whose shapes differ from release 2.0's GDS: the first metal and
+# above may differ, no layer below it.
+GDS_LAYERS = QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_layers.py \
+               -rd layer_props=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+GDS_LAYERS_BAD_DIR = $(ECO2_DIR)/gds_layers_bad
+
+.PHONY: check-gds-layers test-gds-layers
+
+check-gds-layers: $(ECO2_DIR)/gds_layers.txt
+
+$(ECO2_DIR)/gds_layers.txt: $(ECO_GDS) $(ECO2_GDS) scripts/gds_layers.py
+	$(GDS_LAYERS) -rd before=$(abspath $(ECO_GDS)) -rd after=$(abspath $(ECO2_GDS)) -rd report=$(abspath $@).new \
+	  > $@.log 2>&1 || { grep "^FAIL" $@.log; exit 1; }
+	mv $@.new $@
+	tail -2 $@
+
+# Release 2.0's GDS against itself passes with no layer changed; a copy with
+# an Active box added, and one with a cell moved by a site, must fail.
+test-gds-layers: $(ECO_GDS)
+	rm -rf $(GDS_LAYERS_BAD_DIR) && mkdir -p $(GDS_LAYERS_BAD_DIR)
+	$(GDS_LAYERS) -rd before=$(abspath $(ECO_GDS)) -rd after=$(abspath $(ECO_GDS)) > $(GDS_LAYERS_BAD_DIR)/same.log 2>&1
+	grep -q "^layers that differ: none$$" $(GDS_LAYERS_BAD_DIR)/same.log
+	for edit in active move; do \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r tests/cases/gds_edit.py -rd in_file=$(abspath $(ECO_GDS)) \
+	    -rd out_file=$(abspath $(GDS_LAYERS_BAD_DIR))/$$edit.gds -rd edit=$$edit > $(GDS_LAYERS_BAD_DIR)/$$edit.edit.log 2>&1; \
+	  ! $(GDS_LAYERS) -rd before=$(abspath $(ECO_GDS)) -rd after=$(abspath $(GDS_LAYERS_BAD_DIR))/$$edit.gds \
+	    > $(GDS_LAYERS_BAD_DIR)/$$edit.log 2>&1; \
+	done
+	grep -q "^FAIL gds-layers: layer 11/0 (Active drawing) differs in rideau_tnr$$" $(GDS_LAYERS_BAD_DIR)/active.log
+	grep -q "^FAIL gds-layers: layer 2/0 (fin drawing) differs in rideau_tnr (instances of INV" $(GDS_LAYERS_BAD_DIR)/move.log
+	grep -h "^FAIL" $(GDS_LAYERS_BAD_DIR)/active.log $(GDS_LAYERS_BAD_DIR)/move.log | head -4
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 VIEW_FILES = $(VIEWS_DIR)/rideau_tnr.lef $(VIEWS_DIR)/rideau_tnr_slow.lib $(VIEWS_DIR)/rideau_tnr_typ.lib \

@@ -117,12 +117,14 @@ for name, master, x, y, orient in cells:
             break
     top.shapes(layer(group)).insert(box(x, y, cell_width, cell_height))
 
-# Cells of a later ECO, named one a line in the optional marked file, are
-# drawn over everything as squares large enough to see at this scale.
+# Cells of a later ECO, named first on each line of the optional marked
+# file (# starts a comment), are drawn over everything as squares large
+# enough to see at this scale.
 marked_names = set()
 if globals().get("marked_file"):
     with open(marked_file) as handle:
-        marked_names = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        marked_names = {line.split()[0].replace("\\", "") for line in handle
+                        if line.strip() and not line.lstrip().startswith("#")}
 marked_found = 0
 for name, master, x, y, orient in cells:
     if name in marked_names and master in sizes:
