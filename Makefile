@@ -433,6 +433,26 @@ test-gds-layers: $(ECO_GDS)
 	grep -q "^FAIL gds-layers: layer 2/0 (fin drawing) differs in rideau_tnr (instances of INV" $(GDS_LAYERS_BAD_DIR)/move.log
 	grep -h "^FAIL" $(GDS_LAYERS_BAD_DIR)/active.log $(GDS_LAYERS_BAD_DIR)/move.log | head -4
 
+# The ECO's abstract keeps release 2.0's pins and outline. Both abstracts
+# are written by the views of their own block.
+LEF_COMPARE = python3 scripts/lef_compare.py
+BASE_LEF    = $(BUILD_DIR)/views/rideau_tnr.lef
+
+.PHONY: check-lef-pins test-lef-pins
+
+check-lef-pins: $(VIEWS_DIR)/rideau_tnr.lef
+	test -s $(BASE_LEF) || { echo "no abstract of release 2.0 at $(BASE_LEF)"; exit 1; }
+	$(LEF_COMPARE) $(BASE_LEF) $(VIEWS_DIR)/rideau_tnr.lef
+
+# The abstract with one pin's first rectangle moved by a track must fail.
+test-lef-pins: $(VIEWS_DIR)/rideau_tnr.lef
+	mkdir -p $(CHECK_DIR)/lef_bad
+	awk '/^ *PIN / && !pin { pin = $$2 } pin && !moved && /^ *RECT / { sub(/RECT +[0-9.]+/, "RECT 0.001"); moved = 1 } { print }' \
+	  $(VIEWS_DIR)/rideau_tnr.lef > $(CHECK_DIR)/lef_bad/moved_pin.lef
+	! $(LEF_COMPARE) $(BASE_LEF) $(CHECK_DIR)/lef_bad/moved_pin.lef > $(CHECK_DIR)/lef_bad/check.log
+	grep -q "^FAIL lef-compare: pin .* differs$$" $(CHECK_DIR)/lef_bad/check.log
+	grep "^FAIL" $(CHECK_DIR)/lef_bad/check.log
+
 # =============================================================================
 # Hand-off views
 # =============================================================================
@@ -634,8 +654,35 @@ test-view-ports: $(VIEW_PORTS_DIR)/block_slow.tsv
 # report reads the extraction of the sign-off run.
 .PHONY: signoff-block block-checks proofs check-limits test-check-limits
 
-signoff: final eco proofs
+# Release 2.0's layout is signed off first, then release 2.1, the filter
+# bypass ECO in metal on that layout, in its own configuration, with the same
+# checks on its own layout and views and the ECO's own comparisons.
+ECO2_SIGNOFF_OUT ?= build/signoff/rideau_tnr_eco2
+ECO2_VARS = BLOCK_DIR=$(ECO2_DIR) CHECK_JSON=$(ECO2_JSON) RESET_NETLIST=$(ECO2_NETLIST) USED_SPARES=$(ECO2_USED) \
+            VIEWS_DIR=$(ECO2_DIR)/views CHECK_DIR=$(ECO2_DIR)/checks POWER_DIR=$(ECO2_DIR)/power \
+            CLOSURE_DIR=$(ECO2_DIR)/closure CLOSURE_MARKED=$(ECO2_USED) \
+            TOP_DIR=$(ECO2_DIR)/top_trial TOP_BAD_DIR=$(ECO2_DIR)/top_trial_bad \
+            VIEW_PORTS_DIR=$(ECO2_DIR)/view_ports VIEW_PORTS_BAD_DIR=$(ECO2_DIR)/view_ports_bad \
+            ECO_BLOCK_CHECKS="check-lef-pins test-lef-pins check-gds-layers test-gds-layers" \
+            SIGNOFF_CONFIG=signoff/rideau_tnr_eco2.toml SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
+
+.PHONY: signoff-base signoff-eco2 views-eco2
+
+signoff:
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco2
+
+signoff-base: final eco proofs
 	$(MAKE) --no-print-directory signoff-block
+
+# The patched sources must exist before the second make reads their list.
+signoff-eco2: $(ECO2_JSON)
+	$(MAKE) --no-print-directory $(ECO2_VARS) eco2-layout eco2-synth eco2-compare test-eco2-compare
+	$(MAKE) --no-print-directory $(ECO2_VARS) signoff-block
+
+# Hand-off views of release 2.1, in $(ECO2_DIR)/views
+views-eco2: $(ECO2_JSON)
+	$(MAKE) --no-print-directory $(ECO2_VARS) eco2-layout views
 
 proofs: prove-stripe-number test-prove-stripe-number prove-equivalent-mutant prove-buffer-mutant prove-row-search \
         prove-aligner-pair prove-sram-access
@@ -652,7 +699,9 @@ signoff-block:
 	  echo "signoff: own checks exit $$checks, sign-off command exit $$verdict, view ports exit $$ports" && \
 	  test $$checks -eq 0 && test $$verdict -eq 0 && test $$ports -eq 0
 
-block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power \
+ECO_BLOCK_CHECKS ?=
+
+block-checks: views check-floorplan check-keepout test-check-keepout own-checks check-power test-check-power $(ECO_BLOCK_CHECKS) \
               test-check-power-ratios \
               test-power-reports check-limits test-check-limits test-closure test-top-trial
 
