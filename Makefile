@@ -291,6 +291,84 @@ $(ECO2_JSON): $(DESIGN_JSON) $(RTL_FILES) $(TB_FILES) $(ECO2_PATCHES)
 	mv $@.new $@
 
 # =============================================================================
+# Release 2.1 synthesis
+# =============================================================================
+# A small edit lets synthesis map the design anew, and release 2.0's netlist
+# could then no longer be proved against the new one in full. Release 2.0's
+# build is therefore run again to record how its operators were built, and
+# must give the released netlist byte for byte. The patched RTL is then built
+# the same way, with its stages and hints, as the sign-off's synthesis.
+ECO2_SYNTH_DIR    := $(ECO2_DIR)/synth
+ECO2_NETLIST      := $(ECO2_SYNTH_DIR)/rideau_tnr.v
+ECO2_RELEASED_DIR := $(ECO2_DIR)/released
+ECO2_CHOICES      := $(ECO2_RELEASED_DIR)/choices.txt
+ECO2_COMPARE_DIR  := $(ECO2_DIR)/compare
+
+# Release 2.0's netlist is read as it stands and never remade by these
+# targets, so that a stale synthesis stamp cannot replace the released file.
+# Its content is stamped instead.
+RELEASED_NETLIST ?= $(NETLIST)
+ECO2_RELEASED_INPUTS = $(RELEASED_NETLIST) $(DESIGN_JSON) $(RTL_FILES) tools/synth_like.tcl tools/tools.mk \
+                       constraints/func.sdc
+
+.PHONY: eco2-synth eco2-compare test-eco2-compare
+
+eco2-synth: $(ECO2_NETLIST)
+
+$(STAMP_DIR)/eco2_released.sha: FORCE
+	@test -s $(RELEASED_NETLIST) || { echo "release 2.0's netlist $(RELEASED_NETLIST) is missing (make synth)"; exit 1; }
+	$(call content_stamp,$(ECO2_RELEASED_INPUTS))
+
+$(ECO2_CHOICES): $(STAMP_DIR)/eco2_released.sha
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call run_synth_like,$(DESIGN_JSON),constraints/func.sdc,$(@D),,$@.new) > $(@D)/synth.log 2>&1 || \
+	  { tail -20 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/rideau_tnr.v $(RELEASED_NETLIST) || { echo "release 2.0's synthesis is not reproduced"; exit 1; }
+	mv $@.new $@
+
+$(ECO2_NETLIST): $(ECO2_JSON) $(ECO2_CHOICES) tools/synth_like.tcl tools/tools.mk constraints/func.sdc
+	rm -rf $(ECO2_SYNTH_DIR) && mkdir -p $(ECO2_SYNTH_DIR)
+	$(call run_synth_like,$(ECO2_JSON),constraints/func.sdc,$(ECO2_SYNTH_DIR),$(ECO2_CHOICES),$(ECO2_SYNTH_DIR)/choices.txt) \
+	  > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_like_count,$(ECO2_SYNTH_DIR)/synth.log)
+
+# =============================================================================
+# Release 2.1 synthesis against release 2.0
+# =============================================================================
+# Outside the bypass register and the dp_quad cone, the patched synthesis
+# must equal release 2.0's netlist point by point, and with the bypass held
+# at 0 it must equal it everywhere.
+ECO2_NEW_REGISTERS     := u_packet_decoder\.filter_bypass=0
+ECO2_CHANGED_REGISTERS := u_blender\.dp_quad\[([0-9]|[1-3][0-9]|4[0-7])\]
+
+eco2-compare: $(ECO2_NETLIST) $(STAMP_DIR)/eco2_released.sha
+	$(call run_compare,$(realpath $(ECO2_DIR))/compare/release,$(ECO2_NETLIST),$(RELEASED_NETLIST),$(ECO2_NEW_REGISTERS),$(ECO2_CHANGED_REGISTERS))
+	$(call compare_verdict,$(realpath $(ECO2_DIR))/compare/release,$(ECO2_NEW_REGISTERS),$(ECO2_CHANGED_REGISTERS))
+
+# $(call eco2_compare_bad,case,register,from,to,failure) compares the
+# patched synthesis with release 2.0's netlist after one gate in front of a
+# register has been given another cell. The comparison must fail with the
+# given failure and name the register.
+define eco2_compare_bad
+	mkdir -p $(ECO2_COMPARE_DIR)
+	awk -v register='$(2)' -v from=$(3) -v to=$(4) -f tests/cases/register_gate_swap.awk $(RELEASED_NETLIST) \
+	  $(RELEASED_NETLIST) > $(ECO2_COMPARE_DIR)/$(1).v 2> $(ECO2_COMPARE_DIR)/$(1).txt
+	$(call run_compare,$(realpath $(ECO2_DIR))/compare/$(1),$(ECO2_NETLIST),$(ECO2_COMPARE_DIR)/$(1).v,$(ECO2_NEW_REGISTERS),$(ECO2_CHANGED_REGISTERS))
+	! $(call compare_verdict,$(realpath $(ECO2_DIR))/compare/$(1),$(ECO2_NEW_REGISTERS),$(ECO2_CHANGED_REGISTERS))
+	register=$$(sed -n 's/.* drives //p' $(ECO2_COMPARE_DIR)/$(1).txt) && test -n "$$register" && \
+	  grep "^FAIL compare: .* differ $(5)" $(ECO2_COMPARE_DIR)/$(1)/verdict.txt | grep -F "$$register"
+endef
+
+test-eco2-compare: $(ECO2_NETLIST) $(STAMP_DIR)/eco2_released.sha
+
+# A blender AND2 made an OR2, outside the changed registers
+	$(call eco2_compare_bad,blender_and_to_or,^u_blender\\.,AND2x2_,OR2x2_,outside the expected set)
+
+# The inverter before one dp_quad bit made a buffer. The select is the only
+# change there, so only the run with the bypass held can see it.
+	$(call eco2_compare_bad,dp_quad_inverter,^u_blender\\.dp_quad\\[,INVx1_,BUFx2_,with the new registers held)
+
+# =============================================================================
 # Engineering change on the routed block
 # =============================================================================
 ECO_DIR     := $(BUILD_DIR)/eco
@@ -709,7 +787,7 @@ ci:
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/views $(BUILD_DIR)/*.def $(BUILD_DIR)/*.v $(BUILD_DIR)/*.gds $(BUILD_DIR)/*.png \
-	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/closure \
+	  $(BUILD_DIR)/*.log $(BUILD_DIR)/*.txt $(BUILD_DIR)/*.rpt $(BUILD_DIR)/eco $(BUILD_DIR)/eco2 $(BUILD_DIR)/closure \
 	  $(BUILD_DIR)/spares_bad $(BUILD_DIR)/view_ports $(BUILD_DIR)/view_ports_bad
 
 # =============================================================================
