@@ -311,6 +311,13 @@ BLOCK_NETLIST := $(BLOCK_DIR)/6_final.v
 BLOCK_GDS     := $(BLOCK_DIR)/6_final.gds
 CHECK_JSON    ?= $(DESIGN_JSON)
 
+# Spare cells that an ECO in metal has put to use, as its stage lists them
+# (one "instance master role" a line). Empty while every spare is tied, as
+# on release 2.0's block. The scan and spare checks then count a used flop
+# as a scan flop that must be on its chain and a used cell as off its tie.
+USED_SPARES     ?=
+USED_SPARES_ARG  = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
 # $(call flow_setting,NAME) reads one exported setting from the flow's config.mk.
 flow_setting = $(shell sed -n 's/^\(override \)\?export $(1) *= *//p' flow/config.mk)
 
@@ -393,14 +400,16 @@ $(VIEWS_DIR)/rideau_tnr.v: $(BLOCK_NETLIST)
 	cp $< $@
 
 # Scan chains of the netlist view, for the test pattern tool
-$(VIEWS_DIR)/rideau_tnr_scan.txt: $(BLOCK_NETLIST) scripts/check_scan.py
+$(VIEWS_DIR)/rideau_tnr_scan.txt: $(BLOCK_NETLIST) $(USED_SPARES) scripts/check_scan.py
 	mkdir -p $(@D)
-	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT)
+	python3 scripts/check_scan.py describe $< $@ --chains $(SCAN_CHAIN_COUNT) $(USED_SPARES_ARG)
 
-# Spare cells of the routed block, checked as they are listed
-$(VIEWS_DIR)/rideau_tnr_spares.txt: $(BLOCK_DEF) scripts/check_spares.tcl
+# Spare cells of the routed block, checked as they are listed. Used spares
+# are left out, so the list holds the spares that remain.
+$(VIEWS_DIR)/rideau_tnr_spares.txt: $(BLOCK_DEF) $(USED_SPARES) scripts/check_spares.tcl
 	mkdir -p $(@D)
-	CHECK_DEF=$< SPARES_LIST=$@ CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl \
+	CHECK_DEF=$< SPARES_LIST=$@ USED_SPARES=$(USED_SPARES) CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl \
 	  > $@.log 2>&1 || { grep -E "^(PASS|FAIL)" $@.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/rideau_tnr.gds: $(BLOCK_GDS)
@@ -624,14 +633,16 @@ test-check-floorplan:
 	! CHECK_DEF=tests/cases/macros_bad.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN) > $(BUILD_DIR)/check_macros_bad.log 2>&1
 	grep -q "^FAIL macros: 1 overlapping pairs" $(BUILD_DIR)/check_macros_bad.log
 
-# Spare cells: groups, ties and spread on the placed block
-CHECK_SPARES = CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl
-SPARES_BAD_DIR = $(BUILD_DIR)/spares_bad
+# Spare cells: groups, ties and spread on the placed block. A block after
+# an ECO in metal is checked with SPARES_DEF and USED_SPARES set together.
+CHECK_SPARES     = CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl
+SPARES_DEF      ?= $(PLACED_DEF)
+SPARES_BAD_DIR   = $(BUILD_DIR)/spares_bad
 
 .PHONY: check-spares test-check-spares
 
-check-spares: $(PLACED_DEF)
-	CHECK_DEF=$< $(CHECK_SPARES) > $(BUILD_DIR)/check_spares.log 2>&1 || \
+check-spares: $(SPARES_DEF) $(USED_SPARES)
+	CHECK_DEF=$< USED_SPARES=$(USED_SPARES) $(CHECK_SPARES) > $(BUILD_DIR)/check_spares.log 2>&1 || \
 	  { grep -E "^(PASS|FAIL)" $(BUILD_DIR)/check_spares.log; exit 1; }
 	sed -n '/^kind /,$$p' $(BUILD_DIR)/check_spares.log
 
@@ -759,7 +770,8 @@ $(CHECK_DIR)/models/clock_gates.v: tb/models/ICGx2_ASAP7_75t_L.v
 SCAN_MAX_LENGTH  = $(shell sed -n 's/^export SCAN_CHAINS_MAX_FLOPS *= *//p' flow/config.mk)
 SCAN_CHAIN_COUNT = $(shell sed -n 's/.*SCAN_CHAINS *= *\([0-9]*\);.*/\1/p' rtl/tnr_pkg.sv)
 SCAN_DESCRIPTION ?= $(VIEWS_DIR)/rideau_tnr_scan.txt
-SCAN_COMPARE     = python3 scripts/check_scan.py compare --chains $(SCAN_CHAIN_COUNT) --max-length $(SCAN_MAX_LENGTH)
+SCAN_COMPARE_ARGS = --chains $(SCAN_CHAIN_COUNT) --max-length $(SCAN_MAX_LENGTH)
+SCAN_COMPARE     = python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) $(USED_SPARES_ARG)
 SCAN_BAD_DIR     = $(CHECK_DIR)/scan_bad
 
 define scan_shift
@@ -770,7 +782,7 @@ endef
 
 # The expected outputs come from the scan description of the views, whose
 # flop lists must also match the chains traced in the netlist.
-check-scan: $(SCAN_NETLIST) $(SCAN_DESCRIPTION) $(CHECK_DIR)/models/cells.v
+check-scan: $(SCAN_NETLIST) $(SCAN_DESCRIPTION) $(USED_SPARES) $(CHECK_DIR)/models/cells.v
 	$(call scan_shift,$(SCAN_NETLIST),$(CHECK_DIR)/scan)
 	$(SCAN_COMPARE) $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(CHECK_DIR)/scan/response.txt | tee $(CHECK_DIR)/scan/check.log
 

@@ -618,9 +618,10 @@ with ``scan_en`` high. NC is set at the RTL freeze from the flop count, with
 10% room on chains of at most 700 flops (specification, Section 6.1). The
 grade's frozen RTL has 18,651 flops in 30 chains, 9 of 621 flops and 21 of
 622 (run 033), with ``scan_in[29:0]`` and ``scan_out[29:0]`` on the south
-edge (Section 2). The spare flops of Section 11 are on no chain. The scan flop has only an inverted output, and timing
-repair may place inverters on the scan path. The inversions of each chain are
-therefore given with its order.
+edge (Section 2). The spare flops of Section 11 are on no chain until a
+change puts one to use. The scan flop has only an inverted output, and
+timing repair may place inverters on the scan path. The inversions of each
+chain are therefore given with its order.
 
 The chains are delivered with the views in ``rideau_tnr_scan.txt``. It is
 written from the same netlist as ``rideau_tnr.v``, whose path and SHA-256
@@ -762,3 +763,9 @@ south-west corner. Every region holds one group near its centre, except the
 regions that the SRAM pairs cover, whose groups lie in the nearest channel,
 so that a region holds at most two groups. ``rideau_tnr_spares.txt`` among the views
 lists every spare cell with its group, master and place.
+
+A change in metal that uses spare cells connects their inputs to its own
+logic and their outputs to their loads. A used flop joins a scan chain ahead
+of the chain's last flop, and ``rideau_tnr_scan.txt`` lists it in its place
+with its inversion. ``rideau_tnr_spares.txt`` then lists only the spares that
+remain tied, and a comment in its opening lines gives the number left out.

@@ -1048,6 +1048,19 @@ unknown cell, an input off its group's tie cell, a flop not clocked from
 ``clk`` through exactly one clock gate, a spare area outside 0.5% to 2% of the other cells, a region with
 room and no group, or a region with more than two.
 
+A change in metal that puts spares to use lists them, one cell a line with
+its instance, master and role (``spare_2_4_flop_0 SDFHx1_ASAP7_75t_L
+filter_bypass register``), and the spare and scan checks read that list from
+``USED_SPARES``. A listed cell must be a spare of the listed master, other
+than a tie cell, with no input on a tie net or open and its output driving a
+load. A spare that is not listed must still be tied and its output open. A
+listed flop counts as a scan flop: it must be on a chain, never the last flop
+of one, and the scan description and the chain flush include it with its
+inversion. The spare list of the views then holds only the spares that
+remain. ``make check-spares`` reads the ECO's block when ``SPARES_DEF`` is
+set with the list. Without a list every spare must be tied, as on release
+2.0's block, and a spare whose output drives a load is only reported.
+
 9. Timing
 =========
 

@@ -101,6 +101,49 @@ dict for {kind entry} $expected {
 result [expr {[dict size $groups] == $columns * $rows && [llength $short_kinds] == 0 && [llength $misnamed] == 0}] \
   "[dict size $groups] of [expr {$columns * $rows}] groups, kinds short: {$short_kinds}, unknown: {[lrange $misnamed 0 3]}"
 
+# =============================================================================
+# Used spares
+# =============================================================================
+
+# The ECO's list of spares put to use, one "instance master role" a line.
+# A used cell is checked off its tie instead of on it, and is left out of
+# the listing of the spares that remain.
+set used [dict create]
+set used_list [expr {[info exists ::env(USED_SPARES)] ? $::env(USED_SPARES) : ""}]
+if {$used_list ne ""} {
+  set channel [open $used_list]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    if {![llength $words] || [string match #* [lindex $words 0]]} {
+      continue
+    }
+    if {[llength $words] < 3} {
+      error "check_spares: $used_list line $number is not understood: $line"
+    }
+    if {[dict exists $used [lindex $words 0]]} {
+      error "check_spares: $used_list line $number lists [lindex $words 0] a second time"
+    }
+    dict set used [lindex $words 0] [lindex $words 1]
+  }
+  close $channel
+  if {![dict size $used]} {
+    error "check_spares: $used_list lists no used spare cells"
+  }
+
+  set unknown {}
+  dict for {name master} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare_\d+_\d+_[a-z]+_\d+$} $name] || [string match *_tie_* $name] ||
+        [[$inst getMaster] getName] ne $master} {
+      lappend unknown $name
+    }
+  }
+  result [expr {[llength $unknown] == 0}] \
+    "[llength $unknown] of [dict size $used] listed cells not a spare gate or flop of the listed master [lrange $unknown 0 3]"
+}
+
 set share [expr {$other_area > 0 ? 100.0 * $spare_area / $other_area : 0.0}]
 result [expr {$share >= $share_min && $share <= $share_max}] \
   [format "%.1f um2, %.2f%% of the other cells' %.0f um2" $spare_area $share $other_area]
@@ -145,6 +188,23 @@ proc gated_from_port {net} {
 set untied {}
 set unclocked {}
 set in_use {}
+
+# Tie nets of every group
+set tie_nets [dict create]
+dict for {place insts} $groups {
+  foreach inst $insts {
+    if {[string match *_tie_* [$inst getName]]} {
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          dict set tie_nets [[$term getNet] getName] 1
+        }
+      }
+    }
+  }
+}
+set still_tied {}
+set unloaded {}
+set unlisted {}
 dict for {place insts} $groups {
   set low "NULL"
   foreach inst $insts {
@@ -157,15 +217,26 @@ dict for {place insts} $groups {
     }
   }
   foreach inst $insts {
+    set is_used [dict exists $used [$inst getName]]
     foreach term [$inst getITerms] {
       set pin "[$inst getName]/[[$term getMTerm] getName]"
       if {[$term isOutputSignal] && ![string match *_tie_* [$inst getName]]} {
-        if {[$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+        set loaded [expr {[$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1}]
+        if {$loaded} {
           lappend in_use $pin
+        }
+        if {$is_used && !$loaded} {
+          lappend unloaded $pin
+        } elseif {$loaded && !$is_used} {
+          lappend unlisted $pin
         }
       } elseif {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"} {
         if {![gated_from_port [$term getNet]]} {
           lappend unclocked $pin
+        }
+      } elseif {[$term isInputSignal] && $is_used} {
+        if {[$term getNet] eq "NULL" || [dict exists $tie_nets [[$term getNet] getName]]} {
+          lappend still_tied $pin
         }
       } elseif {[$term isInputSignal]} {
         if {$low eq "NULL" || [$term getNet] ne $low} {
@@ -178,6 +249,13 @@ dict for {place insts} $groups {
 result [expr {[llength $untied] == 0}] "[llength $untied] inputs not on their group's tie cell [lrange $untied 0 3]"
 result [expr {[llength $unclocked] == 0}] "[llength $unclocked] flops not clocked from clk through one gate [lrange $unclocked 0 3]"
 puts "spares in use: [llength $in_use] outputs drive a load [lrange $in_use 0 3]"
+if {$used_list ne ""} {
+  result [expr {[llength $still_tied] == 0}] \
+    "[llength $still_tied] inputs of used cells on a tie net or open [lrange $still_tied 0 3]"
+  result [expr {[llength $unloaded] == 0}] "[llength $unloaded] outputs of used cells drive no load [lrange $unloaded 0 3]"
+  result [expr {[llength $unlisted] == 0}] \
+    "[llength $unlisted] outputs of spares not listed as used drive a load [lrange $unlisted 0 3]"
+}
 
 # =============================================================================
 # Spread
@@ -281,9 +359,15 @@ if {[info exists ::env(SPARES_LIST)]} {
   puts $out "# [dict size $groups] groups on a $columns x $rows grid over the core, [llength [lindex [dict values $groups] 0]] cells each."
   puts $out "# Every input is tied low by the group's tie cell, and the flop takes the gated clock of the flops nearest it."
   puts $out "# Outputs are open. Places are lower-left corners in um, R0."
+  if {$used_list ne ""} {
+    puts $out "# The [dict size $used] cells in use, listed in [file tail $used_list], are left out."
+  }
   puts $out [format "# %-8s %-26s %-22s %9s %9s" group instance master x y]
   foreach place [lsort -dictionary [dict keys $groups]] {
     foreach inst [lsort -dictionary [lmap inst [dict get $groups $place] {$inst getName}]] {
+      if {[dict exists $used $inst]} {
+        continue
+      }
       set inst [$block findInst $inst]
       lassign [$inst getLocation] x y
       puts $out [format "  %-8s %-26s %-22s %9.3f %9.3f" [join $place ,] [$inst getName] [[$inst getMaster] getName] \
