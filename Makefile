@@ -638,6 +638,8 @@ test-check-floorplan:
 CHECK_SPARES     = CHECK_CONFIG=flow/config.mk openroad -no_init -no_splash -exit scripts/check_spares.tcl
 SPARES_DEF      ?= $(PLACED_DEF)
 SPARES_BAD_DIR   = $(BUILD_DIR)/spares_bad
+USED_SPARES_CASE = tests/cases/used_spares.txt
+USED_SPARES_EDIT = python3 tests/cases/used_spares_edit.py $(USED_SPARES_CASE)
 
 .PHONY: check-spares test-check-spares
 
@@ -658,6 +660,25 @@ test-check-spares: $(PLACED_DEF)
 	grep -q "^FAIL spares: 1 inputs not on their group's tie cell spare_2_2_nand_0/A$$" $(SPARES_BAD_DIR)/check.log
 	grep -q "^FAIL spares: 1 flops not clocked from clk through one gate spare_5_3_flop_0/CLK$$" $(SPARES_BAD_DIR)/check.log
 	grep "^FAIL" $(SPARES_BAD_DIR)/check.log
+
+# The placed block wired like the bypass ECO must pass with its used spares
+# listed, and leave them out of the spares that remain. Without the list
+# its used inputs are off their tie.
+	$(USED_SPARES_EDIT) $< $(SPARES_BAD_DIR)/used.def
+	CHECK_DEF=$(SPARES_BAD_DIR)/used.def USED_SPARES=$(USED_SPARES_CASE) SPARES_LIST=$(SPARES_BAD_DIR)/used_remaining.txt \
+	  $(CHECK_SPARES) > $(SPARES_BAD_DIR)/used.log 2>&1
+	grep -q "^PASS spares: 0 inputs of used cells on a tie net or open $$" $(SPARES_BAD_DIR)/used.log
+	test $$(grep -c " spare_" $(SPARES_BAD_DIR)/used_remaining.txt) -eq 1075
+	! grep -E " (spare_2_4_flop_0|spare_2_4_inverter_0|spare_7_2_nand_0) " $(SPARES_BAD_DIR)/used_remaining.txt
+	! CHECK_DEF=$(SPARES_BAD_DIR)/used.def $(CHECK_SPARES) > $(SPARES_BAD_DIR)/unlisted.log 2>&1
+	grep -q "^FAIL spares: 6 inputs not on their group's tie cell spare_2_4_flop_0/D" $(SPARES_BAD_DIR)/unlisted.log
+
+# The same with the used flop left off its chain, its scan input still tied
+	$(USED_SPARES_EDIT) --off-chain $< $(SPARES_BAD_DIR)/off_chain.def
+	! CHECK_DEF=$(SPARES_BAD_DIR)/off_chain.def USED_SPARES=$(USED_SPARES_CASE) $(CHECK_SPARES) \
+	  > $(SPARES_BAD_DIR)/off_chain.log 2>&1
+	grep -q "^FAIL spares: 1 inputs of used cells on a tie net or open spare_2_4_flop_0/SI$$" $(SPARES_BAD_DIR)/off_chain.log
+	grep -h "^FAIL" $(SPARES_BAD_DIR)/unlisted.log $(SPARES_BAD_DIR)/off_chain.log
 
 # The floorplan with one tap's supply pin taken off must fail.
 test-check-supply: $(FLOORPLAN_ODB)
@@ -773,6 +794,7 @@ SCAN_DESCRIPTION ?= $(VIEWS_DIR)/rideau_tnr_scan.txt
 SCAN_COMPARE_ARGS = --chains $(SCAN_CHAIN_COUNT) --max-length $(SCAN_MAX_LENGTH)
 SCAN_COMPARE     = python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) $(USED_SPARES_ARG)
 SCAN_BAD_DIR     = $(CHECK_DIR)/scan_bad
+SCAN_USED_DIR    = $(CHECK_DIR)/scan_used
 
 define scan_shift
 	mkdir -p $(2)
@@ -787,8 +809,9 @@ check-scan: $(SCAN_NETLIST) $(SCAN_DESCRIPTION) $(USED_SPARES) $(CHECK_DIR)/mode
 	$(SCAN_COMPARE) $(SCAN_DESCRIPTION) $(SCAN_NETLIST) $(CHECK_DIR)/scan/response.txt | tee $(CHECK_DIR)/scan/check.log
 
 # The bad cases are judged against the description of the good netlist and
-# reuse its shift response, so check-scan runs first.
-test-check-scan: check-scan
+# reuse its shift response, so check-scan runs first. The case of a used
+# spare flop starts from release 2.0's netlist, whatever block is checked.
+test-check-scan: check-scan $(ECO_NETLIST)
 	mkdir -p $(SCAN_BAD_DIR)
 
 # Netlist with one scan input tied low
@@ -812,8 +835,49 @@ test-check-scan: check-scan
 	  > $(SCAN_BAD_DIR)/order.log
 	grep -qE "^ +10 .*flop list differs from the netlist at position 1" $(SCAN_BAD_DIR)/order.log
 
-	grep -hE "^ +[0-9]+ .*(trace|differs)|^FAIL" $(SCAN_BAD_DIR)/check.log $(SCAN_BAD_DIR)/parity.log \
-	  $(SCAN_BAD_DIR)/order.log
+# Netlist wired like the bypass ECO, which passes with its used spares listed
+# and fails on its flop count without them
+	mkdir -p $(SCAN_USED_DIR)
+	$(USED_SPARES_EDIT) $(ECO_NETLIST) $(SCAN_USED_DIR)/netlist.v
+	python3 scripts/check_scan.py describe $(SCAN_USED_DIR)/netlist.v $(SCAN_USED_DIR)/scan.txt \
+	  --chains $(SCAN_CHAIN_COUNT) --used-spares $(USED_SPARES_CASE)
+	$(call scan_shift,$(SCAN_USED_DIR)/netlist.v,$(SCAN_USED_DIR))
+	python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) --used-spares $(USED_SPARES_CASE) $(SCAN_USED_DIR)/scan.txt \
+	  $(SCAN_USED_DIR)/netlist.v $(SCAN_USED_DIR)/response.txt > $(SCAN_USED_DIR)/check.log
+	grep -q "^used spare spare_2_4_flop_0 (filter_bypass register) on chain 21 at position 527 of 622$$" \
+	  $(SCAN_USED_DIR)/check.log
+	grep "^PASS scan: $(SCAN_CHAIN_COUNT) chains, 18652 flops" $(SCAN_USED_DIR)/check.log
+	! python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) $(SCAN_USED_DIR)/scan.txt $(SCAN_USED_DIR)/netlist.v \
+	  $(SCAN_USED_DIR)/response.txt > $(SCAN_BAD_DIR)/unlisted.log
+	grep -q "^FAIL scan: 18652 flops described, 18651 flops in the netlist$$" $(SCAN_BAD_DIR)/unlisted.log
+
+# The same netlist with the used flop left off its chain: no description is
+# written from it, and it fails against the description of the good one.
+	mkdir -p $(SCAN_BAD_DIR)/off_chain
+	$(USED_SPARES_EDIT) --off-chain $(ECO_NETLIST) $(SCAN_BAD_DIR)/off_chain/netlist.v
+	! python3 scripts/check_scan.py describe $(SCAN_BAD_DIR)/off_chain/netlist.v $(SCAN_BAD_DIR)/off_chain/scan.txt \
+	  --chains $(SCAN_CHAIN_COUNT) --used-spares $(USED_SPARES_CASE) > $(SCAN_BAD_DIR)/off_chain/describe.log 2>&1
+	grep -q "no description written, used spare flop spare_2_4_flop_0 is on no chain" \
+	  $(SCAN_BAD_DIR)/off_chain/describe.log
+	$(call scan_shift,$(SCAN_BAD_DIR)/off_chain/netlist.v,$(SCAN_BAD_DIR)/off_chain)
+	! python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) --used-spares $(USED_SPARES_CASE) $(SCAN_USED_DIR)/scan.txt \
+	  $(SCAN_BAD_DIR)/off_chain/netlist.v $(SCAN_BAD_DIR)/off_chain/response.txt > $(SCAN_BAD_DIR)/off_chain/check.log
+	grep -q "^FAIL scan: used spare flop spare_2_4_flop_0 is on no chain$$" $(SCAN_BAD_DIR)/off_chain/check.log
+
+# The used flop put last on chain 21, where it takes the port's register
+	mkdir -p $(SCAN_BAD_DIR)/at_scan_out
+	$(USED_SPARES_EDIT) --at-scan-out $(ECO_NETLIST) $(SCAN_BAD_DIR)/at_scan_out/netlist.v
+	python3 scripts/check_scan.py describe $(SCAN_BAD_DIR)/at_scan_out/netlist.v $(SCAN_BAD_DIR)/at_scan_out/scan.txt \
+	  --chains $(SCAN_CHAIN_COUNT) --used-spares $(USED_SPARES_CASE)
+	$(call scan_shift,$(SCAN_BAD_DIR)/at_scan_out/netlist.v,$(SCAN_BAD_DIR)/at_scan_out)
+	! python3 scripts/check_scan.py compare $(SCAN_COMPARE_ARGS) --used-spares $(USED_SPARES_CASE) \
+	  $(SCAN_BAD_DIR)/at_scan_out/scan.txt $(SCAN_BAD_DIR)/at_scan_out/netlist.v $(SCAN_BAD_DIR)/at_scan_out/response.txt \
+	  > $(SCAN_BAD_DIR)/at_scan_out/check.log
+	grep -qE "^ +21 .*spare spare_2_4_flop_0 drives scan_out\[21\]" $(SCAN_BAD_DIR)/at_scan_out/check.log
+
+	grep -hE "^ +[0-9]+ .*(trace|differs|drives)|^FAIL" $(SCAN_BAD_DIR)/check.log $(SCAN_BAD_DIR)/parity.log \
+	  $(SCAN_BAD_DIR)/order.log $(SCAN_BAD_DIR)/unlisted.log $(SCAN_BAD_DIR)/off_chain/check.log \
+	  $(SCAN_BAD_DIR)/at_scan_out/check.log
 
 # Reset to known outputs
 RESET_BENCH = tests/reset/reset_x_tb.sv +seed=$(RESET_SEED)
