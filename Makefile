@@ -416,8 +416,13 @@ $(ECO_DIR)/layout.png: $(ECO_DEF)
 	  -rd width=800 > $@.log 2>&1
 	test -s $@
 
-$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl flow/clock_groups.tcl \
-    flow/check_supply.tcl flow/config.mk constraints/func.sdc flow/flow.sdc
+ECO_INPUTS = $(FINAL_ODB) flow/eco.tcl flow/read_corners.tcl flow/clock_groups.tcl flow/check_supply.tcl flow/config.mk \
+             constraints/func.sdc flow/flow.sdc
+
+$(STAMP_DIR)/eco.sha: $(FINAL_ODB) FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) $(ECO_NETLIST) &: $(STAMP_DIR)/eco.sha $(FINAL_ODB)
 	mkdir -p $(ECO_DIR)
 	STAGE_ODB=$(FINAL_ODB) STAGE_SPEF=$(RESULTS_DIR)/6_final.spef STAGE_SDC=flow/flow.sdc PROJECT_SDC=constraints/func.sdc \
 	  ECO_DIR=$(ECO_DIR) \
@@ -455,9 +460,13 @@ eco2-layout: $(ECO2_GDS) $(ECO2_FINAL_V) $(ECO2_DIR)/layout.png $(ECO2_DIR)/cloc
 # The stage starts from the database after release 2.0's own ECO stage.
 # Only the rerouted nets are taken from the routed DEF; every other net keeps
 # release 2.0's wiring, and the database is read back from the spliced DEF.
-$(ECO2_ODB) $(ECO2_DEF) $(ECO2_SPEF) $(ECO2_FINAL_V) $(ECO2_USED) &: $(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) \
-    flow/bypass_eco.tcl flow/bypass_eco_finish.tcl scripts/def_splice.py flow/read_corners.tcl flow/config.mk \
-    constraints/func.sdc constraints/shift.sdc
+ECO2_INPUTS = $(ECO_ODB) $(ECO_DEF) $(ECO_SPEF) flow/bypass_eco.tcl flow/bypass_eco_finish.tcl scripts/def_splice.py \
+              flow/read_corners.tcl flow/config.mk constraints/func.sdc constraints/shift.sdc
+
+$(STAMP_DIR)/eco2.sha: $(ECO_ODB) FORCE
+	$(call content_stamp,$(ECO2_INPUTS))
+
+$(ECO2_ODB) $(ECO2_DEF) $(ECO2_SPEF) $(ECO2_FINAL_V) $(ECO2_USED) &: $(STAMP_DIR)/eco2.sha $(ECO_ODB)
 	rm -rf $(ECO2_DIR)/6_final.* $(ECO2_DIR)/routed_held.def && mkdir -p $(ECO2_DIR)
 	STAGE_ODB=$(ECO_ODB) STAGE_SPEF=$(ECO_SPEF) STAGE_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
 	  ECO_DIR=$(ECO2_DIR) THREADS=$(THREADS) $(ECO_SETTINGS) \
@@ -750,10 +759,11 @@ ECO2_VARS = BLOCK_DIR=$(ECO2_DIR) CHECK_JSON=$(ECO2_JSON) RESET_NETLIST=$(ECO2_N
             CLOSURE_DIR=$(ECO2_DIR)/closure CLOSURE_MARKED=$(ECO2_USED) \
             TOP_DIR=$(ECO2_DIR)/top_trial TOP_BAD_DIR=$(ECO2_DIR)/top_trial_bad \
             VIEW_PORTS_DIR=$(ECO2_DIR)/view_ports VIEW_PORTS_BAD_DIR=$(ECO2_DIR)/view_ports_bad \
-            ECO_BLOCK_CHECKS="check-lef-pins test-lef-pins check-gds-layers test-gds-layers" \
+            SPARES_DEF=$(ECO2_DEF) \
+            ECO_BLOCK_CHECKS="check-spares check-lef-pins test-lef-pins check-gds-layers test-gds-layers" \
             SIGNOFF_CONFIG=signoff/rideau_tnr_eco2.toml SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT)
 
-.PHONY: signoff-base signoff-eco2 views-eco2
+.PHONY: signoff-base signoff-eco2 views-eco2 block-checks-eco2
 
 signoff:
 	$(MAKE) --no-print-directory signoff-base
@@ -766,6 +776,10 @@ signoff-base: final eco proofs
 signoff-eco2: $(ECO2_JSON)
 	$(MAKE) --no-print-directory $(ECO2_VARS) eco2-layout eco2-synth eco2-compare test-eco2-compare
 	$(MAKE) --no-print-directory $(ECO2_VARS) signoff-block
+
+# The own checks of release 2.1 alone, without the sign-off command
+block-checks-eco2: $(ECO2_JSON)
+	$(MAKE) --no-print-directory $(ECO2_VARS) -k block-checks
 
 # Hand-off views of release 2.1, in $(ECO2_DIR)/views
 views-eco2: $(ECO2_JSON)
