@@ -277,8 +277,32 @@ behind it and does not change the gains of the running stripe.
 4.4 STRIPE
 ----------
 
-A STRIPE packet has length 1. Its word holds S in [11:0], the reference enable
-in [12] and the CFA field in [14:13]. The other bits are ignored.
+A STRIPE packet has length 1. Its word holds the fields in the following
+table. The other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [11:0]
+     - S, the stripe height in quad rows
+   * - [12]
+     - reference enable
+   * - [14:13]
+     - CFA field
+   * - [15]
+     - ``filter_bypass`` (from release 2.1; ignored up to release 2.0)
+
+In a stripe with the reference enabled and ``filter_bypass`` set, the block
+takes its 256 S reference quads and computes the statistics exactly as in a
+filtered stripe, but every output quad is the current quad unchanged, as in a
+stripe with the reference disabled. With the reference disabled the bit
+changes nothing. The bit is loaded with the other fields at the STRIPE packet
+that starts a stripe, a reset clears it, and a malformed STRIPE packet leaves
+it unchanged. Software written for release 2.0 or earlier must keep bit [15]
+at zero to keep that release's output: release 2.1 sends such a stripe
+unfiltered and counts no error.
 
 A STRIPE packet waits until the previous stripe has sent its last quad and its
 STATS packet, and until the last gain write has finished. It then starts one

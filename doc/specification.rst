@@ -222,7 +222,10 @@ pixels, and G is the gain of the quad's tile (64 is unity).
    o  = clamp(rnd(z * inverse_scale[n], 24) + black_level[n], 0, 4095)
 
 The output pixel is o. In a stripe with the reference disabled, the output
-quad is the current quad unchanged, and d is taken as 0.
+quad is the current quad unchanged, and d is taken as 0. From release 2.1 the
+output quad is also the current quad in a stripe with ``filter_bypass`` set
+(interface, Section 4.4), while d and the statistics of Section 4.5 are those
+of a filtered stripe.
 
 4.5 Statistics
 --------------
@@ -1300,3 +1303,90 @@ ns. The grade's changes are listed in the following table.
    * - Clock tree with gated groups balanced; spare flops on gated clocks;
        SRAM clock lead
      - 7.1, 9.1
+
+13. Release 2.1
+===============
+
+Release 2.1 adds the filter bypass bit of the interface, Section 4.4, to
+release 2.0. Release 2.0 (commit 3c73b06) stays frozen: its RTL and
+testbench are locked as released, and its scripts still build its routed
+database. The change is made in the metal layers alone, with the spare cells
+of Section 8.5, so the masks below the first metal stay release 2.0's.
+
+13.1 RTL and testbench
+----------------------
+
+The RTL and the testbench change through patches in ``eco/`` that the build
+applies to a copy (``make eco2-sources``).
+
+- The decoder holds ``filter_bypass`` in its active set, loaded from bit
+  [15] of the STRIPE word at ``active_load`` and cleared by reset, under the
+  active set's clock gate ``u_cg_active_stripe``.
+- The blender takes ``filter_bypass`` as an input: ``dp_quad`` takes the
+  current quad unless the reference is enabled and the bit is clear.
+  ``dp_diff`` and ``dp_moving`` keep the reference enable alone, so the
+  statistics of a bypassed stripe are those of a filtered one.
+- The model and the testbench take bit [15] into the active set. The new
+  cases run in the packets, edges, reset and control runs. The reset clear
+  is not visible at the ports and is checked by an assertion bound into the
+  decoder in the assertion build.
+
+The synthesis of the patched RTL builds its operators as release 2.0's run
+recorded them, and is compared with release 2.0's synthesized netlist
+(``make eco2-compare``). The only points that differ are the new register
+and ``u_blender.dp_quad[0..47]``, so the equivalence of the ECO's netlist
+with that synthesis can be decided in full.
+
+13.2 Layout
+-----------
+
+``flow/bypass_eco.tcl`` starts from release 2.0's database after its own ECO
+stage. It finds every object by query and stops if a spare is not free or
+the netlist is not the one it expects. The cells used are listed in the
+following table, with their role.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Role
+   * - ``spare_2_4_flop_0``
+     - bypass register
+   * - ``spare_2_4_mux_1``
+     - load at the stripe start, hold otherwise
+   * - ``spare_2_4_nor_1``, ``spare_2_4_inverter_0``
+     - reset gated into the data
+   * - ``spare_2_4_inverter_1``, ``spare_2_4_inverter_2``
+     - complement of the load enable, and of the flop's inverted output
+   * - ``spare_5_3_buffer_1``
+     - repeater of the bit towards the blender
+   * - ``spare_7_2_nand_0``
+     - ``dp_quad`` select, the reference enable AND NOT the bit, inverted
+   * - ``spare_7_2_inverter_1``
+     - ``dp_quad`` select, true
+   * - ``spare_7_2_buffer_0``, ``spare_8_2_buffer_0``
+     - the inverted select to the two halves of its 48 loads
+
+The register is the spare flop on the decoder's state clock
+(``u_cg_state``), 9 to 21 um from the active set's flops. That gate opens in the WAIT
+state, where ``active_load`` rises, and at reset, so the multiplexer loads
+``head_data[15] & ~reset`` when the active set's gate enable is high and
+holds the bit otherwise. No clock wire changes. The flop's inverted output is
+used as it is: the select gate is a NAND of the reference enable and that
+output. Every gate input that reads the reference enable, through its
+buffers and inverters, and feeds only ``dp_quad`` registers moves to the new
+select: 14 read it true and 48 inverted.
+
+The flop joins chain 21 between ``u_packet_decoder.word_index[7]`` and
+``word_index[6]``, which share its clock leaf. The chain grows from 621 to
+622 flops, every ``scan_out`` keeps its register, and the scan description
+and the chain flush follow the new order and inversion. The tie connections
+of the 11 used cells are removed. The other 1,067 spare cells stay tied.
+
+The router moves neighbouring wires to make way, whether or not they are
+``dont_touch``. Every other signal net is therefore held as special wiring
+of exactly its own shapes while the 25 changed nets (11 new, 14 of release
+2.0 with a rewired pin) are routed, and ``scripts/def_splice.py`` then writes
+release 2.0's DEF with only those 25 nets taken from the routed DEF. It stops
+if any held net, cell, pin, row, track, via or supply net differs. The
+database, netlist and parasitics are read back from that DEF.
