@@ -1437,3 +1437,135 @@ ci-flow: test-bench-survivors
 
 test-bench-survivors:
 	$(foreach survivor,$(SURVIVORS),$(call bench_survivor,$(survivor)))
+
+# =============================================================================
+# Release 2.1 testbench
+# =============================================================================
+# The testbench's patch adds the filter bypass cases to the packets, edges,
+# reset and control runs. Each case must fail, with its own message, on an
+# RTL copy that gets the bit wrong: release 2.0's RTL, which ignores it, and
+# copies of the patched RTL under tests/cases.
+ECO2_CHECK_DIR  = $(CHECK_DIR)/eco2
+ECO2_BENCH_DIR  = $(ECO2_CHECK_DIR)/bench
+ECO2_SIGNOFF    = signoff/rideau_tnr_eco2.toml
+CI_ECO2_OUT    ?= build/signoff/ci_eco2
+
+# $(call eco2_run,NAME) gives the plusargs of the bench's run of that test.
+eco2_run = $(shell python3 -c 'import json, sys; print(next(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+             if a.split()[0] == "+test=" + sys.argv[2]))' $(DESIGN_JSON) $(1))
+
+# $(call eco2_sim,copy,test,log) runs one test of the copy's testbench on the
+# copy's RTL and writes its exit status into the log's .status file.
+define eco2_sim
+	status=0 && { $(call run_sim,$(BENCH_TOP),$(addprefix $(1)/,$(RTL_FILES)) $(MACRO_MODELS) \
+	  $(addprefix $(1)/,$(BENCH_FILES)) $(call eco2_run,$(2)) +period_ns=$(CLOCK_PERIOD_NS)) > $(3) 2>&1 || status=$$?; } && \
+	  echo $$status > $(3).status
+endef
+
+# $(call eco2_pass,test,count) runs a test on the patched copy, which must
+# pass and report its count of bypass cases.
+define eco2_pass
+	$(call eco2_sim,$(ECO2_SRC),$(1),$(ECO2_BENCH_DIR)/$(1).log)
+	test $$(cat $(ECO2_BENCH_DIR)/$(1).log.status) -eq 0 || { tail -20 $(ECO2_BENCH_DIR)/$(1).log; exit 1; }
+	tail -1 $(ECO2_BENCH_DIR)/$(1).log | grep -qx "BENCH PASS"
+	test $$(grep -cE "^bypass [a-d]: " $(ECO2_BENCH_DIR)/$(1).log) -eq $(2)
+	grep -H "^bypass [a-d]: " $(ECO2_BENCH_DIR)/$(1).log
+
+endef
+
+# $(call eco2_copy,variant,patch arguments) copies the patched sources and
+# patches the copy's RTL.
+define eco2_copy
+	rm -rf $(ECO2_BENCH_DIR)/$(1) && cp -r $(ECO2_SRC) $(ECO2_BENCH_DIR)/$(1)
+	patch -s -d $(ECO2_BENCH_DIR)/$(1) -p1 $(2)
+
+endef
+
+# $(call eco2_fail,variant,test,error) runs a test on a variant, which must
+# end in BENCH FAIL with a non-zero status and print the error.
+define eco2_fail
+	$(call eco2_sim,$(ECO2_BENCH_DIR)/$(1),$(2),$(ECO2_BENCH_DIR)/$(1)/$(2).log)
+	echo "$(1), test $(2): status $$(cat $(ECO2_BENCH_DIR)/$(1)/$(2).log.status)"
+	test $$(cat $(ECO2_BENCH_DIR)/$(1)/$(2).log.status) -ne 0
+	grep -qx "BENCH FAIL" $(ECO2_BENCH_DIR)/$(1)/$(2).log
+	grep -m1 -E "$(3)" $(ECO2_BENCH_DIR)/$(1)/$(2).log
+
+endef
+
+# Quads other than the current ones, tile words other than the filtered
+# twin's, and words other than the model's
+ECO2_QUAD_ERROR  = stripe [0-9]+ \(reference [01], bypass 1\) row [0-9]+ column [0-9]+: got [0-9a-f]+, current quad [0-9a-f]+$$
+ECO2_TILE_ERROR  = stripe [0-9]+ \(reference 1, bypass 1\) STATS tile [0-9]+: got [0-9a-f]+, filtered stripe [0-9]+ sent [0-9a-f]+$$
+ECO2_MODEL_QUAD  = test [a-z]+ seed [0-9]+, edge [0-9]+, stripe [0-9]+, row [0-9]+ column [0-9]+: expected [0-9a-f]+ packet 0
+ECO2_MODEL_TILE  = test [a-z]+ seed [0-9]+, edge [0-9]+, stripe [0-9]+, STATS tile [0-9]+: expected [0-9a-f]+ packet 1
+
+.PHONY: test-eco2-bench eco2-bench-assertions test-eco2-bench-assertions ci-eco2
+
+test-eco2-bench: eco2-sources
+	rm -rf $(ECO2_BENCH_DIR) && mkdir -p $(ECO2_BENCH_DIR)
+
+# Model's hand-worked cases, then every bypass case on the patched copy
+	$(call run_sim,tnr_model_check,$(ECO2_SRC)/tb/tnr_model_pkg.sv $(ECO2_SRC)/tb/tnr_model_check.sv) \
+	  > $(ECO2_BENCH_DIR)/model.log 2>&1 || { tail -20 $(ECO2_BENCH_DIR)/model.log; exit 1; }
+	tail -1 $(ECO2_BENCH_DIR)/model.log | grep -qx "MODEL PASS"
+	$(call eco2_pass,edges,2)
+	$(call eco2_pass,packets,1)
+	$(call eco2_pass,control,1)
+
+# Release 2.0's RTL sends the bypassed stripes filtered.
+	$(call eco2_copy,no_bypass,-R < eco/rtl.patch)
+	$(call eco2_fail,no_bypass,edges,^ERROR .*: bypass a: $(ECO2_QUAD_ERROR))
+	$(call eco2_fail,no_bypass,packets,^ERROR .*: bypass c: $(ECO2_QUAD_ERROR))
+	$(call eco2_fail,no_bypass,control,^ERROR .*: bypass d: $(ECO2_QUAD_ERROR))
+
+# A bypass that also clears the difference sums changes the statistics.
+	$(call eco2_copy,bypass_also_diff,< tests/cases/bypass_also_diff.patch)
+	$(call eco2_fail,bypass_also_diff,edges,^ERROR .*: bypass a: $(ECO2_TILE_ERROR))
+	$(call eco2_fail,bypass_also_diff,packets,^ERROR .*: bypass c: $(ECO2_MODEL_TILE))
+	$(call eco2_fail,bypass_also_diff,control,^ERROR .*: bypass d: $(ECO2_MODEL_TILE))
+
+# A select on the reference enable XOR the bit filters a stripe that has the
+# bit set and the reference disabled.
+	$(call eco2_copy,bypass_select_xor,< tests/cases/bypass_select_xor.patch)
+	$(call eco2_fail,bypass_select_xor,edges,^ERROR .*: bypass b: $(ECO2_QUAD_ERROR))
+
+# A bit loaded from every STRIPE word at the decoder's head changes a running
+# stripe at an early or malformed STRIPE packet.
+	$(call eco2_copy,bypass_load_at_stripe_word,< tests/cases/bypass_load_at_stripe_word.patch)
+	$(call eco2_fail,bypass_load_at_stripe_word,packets,^ERROR .*: bypass c: $(ECO2_MODEL_QUAD))
+	$(call eco2_fail,bypass_load_at_stripe_word,control,^ERROR .*: bypass d: $(ECO2_MODEL_QUAD))
+
+# Testbench with the RTL's assertions on a copy, and the decoder's check that
+# a reset clears the bit, which the ports cannot show
+ECO2_ASSERT_SRC ?= $(ECO2_SRC)
+ECO2_ASSERT_DIR ?= $(ECO2_CHECK_DIR)/bench_assertions
+ECO2_ASSERT_BAD  = $(ECO2_CHECK_DIR)/bench_assertions_bad
+ECO2_CHECKERS    = tb/tnr_stripe_rows_check.sv tb/tnr_bypass_reset_check.sv
+
+eco2-bench-assertions: eco2-sources
+	$(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(ECO2_ASSERT_SRC)/ \
+	  BENCH_FILES="$(addprefix $(ECO2_ASSERT_SRC)/,$(BENCH_FILES))" \
+	  BENCH_CHECKERS="$(addprefix $(ECO2_ASSERT_SRC)/,$(ECO2_CHECKERS))" BENCH_ASSERT_DIR=$(ECO2_ASSERT_DIR)
+
+# A decoder whose reset leaves the bit as it was passes every output check.
+# Both reset runs, which reset a bypassed stripe, must fail on the check alone
+# with the bit at 1.
+test-eco2-bench-assertions: eco2-sources
+	rm -rf $(ECO2_ASSERT_BAD) && mkdir -p $(ECO2_ASSERT_BAD)
+	cp -r $(ECO2_SRC) $(ECO2_ASSERT_BAD)/src
+	patch -s -d $(ECO2_ASSERT_BAD)/src -p1 < tests/cases/bypass_no_reset_clear.patch
+	! $(MAKE) --no-print-directory eco2-bench-assertions ECO2_ASSERT_SRC=$(ECO2_ASSERT_BAD)/src \
+	  ECO2_ASSERT_DIR=$(ECO2_ASSERT_BAD)/runs > $(ECO2_ASSERT_BAD)/target.log 2>&1
+	test $$($(BENCH_RUNS) | awk '$$1 ~ /^test=reset,/' | wc -l) -eq 2
+	for run in $$($(BENCH_RUNS) | awk '$$1 ~ /^test=reset,/ { print $$1 }'); do \
+	  grep -E "^FAIL $$run .*last line \"BENCH PASS\", errors at [a-z_.]+\.u_bypass_reset_check\.a_bypass_reset_clear \([0-9]+\)$$" \
+	    $(ECO2_ASSERT_BAD)/target.log && \
+	  grep -m1 "filter_bypass 1 in the cycle after a reset" "$(ECO2_ASSERT_BAD)/runs/$$run.log" || exit 1; \
+	done
+
+# The release 2.1 sources, the ECO configuration's checks on them, and the
+# tests of its testbench
+ci-eco2:
+	$(MAKE) --no-print-directory eco2-sources
+	signoff run $(ECO2_SIGNOFF) -D flow=$(BUILD_DIR) --only $(CI_CHECKS) --out $(CI_ECO2_OUT) -j $(THREADS)
+	$(MAKE) --no-print-directory test-eco2-bench eco2-bench-assertions test-eco2-bench-assertions
