@@ -284,6 +284,8 @@ $(ECO2_JSON): $(DESIGN_JSON) $(RTL_FILES) $(TB_FILES) $(ECO2_PATCHES)
 	for patch in $(ECO2_PATCHES); do \
 	  patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	sed -i 's|`include "tb/|`include "$(ECO2_SRC)/tb/|' $(ECO2_SRC)/tb/*.sv
+	! grep -n '`include "tb/' $(ECO2_SRC)/tb/*.sv
 	python3 -c 'import json, re, sys; d = json.load(open(sys.argv[1])); \
 	  text = json.dumps(d, indent=2); \
 	  print(re.sub(r"\"((rtl|tb)/[^\"]*)\"", lambda m: "\"" + sys.argv[2] + "/" + m.group(1) + "\"", text))' \
@@ -956,8 +958,8 @@ ci-draw2:
 # The sign-off checks, the flow and the longest proof share nothing, so they
 # run side by side.
 ci:
-	$(MAKE) --no-print-directory -j5 ci-signoff ci-proofs ci-flow ci-draw2 prove-sram-access bench-assertions \
-	  test-bench-assertions
+	$(MAKE) --no-print-directory -j6 ci-signoff ci-proofs ci-flow ci-draw2 prove-sram-access bench-assertions \
+	  test-bench-assertions ci-eco2
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/pnr $(BUILD_DIR)/stamps $(BUILD_DIR)/equiv $(BUILD_DIR)/early \
