@@ -590,6 +590,15 @@ if {[file size $eco_dir/route_drc.rpt] > 0} {
   fail "the router left violations, see $eco_dir/route_drc.rpt"
 }
 
+# The keep-out's routing obstructions are not in the DEF, so they are kept
+# for the finish step, which reads the block back from the DEF.
+set obstruction_file [open $eco_dir/obstructions.txt w]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  puts $obstruction_file "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $obstruction_file
+
 source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $eco_dir/routed_held.def

@@ -15,6 +15,20 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $eco_dir/6_final.def
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Keep-out obstructions of the start database
+set obstruction_file [open $eco_dir/obstructions.txt]
+foreach line [split [string trim [read $obstruction_file]] "\n"] {
+  lassign $line layer_name x_min y_min x_max y_max
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "bypass_eco: no layer $layer_name"
+  }
+  odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max
+}
+close $obstruction_file
+puts "bypass_eco: [llength [$block getObstructions]] keep-out obstructions"
 
 # =============================================================================
 # Results
