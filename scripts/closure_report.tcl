@@ -185,13 +185,18 @@ if {$check eq "setup"} {
 # =============================================================================
 # Paths through the cells of a later ECO
 # =============================================================================
-# CLOSURE_MARKED names the ECO's cells, one a line. The worst path through
-# any of their pins is reported, so that the new logic is seen even where it
-# is not among the worst endpoints.
+# CLOSURE_MARKED names the ECO's cells, first on each line (# starts a
+# comment). The worst path through any of their pins is reported, so that
+# the new logic is seen even where it is not among the worst endpoints.
 set marked_rows {}
 if {[info exists ::env(CLOSURE_MARKED)] && $::env(CLOSURE_MARKED) ne ""} {
   set marked_file [open $::env(CLOSURE_MARKED)]
-  set marked_names [lsearch -all -inline -not [split [read $marked_file] "\n"] {}]
+  set marked_names {}
+  foreach line [split [read $marked_file] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" [string trim $line]]} {
+      lappend marked_names [lindex $line 0]
+    }
+  }
   close $marked_file
   set marked_pins {}
   foreach name $marked_names {
