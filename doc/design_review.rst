@@ -277,3 +277,87 @@ stripe number was folded into the sources.
      - outline at the freeze at 54%, 32,415 um2, the locked die goal
        (sign-off goals, runs 035 and 036); the scan check with 30 chains of
        at most 622 flops
+
+4. Release 2.1, the filter bypass ECO
+=====================================
+
+Section 13 of the plan (the filter bypass bit, as a metal-only ECO on
+release 2.0) was reviewed once against the requirements, the plan and the
+released project. Five faults were shown, each with a failing case, and each
+is fixed in the plan. The findings and what covers each are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The scan check counts flops named ``spare_*`` as off the chains, so on
+       the ECO's netlist it reports 18,652 flops described against 18,651.
+       The spare check fails every used spare as off its tie, and writes no
+       spare list for the views. Renaming the flop would show as a cell
+       removed and one added.
+     - The scan and spare checks read the stage's list of used spares: a
+       used flop must be on its chain and never its last flop, a used cell
+       off its tie, and the views list the spares left. Each check keeps its
+       failing cases and gains one for a used flop left off its chain.
+     - ``make check-scan``, ``make check-spares`` and the views on the ECO's
+       layout (30 chains, 18,652 flops, the used flop at position 527 of 622
+       on chain 21, 1,067 spares left) and unchanged on release 2.0's;
+       ``make test-check-scan`` and ``make test-check-spares`` with the
+       flop left off its chain (runs 039 and 041)
+   * - M2
+     - medium
+     - The sign-off's lock item wants each configuration to include the
+       locked limits file of its own name, so an ECO configuration that
+       includes the grade's limits fails lock from its first landing.
+     - ``signoff/rideau_tnr_eco2.limits.toml`` is locked with the grade's
+       limits unchanged, and the ECO's configuration includes it.
+     - the lock item of the ECO's configuration in CI (``make ci-eco2``) and
+       in every sign-off run of release 2.1 (runs 040 and 041)
+   * - M3
+     - medium
+     - Moving the flop's clock pin sends both gated clock nets to be rerouted
+       whole, so every sink on them moves by up to 20 ps. Release 2.0 held
+       early groups by resizing, which a metal-only change may not do, and
+       hold at FF stands at +3.5 ps. Release 1.2's one new scan hop failed
+       hold by 2.7 ps at sign-off where the stage's own extraction read
+       +6.0 ps.
+     - A spare flop whose own gate opens at every stripe start and at reset
+       is preferred, with a spare multiplexer holding the bit. Hold of the
+       flop's paths is judged with the sign-off's extraction, against its
+       chain neighbours too.
+     - the flop on the decoder's state clock with a spare AO22 holding the
+       bit, so that no clock wire moves (run 039); hold at FF in both modes
+       and the paths into and through the ECO's cells on the sign-off's
+       extraction (runs 040 and 041)
+   * - M4
+     - low
+     - The testbench has the sign-off's limit of 12 runs, so a new run fails
+       the design check. The bypassed stripe's STATS header carries a
+       stripe number one higher than the filtered stripe's, so a test of
+       equal STATS packets fails. A reset clear of the bit cannot be seen at
+       the ports.
+     - The cases go into the packets, edges, reset and control runs. Only
+       the STATS tile words are compared. The clear is covered by the
+       equivalence with the patched RTL and an assertion bound into the
+       decoder.
+     - ``make test-eco2-bench`` (each new check failing on release 2.0's RTL,
+       on a bypass that also clears ``dp_diff``, on an XOR select and on a
+       bit loaded from every STRIPE word); ``make eco2-bench-assertions`` and
+       ``make test-eco2-bench-assertions``; the sign-off's equivalence of the
+       ECO's netlist with the patched synthesis (runs 040 and 041)
+   * - M5
+     - low
+     - The interface calls bit 15 of the STRIPE word ignored, so software
+       written for release 2.0 may leave it set and would receive unfiltered
+       quads from release 2.1, with no error counted.
+     - The interface and the release notes state the bit's new meaning and
+       that such software must keep it at zero.
+     - the interface, Section 4.4, and the release notes, Section 1
