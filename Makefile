@@ -494,7 +494,7 @@ $(ECO2_DIR)/clock.txt: $(ECO2_ODB) $(ECO2_SPEF) scripts/clock_report.tcl flow/cl
 # The whole block with the used spares marked
 $(ECO2_DIR)/layout.png: $(ECO2_DEF) $(ECO2_USED) flow/picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def_file=$(abspath $<) -rd png_file=$(abspath $@) \
-	  -rd marked_file=$(abspath $(ECO2_USED)) -rd width=800 > $@.log 2>&1
+	  -rd marked_file=$(abspath $(ECO2_USED)) -rd marker_um=3.5 -rd width=800 > $@.log 2>&1
 	test -s $@
 
 # Layers whose shapes differ from release 2.0's GDS: the first metal and

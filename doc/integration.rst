@@ -769,3 +769,91 @@ logic and their outputs to their loads. A used flop joins a scan chain ahead
 of the chain's last flop, and ``rideau_tnr_scan.txt`` lists it in its place
 with its inversion. ``rideau_tnr_spares.txt`` then lists only the spares that
 remain tied, and a comment in its opening lines gives the number left out.
+
+12. Release 2.1
+===============
+
+Release 2.1 adds ``filter_bypass``, bit [15] of the STRIPE word (interface,
+Section 4.4). With the reference enabled and the bit set, a stripe reads its
+reference and sends the statistics of a filtered stripe, but its output
+quads are the current quads unchanged. Camera software can use it to send a
+frame unfiltered at a scene cut while the motion statistics go on. Software
+written for release 2.0 must keep the bit at zero to keep that release's
+output. Nothing else changes at the ports, and the streams, flow control,
+packet lengths and latencies are release 2.0's.
+
+The change is made in metal on release 2.0's layout (specification, Section
+13). Every cell keeps its master and place, so the masks below the first
+metal are release 2.0's, and only M1 to M7 and V1 to V6 change. The spare
+cells used and left are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Cell
+     - Used
+     - Left
+     - Used instances
+   * - ``INVx2_ASAP7_75t_L``
+     - 4
+     - 304
+     - ``spare_2_4_inverter_0`` to ``_2``, ``spare_7_2_inverter_1``
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 153
+     - ``spare_7_2_nand_0``
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 153
+     - ``spare_2_4_nor_1``
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 153
+     - ``spare_2_4_mux_1``
+   * - ``BUFx4_ASAP7_75t_L``
+     - 3
+     - 151
+     - ``spare_5_3_buffer_1``, ``spare_7_2_buffer_0``, ``spare_8_2_buffer_0``
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 76
+     - ``spare_2_4_flop_0``
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 0
+     - 77
+     - none; each still ties its group's cells that are left
+
+Every group keeps its tie cell, and groups 2_4, 5_3, 7_2 and 8_2 keep their
+other cells for a later change. ``rideau_tnr_spares.txt`` of release 2.1
+lists the 1,067 cells left.
+
+At the head, ``make views-eco2`` writes release 2.1's views to
+``build/flow/eco2/views/``, with the names of Section 1. They differ from
+release 2.0's as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - View
+     - Change from release 2.0
+   * - ``rideau_tnr.lef``
+     - none in the outline and the pins (``make check-lef-pins``)
+   * - ``rideau_tnr.gds``
+     - M1 to M7 and V1 to V6 only (``make check-gds-layers``)
+   * - ``rideau_tnr.v``, ``rideau_tnr.spef``
+     - 11 spare cells connected, 25 nets rerouted, 11 of them new; the
+       same 71,438 placed cells
+   * - ``rideau_tnr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - rewritten from the new layout. The pin tables of Sections 2 to 4, the
+       insertion delays and the port budgets that ``scripts/view_summary.py``
+       prints are the same to the digit
+   * - ``rideau_tnr_scan.txt``
+     - chain 21 holds 622 flops, ``spare_2_4_flop_0`` at position 527 among
+       them, and every chain keeps its ``scan_out`` register. The longest
+       chain stays at 622 flops
+   * - ``rideau_tnr_spares.txt``
+     - the 1,067 spare cells left
+   * - ``rideau_tnr_power_*.rpt``
+     - 72.73 mW at full load, 22.07 mW at preview and 3.12 mW at idle

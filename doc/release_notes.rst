@@ -18,17 +18,54 @@ Release  Commit       Runs         Change
                                    on release 1.1's routed block
 2.0      3c73b06      029 to 038   The 1.2 GHz grade (833 ps), with release
                                    1.2's function
+2.1      see below    039 to 041   Filter bypass bit in the STRIPE word, as a
+                                   metal-only ECO on release 2.0's layout
 =======  ===========  ===========  ============================================
 
-Releases 1.0 to 1.2 are the 1.0 GHz grade and release 2.0 the 1.2 GHz
-grade. Release 2.0 is commit 3c73b06, the commit that adds the record of
-run 035. From release 2.0 on the stripe number is part of ``rtl/`` and
-``tb/``, and the patches in ``eco/``, the patched-copy and stripe number ECO
-targets and the 1.0 GHz sign-off configurations are retired. Releases 1.0
-to 1.2 are rebuilt from their own commits (Section 7). The make targets
+Releases 1.0 to 1.2 are the 1.0 GHz grade, and releases 2.0 and 2.1 the
+1.2 GHz grade. Release 2.0 is commit 3c73b06, the commit that adds the record of
+run 035. Release 2.1's commit is the one that adds the record of run 040,
+and the README of later commits names it. From release 2.0 on the stripe number is part of ``rtl/`` and
+``tb/``, and release 1.2's patches, its patched-copy and stripe number ECO
+targets and the 1.0 GHz sign-off configurations are retired. ``eco/`` holds
+release 2.1's patches. Releases 1.0
+to 1.2 are rebuilt from their own commits (Section 8). The make targets
 named in each section are those of that release's commit.
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 adds one field to release 2.0 and changes nothing else at the
+ports: no port, packet length, header field or latency.
+
+1. Bit [15] of the STRIPE word is ``filter_bypass`` (interface, Section
+   4.4). In a stripe with the reference enabled and the bit set, the block
+   reads its 256 S reference quads and computes the statistics exactly as
+   for a filtered stripe, but sends every current quad unchanged. With the
+   reference disabled the bit changes nothing. It is loaded at the STRIPE
+   packet that starts a stripe and cleared by reset.
+2. Software note: up to release 2.0 the interface called bit [15] ignored.
+   Software written for release 2.0 must keep it at zero to keep that
+   release's output, because release 2.1 sends a stripe with the bit set
+   unfiltered and counts no error.
+3. The RTL and the testbench of release 2.0 are locked as released, and the
+   change is made by patches in ``eco/`` that ``make eco2-sources`` applies
+   to a copy. The synthesis of the patched copy is built as release 2.0's
+   was and differs from it only in the new register and the ``dp_quad``
+   cone (``make eco2-compare``).
+4. The layout is release 2.0's with 11 of its spare cells rewired in metal
+   (``flow/bypass_eco.tcl``, specification, Section 13). No cell is added,
+   removed, moved or resized, and only M1 to M7 and vias V1 to V6 change,
+   so the masks below the first metal are release 2.0's. 25 nets were
+   routed, 11 of them new; every other net keeps release 2.0's wiring.
+5. The register joins scan chain 21, which grows from 621 to 622 flops.
+   1,067 spare cells remain for a later change (integration notes, Section
+   12).
+
+The figures of release 2.1 against the grade's targets are given in the
+README, from the record of run 040 and the clean rebuild of run 041.
+
+2. Release 2.0
 ==============
 
 Release 2.0 hands over the views listed in the integration notes, Section
@@ -71,7 +108,7 @@ release run (run 035) and the clean rebuild of the release commit (run
 is met at SS by +16.2 ps and hold at FF by +3.5 ps, the sign-off power is
 81.7 mW and the static drop 0.87%.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 hands over the views of release 1.1, rebuilt from the ECO's
@@ -122,7 +159,7 @@ Sign-off power                         at most 68.9    68.2 mW
 Setup at SS, hold at FF                met             +20.1 ps, +5.1 ps
 =====================================  ==============  =======================
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
@@ -150,7 +187,7 @@ Release 1.1 hands over the views of release 1.0, rebuilt from the new RTL
 7. Hold slack fell from +9.2 to +4.6 ps. The worst hold endpoints are scan
    inputs into the first flop of their chain.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 handed over the views listed in the integration notes, Section
@@ -173,7 +210,7 @@ It changed the following since the first sign-off (run 011).
    added.
 4. The locked limits gained the outline goal, at most 30,155 um2.
 
-5. Power across releases
+6. Power across releases
 ========================
 
 The power of one instance at TT, from the power reports of the views over
@@ -199,17 +236,22 @@ figures are given in a table of their own, from the power reports of run
 release 1.2's figures times 1.32 at TT, and 68.2 mW times 1.2 and 1.1 for
 the sign-off figure.
 
-==============================  ========  ========  ==========  ========
-Run (window)                    2.0       Target    SRAMs       Share of
-                                                                full load
-==============================  ========  ========  ==========  ========
-idle (504 to 3,836 ns)          3.12 mW   3.46 mW   1.03 mW     4.2%
-preview (3,692 to 9,761 ns)     22.06 mW  22.9 mW   6.40 mW     31.4%
-workload (1,151 to 7,974 ns)    72.73 mW  74.8 mW   22.85 mW    100%
-sign-off power figure           81.7 mW   90.0 mW   39.7 mW     n/a
-==============================  ========  ========  ==========  ========
+==============================  ========  ========  ========  ==========  ========
+Run (window)                    2.0       2.1       Target    SRAMs       Share of
+                                                                          full load
+==============================  ========  ========  ========  ==========  ========
+idle (504 to 3,836 ns)          3.12 mW   3.12 mW   3.46 mW   1.03 mW     4.2%
+preview (3,692 to 9,761 ns)     22.06 mW  22.07 mW  22.9 mW   6.40 mW     31.4%
+workload (1,151 to 7,974 ns)    72.73 mW  72.73 mW  74.8 mW   22.85 mW    100%
+sign-off power figure           81.7 mW   81.7 mW   90.0 mW   39.7 mW     n/a
+==============================  ========  ========  ========  ==========  ========
 
-6. Estimates that stand
+The release 2.1 column is from the power reports of its views (run 039) and
+its record (run 040). Its goal for the sign-off figure is release 2.0's plus
+1%, 82.5 mW. The bypass logic moves each window by 0.01 mW at most at TT,
+since the bit and the select change only at a stripe start.
+
+7. Estimates that stand
 =======================
 
 The sign-off command reports each of the following.
@@ -225,7 +267,7 @@ The sign-off command reports each of the following.
 5. The static IR drop feeds each rail at its M9 pin shapes, since a block has
    no bump map.
 
-7. Rebuilding a release
+8. Rebuilding a release
 =======================
 
 Each release is rebuilt exactly from its commit at the thread count of its
@@ -233,9 +275,16 @@ runs.
 
 .. code-block:: sh
 
-   git checkout 3c73b06        # release 2.0; 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
-   mkdir -p /var/cache/rideau_build_2_0 && ln -s /var/cache/rideau_build_2_0 build
+   git checkout <release>      # 2.1 (README), 3c73b06 for 2.0, 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
+   mkdir -p /var/cache/rideau_build_2_1 && ln -s /var/cache/rideau_build_2_1 build
    make signoff THREADS=8
+
+At release 2.1, ``make signoff`` rebuilds release 2.0's database from its
+own scripts, signs it off in the grade's configuration, then applies the
+metal ECO and signs off release 2.1 in ``rideau_tnr_eco2``. Release 2.0
+alone is rebuilt from its own commit, 3c73b06, whose ``make signoff``
+builds and signs off the grade only; its layout is the start of release
+2.1's and comes out the same from both commits.
 
 Release 2.0 was rebuilt so from a clean checkout with an empty build
 folder (run 036). It gave SIGNOFF PASS with every own check and failing

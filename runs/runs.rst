@@ -363,6 +363,24 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - n/a
+   * - 039
+     - 3045df3 on release 2.0's database of run 033
+     - metal-only ECO of the filter bypass: 11 spare cells, 25 nets routed with every other net held, own checks on the ECO's layout and views
+     - +10.3 (stage's extraction)
+     - 0
+     - +4.8 (stage's extraction)
+     - 0
+     - 0
+     - 17,580 (57%)
+   * - 040
+     - 3045df3 on the build of run 039
+     - record of release 2.1: SIGNOFF PASS, 29 checks passed, no cell added, removed, moved or resized
+     - +16.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 17,580 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
@@ -373,7 +391,8 @@ RTL of release 1.1, in which each SRAM has a clock gate of its own, and runs
 021 and 022 are release 1.1 (commit 641e0ea). Runs 023 to 026 are of release
 1.2, the stripe number ECO on release 1.1's layout. Runs 027 and 028 change
 the testbench only, and run 028 rebuilt both releases' layouts as released.
-Runs from 029 on are of the 1.2 GHz grade (833 ps), release 2.0.
+Runs 029 to 038 are of the 1.2 GHz grade (833 ps), release 2.0, and runs
+from 039 on of release 2.1, the filter bypass ECO in metal on release 2.0.
 The proofs of the stripe number and of the equivalent mutants have records
 of their own, "Proof: stripe number wrap", "Proof: the surviving mutant of
 run 021" and "Mutant survivors: memory wrapper, blender, aligner and search".

@@ -62,3 +62,24 @@ rideau_tnr_eco1,setup_slack_ns,0.020134
 rideau_tnr_eco1,synth_cells,55705
 rideau_tnr_eco1,timed_endpoints,65599
 rideau_tnr_eco1,wire_length_um,315123
+rideau_tnr_eco2,bench_idle_end_ns,3836
+rideau_tnr_eco2,bench_idle_start_ns,504
+rideau_tnr_eco2,bench_load_end_ns,7974
+rideau_tnr_eco2,bench_load_start_ns,1151
+rideau_tnr_eco2,bench_preview_end_ns,9761
+rideau_tnr_eco2,bench_preview_start_ns,3692
+rideau_tnr_eco2,bench_quads_per_kcycle,1000
+rideau_tnr_eco2,bench_tall_end_ns,437882
+rideau_tnr_eco2,bench_tall_start_ns,1151
+rideau_tnr_eco2,cell_area_um2,11962.6
+rideau_tnr_eco2,core_area_um2,30847.8
+rideau_tnr_eco2,die_area_um2,32414.8
+rideau_tnr_eco2,excepted_endpoints,0
+rideau_tnr_eco2,exceptions,2
+rideau_tnr_eco2,hold_slack_ns,0.003649
+rideau_tnr_eco2,period_ns,0.833
+rideau_tnr_eco2,power_mw,81.6867
+rideau_tnr_eco2,setup_slack_ns,0.016147
+rideau_tnr_eco2,synth_cells,61874
+rideau_tnr_eco2,timed_endpoints,75479
+rideau_tnr_eco2,wire_length_um,352155
