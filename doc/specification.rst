@@ -1390,3 +1390,38 @@ of exactly its own shapes while the 25 changed nets (11 new, 14 of release
 release 2.0's DEF with only those 25 nets taken from the routed DEF. It stops
 if any held net, cell, pin, row, track, via or supply net differs. The
 database, netlist and parasitics are read back from that DEF.
+
+13.3 Sign-off
+-------------
+
+Release 2.1 has its own configuration, ``signoff/rideau_tnr_eco2.toml``,
+which includes the locked ``signoff/rideau_tnr_eco2.limits.toml``: the
+grade's limits unchanged, with the die goal of 32,415 um2. Its design
+description is the patched copy's, its synthesis the patched RTL's, and its
+layout the ECO stage's. Its ``[frozen]`` table starts from release 2.0's DEF
+after its own ECO stage and keeps the ports, pins, pin order, outline,
+placement and base layers; the netlist, the logic and the clock sinks change
+by design. Its goals are the ECO's targets, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+   * - cells added, removed, moved, resized
+     - none
+   * - sign-off power figure
+     - 82.5 mW, release 2.0's 81.7 mW plus 1%
+   * - die area
+     - 32,415 um2, the grade's goal
+   * - throughput
+     - 1000 quads per kcycle
+
+Beside the sign-off command, the project's own checks run on the ECO's layout
+and views: idle, preview and workload power against the grade's targets at TT
+(3.46, 22.9 and 74.8 mW), gated flops of at least 90%, SLVT of at most 32%,
+the keep-out clear on M1 to M5, SRAM clock leads of 40 to 60 ps, the scan and
+spare checks with the list of used spares, the abstract's pins and outline
+against release 2.0's (``make check-lef-pins``), the GDS layers against
+release 2.0's (``make check-gds-layers``), the closure report with the worst
+paths into and through the used cells, and the views' port timing.
