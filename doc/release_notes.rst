@@ -18,14 +18,15 @@ Release  Commit       Runs         Change
                                    on release 1.1's routed block
 2.0      3c73b06      029 to 038   The 1.2 GHz grade (833 ps), with release
                                    1.2's function
-2.1      see below    039 to 041   Filter bypass bit in the STRIPE word, as a
+2.1      288de42      039 to 041   Filter bypass bit in the STRIPE word, as a
                                    metal-only ECO on release 2.0's layout
 =======  ===========  ===========  ============================================
 
 Releases 1.0 to 1.2 are the 1.0 GHz grade, and releases 2.0 and 2.1 the
 1.2 GHz grade. Release 2.0 is commit 3c73b06, the commit that adds the record of
-run 035. Release 2.1's commit is the one that adds the record of run 040,
-and the README of later commits names it. From release 2.0 on the stripe number is part of ``rtl/`` and
+run 035. Release 2.1 is commit 288de42, which run 041 rebuilt and signed off
+from a clean checkout; it adds the text of the specification's Section 13.3
+to the commit of run 040's record, 4a094aa, and builds the same files. From release 2.0 on the stripe number is part of ``rtl/`` and
 ``tb/``, and release 1.2's patches, its patched-copy and stripe number ECO
 targets and the 1.0 GHz sign-off configurations are retired. ``eco/`` holds
 release 2.1's patches. Releases 1.0
@@ -63,7 +64,8 @@ ports: no port, packet length, header field or latency.
    12).
 
 The figures of release 2.1 against the grade's targets are given in the
-README, from the record of run 040 and the clean rebuild of run 041.
+README, from the clean rebuild of run 041, whose figures equal the record
+of run 040.
 
 2. Release 2.0
 ==============
@@ -275,7 +277,7 @@ runs.
 
 .. code-block:: sh
 
-   git checkout <release>      # 2.1 (README), 3c73b06 for 2.0, 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
+   git checkout <release>      # 288de42 for 2.1, 3c73b06 for 2.0, 203f49b for 1.2, 641e0ea for 1.1, dc563b3 for 1.0
    mkdir -p /var/cache/rideau_build_2_1 && ln -s /var/cache/rideau_build_2_1 build
    make signoff THREADS=8
 
@@ -289,7 +291,11 @@ builds and signs off the grade only; its layout is the start of release
 Release 2.0 was rebuilt so from a clean checkout with an empty build
 folder (run 036). It gave SIGNOFF PASS with every own check and failing
 case passing, and its routed DEF, netlist and extraction came out equal
-byte for byte to those of run 033.
+byte for byte to those of run 033. Release 2.1 was rebuilt so at 288de42
+(run 041), with SIGNOFF PASS for both configurations, and release 2.0's
+commit was rebuilt beside it: its synthesized netlist and its DEF, netlist
+and extraction after the timing ECO stage were equal byte for byte to
+those that release 2.1's rebuild started from.
 
 The stages repeat exactly only at the same thread count. The sign-off
 command's lock item compares the checkout with the current lock, which now

@@ -381,6 +381,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 17,580 (57%)
+   * - 041
+     - 288de42 (release 2.1), clean checkout, THREADS=8; 3c73b06 beside it
+     - clean rebuild with make signoff: SIGNOFF PASS for both configurations, every own check and failing case passed, release bars of rideau_tnr_eco2 passed; release 2.0's layout equal byte for byte from both commits
+     - +16.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 17,580 (57%)
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved

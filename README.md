@@ -26,14 +26,20 @@ statistics but sends the current quads unchanged (interface, Section 4.4).
 Release 2.0's RTL and testbench stay as released, and the change comes in
 as patches in `eco/` (specification, Section 13).
 
-- The ECO's configuration, `rideau_tnr_eco2`, gave SIGNOFF PASS and wrote
-  its record of main figures (run 040): no cell added, removed, moved or
-  resized, base layers kept, 25 nets rerouted, sign-off power 81.69 mW
-  against at most 82.5 mW.
+**Release 2.1 is signed off at commit 288de42** (runs 039 to 041). Its
+figures below come from that commit's clean rebuild (run 041), which
+equal the record of run 040.
+
+- `make signoff THREADS=8` from a clean checkout with an empty build
+  folder gave SIGNOFF PASS for both configurations, `rideau_tnr_1200` and
+  `rideau_tnr_eco2`, with every own check and failing case passing, and
+  the ECO's release bars (`--release`) passed (run 041).
+- No cell added, removed, moved or resized, base layers kept, 25 nets
+  rerouted, sign-off power 81.69 mW against at most 82.5 mW.
 - The layers that differ from release 2.0's GDS are M1 to M7 and V1 to V6;
-  no layer below the first metal differs (run 039).
-- The release bars of `rideau_tnr_eco2` and the clean rebuild of both
-  configurations with `make signoff THREADS=8` are run 041.
+  no layer below the first metal differs (runs 039 and 041).
+- Release 2.0 rebuilt from its own commit gave a layout equal byte for byte
+  to the one that release 2.1 starts from (run 041).
 
 **Release 2.0, the 1.2 GHz grade (833 ps), is signed off at commit
 3c73b06** (runs 035 and 036) and stays buildable from that commit. Its
@@ -44,29 +50,30 @@ are in the release notes, `doc/release_notes.rst`.
 
 ## Targets and results
 
-Figures of release 2.1 are from its record, run 040, unless the row names
-another run; release 2.0's are from its release run, run 035. The SRAM has
+Figures of release 2.1 are from its clean rebuild at commit 288de42, run
+041, which equal its record (run 040), unless the row names another run;
+release 2.0's are from its release run, run 035. The SRAM has
 a typical view only, so its paths and power are estimates.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
 | Clock, functional mode | 833 ps at SS, 0.63 V, 100 C | setup +16.1 ps | +16.2 ps | sign-off slack |
 | Hold | FF, 8 ps uncertainty | +3.6 ps | +3.5 ps | sign-off slack |
-| Hold of the new paths | FF, both modes | +32.3 ps | n/a | `make closure` on sign-off's extraction, run 040 |
+| Hold of the new paths | FF, both modes | +32.3 ps | n/a | `make closure` on sign-off's extraction, runs 040 and 041 |
 | Scan shift mode | 100 MHz | setup +6,649 ps, hold met | setup +6,649 ps, hold met | sign-off slack |
 | Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 29.5 ps | met, port skew 29.5 ps | sign-off clocks |
-| SRAM clock lead | 40 to 60 ps | 48.1 to 51.6 ps | 48.1 to 51.6 ps | `make check-limits`, runs 039 and 036 |
+| SRAM clock lead | 40 to 60 ps | 48.1 to 51.6 ps | 48.1 to 51.6 ps | `make check-limits`, runs 041 and 036 |
 | Throughput | 1000 quads per kcycle | 1000 | 1000 | testbench run `workload` |
 | ECO: cells added, removed, moved, resized | none | 0, 0, 0, 0 | n/a | sign-off frozen and goals |
-| ECO: layers changed | none below M1 | M1 to M7, V1 to V6 | n/a | `make check-gds-layers`, run 039 |
-| ECO: abstract | pins and outline of release 2.0 | equal | n/a | `make check-lef-pins`, run 039 |
+| ECO: layers changed | none below M1 | M1 to M7, V1 to V6 | n/a | `make check-gds-layers`, runs 039 and 041 |
+| ECO: abstract | pins and outline of release 2.0 | equal | n/a | `make check-lef-pins`, runs 039 and 041 |
 | Cells | at most 96,000 (specification, Section 6.1) | 71,438 placed, 11 spares in use | 60,696 synthesized, 71,438 placed | sign-off size |
 | Die area, goal | at most 32,415 um2 | 32,415 um2 | 32,415 um2 | sign-off goals |
-| Monitor keep-out | nothing on M1 to M5 in 20 x 20 um | clear | clear | `make check-keepout`, runs 039 and 038 |
-| SLVT share | at most 32% of cells | 5.44% | 5.44% | `make check-gating`, runs 039 and 036 |
-| Flops behind clock gates | at least 90% | 99.51% of 18,728 | 99.51% of 18,728 | `make check-gating`, runs 039 and 036 |
-| Scan chains | at most 700 flops | 30 chains, 622 at most, 18,652 flops | 30 chains, 622 at most | `make check-scan`, runs 039 and 036 |
-| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | 3.12, 22.07, 72.73 mW | 3.12, 22.06, 72.73 mW | `make check-limits`, runs 039 and 036 |
+| Monitor keep-out | nothing on M1 to M5 in 20 x 20 um | clear | clear | `make check-keepout`, runs 041 and 038 |
+| SLVT share | at most 32% of cells | 5.44% | 5.44% | `make check-gating`, runs 041 and 036 |
+| Flops behind clock gates | at least 90% | 99.51% of 18,728 | 99.51% of 18,728 | `make check-gating`, runs 041 and 036 |
+| Scan chains | at most 700 flops | 30 chains, 622 at most, 18,652 flops | 30 chains, 622 at most | `make check-scan`, runs 041 and 036 |
+| Power, one instance at TT | idle 3.46, preview 22.9, workload 74.8 mW | 3.12, 22.07, 72.73 mW | 3.12, 22.06, 72.73 mW | `make check-limits`, runs 041 and 036 |
 | Sign-off power, goal | at most 82.5 mW (2.1), 90.0 mW (2.0) | 81.69 mW | 81.68 mW | sign-off goals |
 | Static IR drop | at most 3% per rail | 0.87% | 0.87% | sign-off ir |
 | Routing, DRC, LVS | no violation | 0, pass, pass | 0, pass, pass | sign-off |
