@@ -147,7 +147,16 @@ The lock now holds release 2.1's limits file, which release 2.0's commit
 does not have, as the release notes, Section 8, say of every older
 commit. Release 2.0's own SIGNOFF PASS with the lock of its time is run 035.
 
-4. Not checked
+4. Continuous integration
+=========================
+
+``.ci/run`` ran on a clean clone of commit 26b5745, which adds this record's
+first text to 288de42, with an empty home and no build folder. It passed
+(exit status 0) in 1,163 s, with the ``--only`` runs of both
+configurations (lock, design, bench, coverage, mutants) passing on their
+own outputs.
+
+5. Not checked
 ==============
 
 - The layouts of runs 036 and 039 could not be compared file by file with

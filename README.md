@@ -94,7 +94,8 @@ the testbench with the RTL's assertions and with the bypass checker, the
 bypass cases' failing variants, the survivor tests, the proofs with their
 failing variants, and the flow to legalized placement with the floorplan,
 spare cell, keep-out, equivalence, SRAM clock, testbench exit-status and
-flow-control checks and their failing cases.
+flow-control checks and their failing cases. On a clean clone of commit
+26b5745 with an empty home, `.ci/run` passed in 1,163 s (run 041).
 
 `make signoff THREADS=8` builds release 2.0's layout, runs the proofs, the
 project's own checks and the whole sign-off command of the grade, and then
