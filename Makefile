@@ -1017,6 +1017,24 @@ test-bench-exit:
 	grep -m1 -E "row 0 column 254: expected [0-9a-f]+ packet 0 last 0, got [0-9a-f]+ packet 0 last 1" \
 	  $(BENCH_EXIT_DIR)/bad.log
 
+# Port timing and error counts on the RTL
+# A measurement, not a check and not part of CI: tests/probe/interface_probe.sv
+# prints the cycles and counts that the interface document quotes (run 046),
+# and the target fails only if the run does not finish with every figure.
+# PROBE_H sets SEARCH_POSITIONS.
+PROBE_DIR = $(CHECK_DIR)/interface_probe
+PROBE_H  ?= 3
+
+.PHONY: probe-interface
+
+probe-interface:
+	rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	$(call run_sim,interface_probe,$(RTL_FILES) $(MACRO_MODELS) tests/probe/interface_probe.sv \
+	  -G SEARCH_POSITIONS=$(PROBE_H)) \
+	  > $(PROBE_DIR)/probe.log 2>&1 || { tail -20 $(PROBE_DIR)/probe.log; exit 1; }
+	grep -qE "^errors: stripe 4 STATS error count [0-9]+$$" $(PROBE_DIR)/probe.log
+	grep -E "^(gains|lead|ahead|gap|errors):" $(PROBE_DIR)/probe.log
+
 # Flow control behind a waiting output word
 FLOW_CONTROL_DIR   = $(CHECK_DIR)/flow_control
 FLOW_CONTROL_BAD   = $(CHECK_DIR)/flow_control_bad

@@ -426,6 +426,15 @@ core. A figure that a stage does not give is marked n/a.
      - 0
      - 0
      - 17,630 (61.9%)
+   * - 046
+     - 164ae0e (release 3.0's RTL), at H = 3, 5, 7, 9
+     - RTL simulation at the ports, ``make probe-interface``: cycles and error counts quoted by the interface document
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Run 003 was made before the aligner's window taps were corrected, so its
 layout is not of the released RTL. Its figures show that the correction moved
@@ -439,7 +448,8 @@ the testbench only, and run 028 rebuilt both releases' layouts as released.
 Runs 029 to 038 are of the 1.2 GHz grade (833 ps), release 2.0, runs 039 to
 041 of release 2.1, the filter bypass ECO in metal on release 2.0, and runs
 from 042 on of release 3.0, the grade with release 2.1's function in release
-1.x's outline.
+1.x's outline. Run 046 simulates release 3.0's RTL at its ports and builds
+no layout.
 The proofs of the stripe number and of the equivalent mutants have records
 of their own, "Proof: stripe number wrap", "Proof: the surviving mutant of
 run 021" and "Mutant survivors: memory wrapper, blender, aligner and search".
