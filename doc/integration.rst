@@ -380,9 +380,11 @@ The three streams follow the interface document. The upstream ISP stage and
 the read DMA must keep to these rules.
 
 - The reference stream of a stripe with the reference enabled carries exactly
-  256 S quads of the previous output frame, in raster order. It starts with
-  the stripe, and the block takes up to 515 of them before the first current
-  quad.
+  256 S quads of the previous output frame, in raster order. Its first 515
+  quads go into the stripe before the first current quad. The input buffer
+  takes up to 3 quads ahead of that, so up to 518 are taken before the first
+  current quad, and up to 3 can be taken before the stripe's STRIPE packet
+  (interface, Section 3).
 - A reset of the block alone discards every accepted word. Before the first
   transfer after a reset, the upstream stage must restart at a packet boundary
   and the read DMA at the first quad of a stripe. The streams carry no position

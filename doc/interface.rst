@@ -24,7 +24,7 @@ both valid and ready are high.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - core clock, 1.2 GHz (833 ps) in ``func``, 100 MHz in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -75,7 +75,7 @@ both valid and ready are high.
      - scan shift enable and clock-gate test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 26, 26
+     - 30, 30
      - one pair for each scan chain
 
 ``out_valid``, ``out_data``, ``out_packet``, ``out_last``, ``cur_ready`` and
@@ -173,13 +173,21 @@ packet (Section 4.5). Nothing of the next stripe leaves before that STATS
 packet.
 
 The reference stream runs ahead of the current stream by 2 quad rows and 3
-quads (515 quads). At stripe start up to 515 reference quads (never more than
-256 S) are taken before the first current quad. From then on, reference quad
-number i + 515 is taken no earlier than current quad number i, and current
-quad number i is taken no earlier than reference quad i + 515 while that
-exists. An upstream that offers both streams continuously sees one quad a cycle
-on each after the first 515 reference quads. Neither stream can run further
-ahead, so each waits for the other.
+quads (515 quads). This lead holds at the steps (specification, Section 2.1):
+a stripe's first 515 reference quads (never more than 256 S) go in before its
+first current quad, and from then on reference quad number i + 515 goes in no
+earlier than current quad number i, and current quad number i no earlier than
+reference quad i + 515 while that exists. Neither stream can run further
+ahead, so each waits for the other. An upstream that offers both streams
+continuously sees one quad a cycle on each after the first 515 reference
+quads.
+
+At the ports each input runs up to 3 words ahead of the steps, because its
+ready depends only on the room in its three-entry input buffer (Section 1). The current input can take up to 3 quads more than the rule
+allows, and so can the reference. That includes up to 3 reference quads of a
+later stripe taken before its STRIPE packet: between stripes, during a stripe
+with the reference disabled, and from F + 2 after a reset (Section 6). They
+wait in the buffer for their stripe, and nothing is lost or reordered.
 
 4. Packets
 ==========
@@ -269,10 +277,12 @@ only when the 256th word arrives with ``cur_last`` high. A packet of any other
 length, or one that ends early, leaves the flag clear, and the gains it has
 written are never used.
 
-GAINS words are taken one every two cycles while no stripe runs, so
-``cur_ready`` is low between them. Inside a stripe the gain memory's own
-traffic can hold a word back for a few more cycles. A GAINS packet may arrive inside a stripe. It delays the quads
-behind it and does not change the gains of the running stripe.
+After the first few words, which the input buffer takes back to back, GAINS
+words are taken one every two cycles while no stripe runs, so ``cur_ready``
+is low between them. Inside a stripe the gain memory's own traffic can hold
+a word back for a few more cycles. A GAINS packet may arrive inside a stripe.
+It delays the quads behind it and does not change the gains of the running
+stripe.
 
 4.4 STRIPE
 ----------
@@ -308,8 +318,8 @@ A STRIPE packet waits until the previous stripe has sent its last quad and its
 STATS packet, and until the last gain write has finished. It then starts one
 stripe: the pending register set becomes active, and, if the pending gain
 bank's complete flag is set, the gain banks swap and the flag clears. A stripe
-uses the gains of the active bank, or unity gain for every tile if no complete
-GAINS packet has arrived since reset.
+uses the gains of the active bank, or unity gain for every tile until the
+first bank swap after reset.
 
 A STRIPE packet that arrives while the running stripe still expects current
 quads closes that stripe, and is counted as an error. The missing current quads
@@ -377,12 +387,15 @@ word of the early STRIPE packet that closes it.
 - a STRIPE word with an invalid S;
 - an early STRIPE packet;
 - a current quad whose ``cur_last`` does not match its column;
-- a current quad that arrives outside a stripe, which is dropped.
+- a current quad that arrives outside a stripe, which is dropped, whatever
+  its ``cur_last``.
 
 Each event counts once, and one word can raise two (a CONFIG word with an
-unknown address and a misplaced ``cur_last``). A quad ends a discard and is
-taken as a quad. A packet word that arrives with ``cur_packet`` high while the
-decoder expects a header is treated as a header.
+unknown address and a misplaced ``cur_last``). A malformed STRIPE packet
+counts once. Events of the word that closes a stripe count in that stripe. A
+quad that ends a packet or a discard is then taken as a quad, and ending a
+discard counts no event. A packet word that arrives with ``cur_packet`` high
+while the decoder expects a header is treated as a header.
 
 5. Flow control
 ===============
@@ -398,7 +411,12 @@ The block adds no bubble within a stripe: with both inputs always valid and
 ``out_ready`` always high, the 256 S filtered quads of a stripe leave on
 consecutive cycles. The output trails the current input by one quad row and a
 fixed pipeline latency. At the end of a stripe the last row is flushed without
-further input.
+further input. Between stripes come the STATS packet, the start of the next
+stripe, its 515 prefill steps and the pipeline: with both inputs always valid
+and ``out_ready`` high, the next stripe's first filtered quad leaves 826 + N
+cycles after the previous stripe's last, where N is the length of the
+previous stripe's STATS packet (834 cycles at N = 8 and 1,082 at N = 256;
+run 046).
 
 6. Reset
 ========

@@ -8,12 +8,12 @@ Rideau-TNR specification
 Rideau-TNR is a temporal noise reduction engine for raw Bayer data. It filters
 512-pixel-wide stripes of 12-bit pixels against the previous output frame, at
 one 2x2 quad per clock, so one instance carries 4.8 Gpixel/s at 1.2 GHz, the
-grade of release 2.0, and 4 Gpixel/s at 1.0 GHz, the grade of releases 1.0 to
-1.2. The processor holds two instances, one for each sensor stream. The block is
-implemented flat in ASAP7 as one level, ``rideau_tnr``, with eight
-``fakeram_256x64`` macros. Ports, packets, registers and ordering rules are
-given in the interface document. This document gives the function bit for bit
-and the implementation.
+grade of releases 2.0 to 3.0, and 4 Gpixel/s at 1.0 GHz, the grade of
+releases 1.0 to 1.2. The processor holds two instances, one for each sensor
+stream. The block is implemented flat in ASAP7 as one level, ``rideau_tnr``,
+with eight ``fakeram_256x64`` macros. Ports, packets, registers and ordering
+rules are given in the interface document. This document gives the function
+bit for bit and the implementation.
 
 Each quad of the current frame is compared with a motion-compensated quad of
 the reference frame in a noise-stabilized domain. Where the two agree, the
@@ -1072,7 +1072,9 @@ nets, early and late, and 30 ps of setup uncertainty. Hold is also timed at FF
 with 8 ps. The SRAM has a typical view only, so its arcs carry a 10% derate.
 Port budgets count from the mean clock arrival at the registers, so the
 external delays are given to the timer against that arrival. The port budgets
-are listed in the following table.
+are listed in the following table, where what is left for the block is the
+period (833 ps, or 10 ns in ``shift``) less the external delay and the 30 ps
+of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -1084,19 +1086,19 @@ are listed in the following table.
    * - current stream
      - 400
      - 450
-     - 570 in, 520 out
+     - 403 in, 353 out
    * - reference stream and ``out_ready``
      - 500
      - 450
-     - 470 in, 520 out
+     - 303 in, 353 out
    * - output stream
      - 500
      - 450
-     - 520 out
+     - 353 out
    * - reset and scan in ``func``
      - 400
      - 450
-     - 570 in, 520 out
+     - 403 in, 353 out
    * - every port in ``shift`` (10 ns)
      - 3,000
      - 3,000
@@ -1167,9 +1169,11 @@ these values.
 ----------------------
 
 The clock's insertion delay and skew at the registers are listed in the
-following table, from the clock report of the routed block of the frozen RTL
-after the ECO stage (run 033, Section 7.1), each arrival being the mean of
-the early and late arrival under the OCV derates.
+following table for release 2.0, from the clock report of the routed block of
+its frozen RTL after the ECO stage (run 033, Section 7.1), each arrival being
+the mean of the early and late arrival under the OCV derates. Release 3.0's
+insertion delays and port skew (run 044) are given in the integration notes,
+Section 3.
 
 .. list-table::
    :header-rows: 1

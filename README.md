@@ -40,6 +40,11 @@ that commit (run 045) repeated in every figure.
 - The outline, keep-out and 157 functional pins of the abstract equal
   release 1.1's pin table (`make check-abstract-pins`).
 
+The documents at the head state release 3.0's clock, scan ports and port
+budgets, and its timing and error counts at the ports as simulated on its
+RTL (run 046, `make probe-interface`). The RTL, constraints and layout are
+those of b3a57a5.
+
 Release 2.1 (commit 288de42, runs 039 to 041) and release 2.0 (commit
 3c73b06, runs 029 to 038) stay as released and are rebuilt from their own
 commits, as are releases 1.0 (dc563b3), 1.1 (641e0ea) and 1.2 (203f49b) of
@@ -62,7 +67,7 @@ SRAM has a typical view only, so its paths and power are estimates.
 | Scan shift mode | 100 MHz | setup +6,590 ps, hold met | setup +6,649 ps, hold met | sign-off slack |
 | Port budgets | 400 / 500 ps in, 450 ps out | met, port skew 14.1 ps | met, port skew 29.5 ps | sign-off clocks |
 | SRAM clock lead | 40 to 60 ps | 46.9 to 53.5 ps | 48.1 to 51.6 ps | `make check-limits` |
-| Throughput | 1000 quads per kcycle | 1000 | 1000 | testbench run `workload` |
+| Throughput | 1000 quads per kcycle | 1000 within a stripe; 826 + N cycles between stripes, N the STATS length (run 046) | 1000 within a stripe | testbench run `workload`; `make probe-interface` |
 | Die area, goal | at most 30,155 um2 (3.0), 32,415 um2 (2.1) | 30,154 um2 | 32,415 um2 | sign-off goals |
 | Outline, keep-out, functional pins | release 1.x's | equal, 157 of 157 pins | n/a | `make check-abstract-pins` |
 | Starting utilization | 54% (requirements); 58.2% (release 3.0, specification, Section 14.2) | 58.24% | 54.01% | `make check-floorplan` |
@@ -110,7 +115,9 @@ project's own checks on its layout and views (the abstract against release
 Every check runs even where another failed, and the target fails at its end
 if anything failed. `make final eco views`, `make classes`, `make
 own-checks`, `make closure` and `make view-ports` build parts of it, and
-`BUILD_DIR` moves a whole build. Releases 2.1, 2.0 and 1.x are rebuilt from
+`BUILD_DIR` moves a whole build. `make probe-interface` prints the port
+timing and error counts that the interface document quotes (`PROBE_H` sets
+`SEARCH_POSITIONS`). Releases 2.1, 2.0 and 1.x are rebuilt from
 their own commits with the same command (release notes, Section 9).
 
 ## Tools
@@ -153,6 +160,11 @@ Release 3.0:
   again (integration notes, Section 13.4).
 - Draws of mutant seeds other than the sign-off draw and seed 2 were not
   run on the folded RTL.
+- The clean rebuild (run 045) was made on the same machine with the same
+  tool versions as the record run, not on another machine or version.
+- `make probe-interface` is a measurement: its figures, which the interface
+  document quotes, are read from its printout and compared by no script,
+  and it is not in `make ci` (run 046).
 - The clock report lists 13 of 341 gated groups more than 5 ps early
   against their neighbours (by up to 6.4 ps, `u_output_mux`'s spare gate the
   earliest), which the specification, Section 7.1, counts as findings.
@@ -184,6 +196,18 @@ Release 2.0, still open in release 3.0:
   on the proof of the header field.
 - The top-level trial routes the monitors alone, has no timing, power grid
   or DRC at the top, and its monitor is a stand-in with the monitor's pins.
+- The survivor tests run each mutant copy with every register starting at
+  0, because a copy whose register has lost its reset stays unknown in
+  four states; the RTL itself runs from unknown.
+- The prefetch reset test of the control run places its reset by counting
+  reference quads, so it rests on the input buffer's depth (three entries)
+  and the stripe-start latency: a change to either can move the reset out of
+  the gain prefetch without the test failing.
+- `make bench-assertions` and its failing cases run in `make ci`, not in
+  `make signoff`.
+- A dry run (`make -n`) of a target whose recipe calls `$(MAKE)` in a shell
+  line is not dry: make runs such lines, with the other commands on them,
+  and a line that expects the inner make to fail then fails.
 - The scan and spare checks' failing cases for a used spare are made on
   release 3.0's netlist with release 2.1's spare names, and the check that
   every `scan_out` keeps its register tests that no spare ends a chain.
